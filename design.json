@@ -66,7 +66,8 @@
       "+test=modulations",
       "+test=neighbours",
       "+test=impulse",
-      "+test=mac_stall"
+      "+test=mac_stall",
+      "+test=silent_grant"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,8 +46,8 @@ Findings
      - The bench run ``workload`` (four 64QAM channels, 2,048-symbol bursts,
        starts 30 samples apart) passes with FIGURE msym_per_s 10.24. The
        equalizer's assertions, that no symbol starts before its channel's
-       taps are written and that no symbol finds its slot full, hold in all
-       eleven runs. The equalizer's unit check passes at 37 cycles (40 for
+       taps are written and that no symbol finds its slot full, held in all
+       eleven runs of the bench at RTL freeze. The equalizer's unit check passes at 37 cycles (40 for
        a burst's first symbol).
    * - DR3
      - high
@@ -135,7 +135,8 @@ Findings
        exactly.
      - The model's cases draw a random carrier phase for each burst, and
        every bench run compares each payload decision with the transmitted
-       symbol. All eleven runs pass.
+       symbol. All twelve runs pass. The silent grants of ``silent_grant``
+       carry no symbols, so their decisions are checked for form only.
    * - R2
      - high
      - The MAC may hold mac_dec_ready low for 500 cycles, which valid/ready
@@ -160,9 +161,14 @@ Findings
      - Taps are written back only when the burst's mean error is within
        WB_LIMIT. Otherwise the entry is kept, WB_SKIPPED counts the event,
        and the end word carries status bit 3.
-     - No test yet. No bench run has a grant in which the modem stays
-       silent, so nothing checks that such a burst leaves its entry
-       unchanged.
+     - The bench run ``silent_grant`` passes. Three grants whose modems
+       send nothing (64QAM, 16QAM and QPSK, noise only) run beside a 64QAM
+       burst that decodes. Each silent grant ends with status bit 3, adds
+       one to WB_SKIPPED and leaves its entry as setup wrote it, and the
+       decoding burst's taps are written back. The run sets WB_LIMIT to 128.
+       At the 512 of the other runs, silent 64QAM and 16QAM grants (mean
+       errors of about 246 and 503 in the model) would still be written
+       back, because the limit does not scale with the modulation.
    * - R5
      - medium
      - The cleared flops of an asynchronously asserted reset could change

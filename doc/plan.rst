@@ -150,6 +150,9 @@ index, together with the frame time. The scaling is done in these steps.
    * - Step
      - Operation
      - Rounding
+   * - Entry
+     - both parts of ``z_r`` clamped to +-23170
+     - none
    * - Stage 1 (delay 8)
      - butterfly, both outputs halved
      - ``(x + 1) >> 1``
@@ -158,8 +161,8 @@ index, together with the frame time. The scaling is done in these steps.
      - ``(x + 1) >> 1``
    * - Twiddle
      - item ``8 k1 + 4 k2 + n3`` times ``exp(+j 2 pi n3 (k1 + 2 k2) / 16)``,
-       Q1.14
-     - ``(x + 8192) >> 14``
+       Q1.10
+     - ``(x + 512) >> 10``
    * - Stage 3 (delay 2)
      - butterfly, halved
      - ``(x + 1) >> 1``
@@ -168,9 +171,9 @@ index, together with the frame time. The scaling is done in these steps.
      - ``(x + 1) >> 1``
    * - Real split
      - ``Y_k / 32 = (A + C_k B) / 4`` with ``A = Z_k + conj(Z_16-k)``,
-       ``B = Z_k - conj(Z_16-k)``, ``C_k = -j exp(+j pi k / 16)``, Q1.14
-     - one step, ``(x + 2^15) >> 16``, then saturated to +-32767 and negated
-       for odd ``k`` in odd frames
+       ``B = Z_k - conj(Z_16-k)``, ``C_k = -j exp(+j pi k / 16)``, Q1.10
+     - one step, ``(x + 2^11) >> 12``, then negated for odd ``k`` in odd
+       frames
 
 After stage 4 the pipeline holds ``Z_k / 16`` in bit-reversed order, so the
 bins of a frame leave in the order 0, 16, 8, 12, 4, 6, 10, 14, 2, 3, 13, 11,
@@ -307,7 +310,7 @@ after ``car_valid``. The error of one symbol therefore acts on the
 channel's next symbol only if ``car_valid`` is high at least 5 cycles
 before that symbol's ``sym_valid``. Otherwise it acts one symbol later. The
 reference model applies every error to the next symbol. In the eleven bench
-runs the equalizer returned each error 13 to 21 cycles after its symbol, and
+runs at RTL freeze the equalizer returned each error 13 to 21 cycles after its symbol, and
 at least 22 cycles before the channel's next one.
 
 The Gardner error ``e = Re{(y_k - y_k-1) conj(y_k-1/2)}`` is taken on the

@@ -27,6 +27,11 @@ LEAD_TICKS = 128
 LATE_TICKS = 8
 COEF_SET = 0
 
+# A burst whose model mean error lies within this factor of wb_limit is too close to call, because
+# the model's interpolator is not bit-exact.
+WB_MARGIN = 1.5
+STATUS_NO_WRITEBACK = 1 << 23
+
 # run length after the last symbol, for the pipeline and the MAC port to drain
 TAIL_SAMPLES = 1536
 IDLE_SAMPLES = 3072
@@ -48,6 +53,7 @@ class Grant:
     issue_tick: int
     burst: Burst
     late: bool = False
+    silent: bool = False
 
 
 @dataclass
@@ -62,6 +68,7 @@ class Case:
     busy_window: bool = False
     impulse: tuple = None
     snap_frames: int = 0
+    wb_limit: int = WB_LIMIT
 
     def __post_init__(self):
         self.rng = np.random.default_rng(self.seed)
@@ -85,6 +92,12 @@ class Case:
         self.grants.append(Grant(None, item))
         return item
 
+    def silent_grant(self, number, start_tick, length, modem, modulation):
+        """A grant whose modem sends nothing: the channel sees noise only."""
+        item = self.burst(number, start_tick, length, modem, modulation)
+        self.grants[-1].silent = True
+        return item
+
     def late_grant(self, number, issue_tick, start_tick, length, modem, modulation):
         bin_index, narrow = self.channels[number]
         item = Burst(channel=number, bin=bin_index, narrow=narrow, start_tick=start_tick, length=length,
@@ -94,6 +107,9 @@ class Case:
 
     def bursts(self):
         return [grant.burst for grant in self.grants if not grant.late]
+
+    def transmitted(self):
+        return [grant.burst for grant in self.grants if not grant.late and not grant.silent]
 
     def next_start(self, previous, guard=5):
         """Earliest start tick on the same channel after `previous` (minimum guard)."""
@@ -139,7 +155,7 @@ def setup_writes(case, prototype):
         writes.append((ADDR_CHAN_CFG + 4 * number, 1 | (int(narrow) << 1) | (bin_index << 4)))
     writes.append((ADDR_PREAMBLE, PREAMBLE_LEN | (PREAMBLE_SEED << 8)))
     writes.append((ADDR_LOOPS, LOOPS.register))
-    writes.append((ADDR_WB_LIMIT, WB_LIMIT))
+    writes.append((ADDR_WB_LIMIT, case.wb_limit))
     writes.append((ADDR_LEAD, LEAD_TICKS | (LATE_TICKS << 16)))
     writes.append((ADDR_CTRL, 1 | (COEF_SET << 4)))
     return writes
@@ -181,27 +197,68 @@ def build_samples(case):
         idle = (total, total + IDLE_SAMPLES - 1)
         total += IDLE_SAMPLES
     total = -(-total // 16) * 16
-    samples = channel.adc_samples(case.bursts(), total, case.rng, snr_db=None if case.impulse else SNR_DB,
+    samples = channel.adc_samples(case.transmitted(), total, case.rng, snr_db=None if case.impulse else SNR_DB,
                                   neighbours=case.neighbours, impulse=case.impulse)
     return samples, idle
+
+
+def mean_error(result):
+    """Mean |e_re| + |e_im| over the payload, against the slicer's own decisions."""
+    item = result.burst
+    total = 0.0
+    for output in result.equalized[item.preamble_len:]:
+        i_index, q_index = receiver.decide(output, item.modulation)
+        error = complex(channel.axis_level(i_index, item.modulation), channel.axis_level(q_index, item.modulation)) - output
+        total += abs(error.real) + abs(error.imag)
+    return total / max(item.payload, 1)
+
+
+def burst_words(case, grant, result):
+    """Decision words of a burst, with status bit 3 where the model skips the write-back.
+
+    The decisions of a silent grant are noise, which the model does not reproduce bit for bit, so
+    only its start and end words are listed.
+    """
+    item = grant.burst
+    words = receiver.decision_words(item, item.payload_bits())
+    size = mean_error(result)
+    if case.wb_limit / WB_MARGIN < size < case.wb_limit * WB_MARGIN:
+        raise ValueError(f"{case.name}: c{item.channel} modem {item.modem} has a mean error of {size:.1f}, "
+                         f"too close to wb_limit {case.wb_limit} to call")
+    if size > case.wb_limit:
+        words[-1] |= STATUS_NO_WRITEBACK
+    if grant.silent:
+        if size <= case.wb_limit:
+            raise ValueError(f"{case.name}: silent grant on c{item.channel} would be written back "
+                             f"(mean error {size:.1f}, wb_limit {case.wb_limit})")
+        if np.array_equal(result.taps, receiver.initial_taps()):
+            raise ValueError(f"{case.name}: silent grant on c{item.channel} leaves its taps as loaded, "
+                             f"so a write-back would not show in the entry")
+        words = [words[0], words[-1]]
+    return words, size
 
 
 def write_case(case, root, prototype):
     # the MAC sends grants in start-time order
     case.grants.sort(key=lambda grant: grant.burst.start_tick)
-    folder = root / case.name
-    folder.mkdir(parents=True, exist_ok=True)
-    for old in folder.glob("*.hex"):
-        old.unlink()
 
     samples, idle = build_samples(case)
     setup = setup_writes(case, prototype)
     ticks = issue_ticks(case)
+    results = receiver.receive(samples, case.bursts(), LOOPS, prototype=prototype)
+    by_burst = {id(result.burst): result for result in results}
 
     expected = {number: [] for number in range(MAX_CHANNELS)}
+    sizes = {}
     for grant in case.grants:
         if not grant.late:
-            expected[grant.burst.channel] += receiver.decision_words(grant.burst, grant.burst.payload_bits())
+            words, sizes[id(grant.burst)] = burst_words(case, grant, by_burst[id(grant.burst)])
+            expected[grant.burst.channel] += words
+
+    folder = root / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    for old in folder.glob("*.hex"):
+        old.unlink()
 
     first, last, count = busy_window(case) if case.busy_window else (0, 0, 0)
     meta = [len(samples), len(case.grants), len(setup)]
@@ -218,7 +275,7 @@ def write_case(case, root, prototype):
     if case.snap_frames:
         branches = bank.branch_outputs(samples, prototype)[:case.snap_frames]
         write_lines(folder / "snap.hex", [f"{int(value) & 0x3FFFF:05x}" for value in branches.reshape(-1)])
-    return samples
+    return samples, results, sizes
 
 
 # the runs
@@ -330,6 +387,19 @@ def mac_stall():
     return case
 
 
+def silent_grant():
+    case = Case("silent_grant", ts_base=0x00B1E5E0, seed=24, wb_limit=128)
+    layout = ((4, False), (8, False), (11, True), (14, False))
+    for number, (bin_index, narrow) in enumerate(layout):
+        case.configure(number, bin_index, narrow)
+    case.burst(0, 160, 200, 110, 2)
+    # silent grants of every modulation, ending about 1,200 samples apart
+    case.silent_grant(1, 165, 64, 111, 2)
+    case.silent_grant(3, 175, 96, 113, 1)
+    case.silent_grant(2, 170, 64, 112, 0)
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -343,6 +413,7 @@ def all_cases():
         neighbours(),
         impulse(),
         mac_stall(),
+        silent_grant(),
     ]
 
 
@@ -359,19 +430,27 @@ def main():
     for case in all_cases():
         if args.only and case.name not in args.only:
             continue
-        samples = write_case(case, args.out, prototype)
+        try:
+            samples, results, sizes = write_case(case, args.out, prototype)
+        except ValueError as error:
+            print(f"FAIL: {error}")
+            return 1
         total += len(samples)
         clipped = int(np.count_nonzero(np.abs(samples) >= channel.ADC_MAX))
         print(f"{case.name}: {len(samples)} samples, {len(case.grants)} grants, {clipped} clipped")
-        stored = {}
-        for result in receiver.receive(samples, case.bursts(), LOOPS, prototype=prototype, stored=stored):
+        silent = {id(grant.burst) for grant in case.grants if grant.silent}
+        for result in results:
             item = result.burst
-            errors = result.payload_errors()
-            failures += errors
             name = channel.MODULATION_NAMES[item.modulation]
             width = "narrow" if item.narrow else "wide"
-            print(f"  c{item.channel} bin {item.bin:2d} {width:6s} {name:5s} modem {item.modem:3d} "
-                  f"{item.payload:5d} payload symbols  MER {result.mer_db():5.1f} dB  errors {errors}")
+            line = f"  c{item.channel} bin {item.bin:2d} {width:6s} {name:5s} modem {item.modem:3d} {item.payload:5d} payload symbols  "
+            size = sizes[id(item)]
+            if id(item) in silent:
+                print(f"{line}silent  mean error {size:6.1f}  write-back skipped")
+                continue
+            errors = result.payload_errors()
+            failures += errors
+            print(f"{line}MER {result.mer_db():5.1f} dB  errors {errors}  mean error {size:6.1f}")
     print(f"total {total} samples")
     if failures:
         print(f"FAIL: {failures} payload symbol errors in the model")

@@ -213,6 +213,7 @@ module brx_slice_tb;
   int          burst_rule [CHANNEL_SLOTS][MAX_BURSTS];
   int          burst_result [CHANNEL_SLOTS][MAX_BURSTS];
   int          burst_delivered [CHANNEL_SLOTS][MAX_BURSTS];
+  bit          burst_unlisted [CHANNEL_SLOTS][MAX_BURSTS];
   int          burst_window_first [CHANNEL_SLOTS][MAX_BURSTS];
   int          burst_window_last [CHANNEL_SLOTS][MAX_BURSTS];
   real         burst_end_time [CHANNEL_SLOTS][MAX_BURSTS];
@@ -233,6 +234,7 @@ module brx_slice_tb;
   bit          partial_seen [CHANNEL_SLOTS];
   int          words_epoch;
   int          broken_epoch;
+  int          skipped_epoch;
   int          completed_after_reset;
   int          window_expected [CHANNEL_SLOTS];
   int          window_decided [CHANNEL_SLOTS];
@@ -489,6 +491,14 @@ module brx_slice_tb;
     endcase
   endfunction
 
+  function automatic int symbols_per_word(input logic [1:0] modulation);
+    case (modulation)
+      2'd0: return 8;
+      2'd1: return 6;
+      default: return 4;
+    endcase
+  endfunction
+
   function automatic string word_text(input int channel, input int index);
     return $sformatf("expect_c%0d.hex word %0d", channel, index);
   endfunction
@@ -563,6 +573,11 @@ module brx_slice_tb;
     expected = expect_words[channel * MAX_WORDS + current_word[channel]];
     count = int'(word[26:24]) + 1;
 
+    if (burst_unlisted[channel][burst] && word[31:30] == WORD_DATA) begin
+      take_unlisted_word(channel, burst, word, start_word);
+      return;
+    end
+
     // For diagnosis, +count_errors lets a data word with wrong symbols through and counts them.
     // The run still fails at its end.
     if (count_errors && word != expected && word[31:24] == expected[31:24] && word[31:30] == WORD_DATA && !partial_seen[channel]) begin
@@ -579,6 +594,12 @@ module brx_slice_tb;
       end
       if (burst_rule[channel][burst] == RULE_MUST_BREAK) begin
         fail($sformatf("channel %0d burst %0d ended normally although the clk_adc reset hit it", channel, burst));
+      end
+      if (burst_unlisted[channel][burst] && burst_delivered[channel][burst] != int'(start_word[15:0])) begin
+        fail($sformatf("channel %0d burst %0d: end word after %0d of %0d payload symbols", channel, burst, burst_delivered[channel][burst], start_word[15:0]));
+      end
+      if (word[23]) begin
+        skipped_epoch = skipped_epoch + 1;
       end
       burst_result[channel][burst] = RESULT_COMPLETE;
       burst_end_time[channel][burst] = $realtime;
@@ -630,6 +651,28 @@ module brx_slice_tb;
     end
 
     fail($sformatf("channel %0d burst %0d: got %08h, expected %08h (%s)", channel, burst, word, expected, word_text(channel, current_word[channel])));
+  endtask
+
+  // A silent grant's decisions are noise, so only the form of its data words is judged.
+  task automatic take_unlisted_word(input int channel, input int burst, input logic [31:0] word, input logic [31:0] start_word);
+    int per_word;
+    int width;
+    int remaining;
+    int count;
+    logic [23:0] unused;
+
+    width = bits_per_symbol(start_word[26:25]);
+    per_word = symbols_per_word(start_word[26:25]);
+    remaining = int'(start_word[15:0]) - burst_delivered[channel][burst];
+    if (remaining <= 0) begin
+      fail($sformatf("channel %0d burst %0d: data word %08h after all %0d payload symbols", channel, burst, word, start_word[15:0]));
+    end
+    count = remaining < per_word ? remaining : per_word;
+    unused = ~24'((64'd1 << (count * width)) - 1);
+    if (word[26:24] != 3'(count - 1) || (word[23:0] & unused) != 24'd0) begin
+      fail($sformatf("channel %0d burst %0d: data word %08h, expected %0d symbols of %0d bits", channel, burst, word, count, width));
+    end
+    burst_delivered[channel][burst] = burst_delivered[channel][burst] + count;
   endtask
 
   task automatic count_symbol_errors(input logic [31:0] word, input logic [31:0] expected, input logic [1:0] modulation);
@@ -1151,6 +1194,7 @@ module brx_slice_tb;
         while (index < expect_count[channel] && expect_words[channel * MAX_WORDS + index][31:30] == WORD_DATA) begin
           index = index + 1;
         end
+        burst_unlisted[channel][burst] = index == burst_first_word[channel][burst] + 1 && word[15:0] != 16'd0;
         if (index >= expect_count[channel] || expect_words[channel * MAX_WORDS + index][31:30] != WORD_END) begin
           fail($sformatf("burst %0d of expect_c%0d.hex has no end word", burst, channel));
         end
@@ -1243,6 +1287,7 @@ module brx_slice_tb;
     queue_full_seen = 0;
     words_epoch = 0;
     broken_epoch = 0;
+    skipped_epoch = 0;
     completed_after_reset = 0;
     reset_epoch = 0;
     ready_pattern_on = 1'b0;
@@ -1329,6 +1374,7 @@ module brx_slice_tb;
       "neighbours": ;
       "impulse": run_impulse();
       "mac_stall": run_mac_stall();
+      "silent_grant": run_silent_grant();
       default: fail({"unknown test ", test_name});
     endcase
 
@@ -1339,7 +1385,7 @@ module brx_slice_tb;
     wait_core_cycles(DRAIN_CYCLES);
 
     check_counters();
-    if (test_name == "back_to_back") begin
+    if (test_name == "back_to_back" || test_name == "silent_grant") begin
       check_written_back();
     end
     if (test_name == "workload") begin
@@ -1409,7 +1455,7 @@ module brx_slice_tb;
     expect_register(REG_DEC_OVERFLOWS, 32'd0, "DEC_OVERFLOWS");
     expect_register(REG_SLOT_OVERFLOWS, 32'd0, "SLOT_OVERFLOWS");
     expect_register(REG_BURSTS_BROKEN, 32'(broken_epoch), "BURSTS_BROKEN");
-    expect_register(REG_WB_SKIPPED, 32'(broken_epoch), "WB_SKIPPED");
+    expect_register(REG_WB_SKIPPED, 32'(broken_epoch + skipped_epoch), "WB_SKIPPED");
   endtask
 
   // decided symbols over their air time while every channel is busy
@@ -1446,6 +1492,7 @@ module brx_slice_tb;
     bit known;
     logic [191:0] initial_entry;
     logic [191:0] entry;
+    logic [31:0] last_word;
     bit checked [256];
     int count;
 
@@ -1457,7 +1504,8 @@ module brx_slice_tb;
       for (burst = 0; burst < burst_count[channel]; burst++) begin
         grant = burst_grant[channel][burst];
         modem = int'(grant_lines[grant][55:48]);
-        if (!checked[modem] && burst_result[channel][burst] == RESULT_COMPLETE) begin
+        last_word = end_word(channel, burst);
+        if (!checked[modem] && burst_result[channel][burst] == RESULT_COMPLETE && !last_word[23]) begin
           checked[modem] = 1'b1;
           initial_entry = setup_entry(modem, known);
           if (!known) begin
@@ -1476,6 +1524,16 @@ module brx_slice_tb;
       fail("no completed burst to check the write-back on");
     end
   endtask
+
+  function automatic logic [31:0] end_word(input int channel, input int burst);
+    int index;
+
+    index = burst_first_word[channel][burst] + 1;
+    while (expect_words[channel * MAX_WORDS + index][31:30] != WORD_END) begin
+      index = index + 1;
+    end
+    return expect_words[channel * MAX_WORDS + index];
+  endfunction
 
   // workload, regional clocks stopped in the idle stretch
   task automatic run_workload();
@@ -1531,6 +1589,93 @@ module brx_slice_tb;
     past_edge();
     mac_stall = 1'b0;
     $display("mac_dec_ready held low for %0d cycles from sample %0d", STALL_CYCLES, middle);
+  endtask
+
+  // Grants in which the modem sends nothing, beside a burst that decodes. Each silent grant must end
+  // with status bit 3, add one to WB_SKIPPED and leave its modem's entry as setup wrote it.
+  task automatic run_silent_grant();
+    int order [MAX_GRANTS];
+    int silent;
+    int index;
+    int next;
+    int grant;
+    int channel;
+    int burst;
+    int modem;
+    int normal;
+    bit known;
+    logic [191:0] initial_entry;
+    logic [191:0] entry;
+    logic [31:0] last_word;
+    logic [31:0] skipped;
+    logic [31:0] skipped_start;
+
+    // silent grants in the order of their ends
+    silent = 0;
+    normal = 0;
+    for (grant = 0; grant < grant_count; grant++) begin
+      if (grant_burst[grant] >= 0) begin
+        if (burst_unlisted[grant_channel[grant]][grant_burst[grant]]) begin
+          order[silent] = grant;
+          silent = silent + 1;
+        end else begin
+          normal = normal + 1;
+        end
+      end
+    end
+    if (silent == 0) begin
+      fail("the case has no silent grant");
+    end
+    if (normal == 0) begin
+      fail("the case has no burst beside its silent grants");
+    end
+    for (index = 1; index < silent; index++) begin
+      for (next = index; next > 0 && grant_end_sample(order[next]) < grant_end_sample(order[next - 1]); next--) begin
+        grant = order[next];
+        order[next] = order[next - 1];
+        order[next - 1] = grant;
+      end
+    end
+
+    read_checked(REG_WB_SKIPPED, skipped_start);
+    if (skipped_start != 32'd0) begin
+      fail($sformatf("WB_SKIPPED reads %0d before any burst ended", skipped_start));
+    end
+
+    for (index = 0; index < silent; index++) begin
+      grant = order[index];
+      channel = grant_channel[grant];
+      burst = grant_burst[grant];
+      modem = int'(grant_lines[grant][55:48]);
+      last_word = end_word(channel, burst);
+      if (!last_word[23]) begin
+        fail($sformatf("case error: silent grant of modem %0d is listed as written back", modem));
+      end
+      initial_entry = setup_entry(modem, known);
+      if (!known) begin
+        fail($sformatf("case error: setup.hex leaves the entry of modem %0d unwritten", modem));
+      end
+      if (burst_result[channel][burst] != RESULT_NONE) begin
+        fail($sformatf("silent grant of modem %0d ended before the bench reached it; the case spaces them too closely", modem));
+      end
+
+      // The interface gives no order between the counter and the end word, so the bench waits a little.
+      while (burst_result[channel][burst] == RESULT_NONE) begin
+        @(posedge clk_core);
+      end
+      wait_core_cycles(100);
+      read_checked(REG_WB_SKIPPED, skipped);
+      if (skipped != 32'(index + 1)) begin
+        fail($sformatf("WB_SKIPPED reads %0d after silent grant %0d of %0d (modem %0d)", skipped, index + 1, silent, modem));
+      end
+
+      wait_core_cycles(400);
+      read_entry(modem, entry);
+      if (entry != initial_entry) begin
+        fail($sformatf("silent grant of modem %0d changed its entry from %048h to %048h", modem, initial_entry, entry));
+      end
+      $display("silent grant on channel %0d, modem %0d: end word %08h, WB_SKIPPED %0d, entry unchanged", channel, modem, last_word, skipped);
+    end
   endtask
 
   // grants, a case that can fill the queue and has a late grant
@@ -1919,6 +2064,7 @@ module brx_slice_tb;
     grants_accepted_epoch = 0;
     words_epoch = 0;
     broken_epoch = 0;
+    skipped_epoch = 0;
   endtask
 
   // impulse, bank snapshots against snap.hex

@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" && pwd)
-out=$root/build/fe/unit
+out=${FE_OUT:-$root/build/fe/unit}
 
 mkdir -p "$out"
 python3 "$root/tests/unit/fe_cases.py" "$out"
