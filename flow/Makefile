@@ -13,7 +13,7 @@ export RAIL_WIDTH STRAP5_WIDTH STRAP5_ROWS TOP1_WIDTH TOP1_PITCH SRAM_STRAP5_WID
 export PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCAN_CHAINS SCAN_BALANCE SCAN_COLUMN LOCKUP_CELL WORST_PATHS IMAGE_RESOLUTION
 export TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
-export GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS DRT_END_ITER
+export CHANNEL_BUFFER CHANNEL_CLOCK_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS DRT_END_ITER
 export EXTRACTION_RULES GDS_FILES
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -28,7 +28,7 @@ PDN_VARS := $(VIEW_VARS) RAIL_WIDTH STRAP5_WIDTH STRAP5_ROWS TOP1_WIDTH TOP1_PIT
 PLACE_VARS := $(VIEW_VARS) PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCAN_CHAINS SCAN_BALANCE SCAN_COLUMN LOCKUP_CELL
 CTS_VARS := $(VIEW_VARS) TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUF_DISTANCE BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES SETUP_REPAIR_MOVES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
-GRT_VARS := $(VIEW_VARS) GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
+GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER CHANNEL_CLOCK_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
   SETUP_REPAIR_MOVES HOLD_MARGIN
 ROUTE_VARS := $(VIEW_VARS) FILL_CELLS DRT_END_ITER
 FINAL_VARS := $(VIEW_VARS) EXTRACTION_RULES WORST_PATHS IMAGE_RESOLUTION
@@ -66,8 +66,10 @@ route: $(ROUTE_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
+# The design description's bench list does not reach synthesis, so the stamp
+# takes its file list rather than the whole file.
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(ABC_SCRIPT),$(SYNTH_VARS))
+	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(ABC_SCRIPT),$(SYNTH_VARS) RTL_FILES)
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 	TMPDIR=/tmp yosys -c $(FLOW_DIR)/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
@@ -107,7 +109,7 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha
 	@head -3 $(BUILD)/cts/timing.rpt
 
 $(BUILD)/grt/inputs.sha: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report.tcl,$(GRT_VARS))
+	$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/channel_split.tcl $(FLOW_DIR)/report.tcl,$(GRT_VARS))
 
 $(GRT_DB): $(BUILD)/grt/inputs.sha
 	THREADS=$(PLACE_THREADS) $(OPENROAD) $(FLOW_DIR)/grt.tcl 2>&1 | tee $(BUILD)/grt/grt.log

@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# a buffer at a channel's mouth for each net that would cross an SRAM
+source $::env(FLOW_DIR)/channel_split.tcl
+channel_split $::env(BUILD)/grt/channels.rpt
+detailed_placement
+
 # Metal2 carries the cells' pin access and Metal3 most short hops, so they
 # keep more room for detailed routing than the layers above.
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)

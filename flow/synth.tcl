@@ -20,6 +20,13 @@ yosys hierarchy -check -top $::env(DESIGN)
 # optimized.
 yosys setattr -set keep 1 t:sg13g2_*
 
+# Register arrays become flops before the memory passes can widen them. A
+# widened array (eight 32-bit counters as two 128-bit words) names its flops
+# after the wide words, which no RTL register matches.
+yosys proc
+yosys memory_collect
+yosys memory_map
+
 yosys synth -top $::env(DESIGN) -flatten -booth -noabc
 yosys opt_clean -purge
 

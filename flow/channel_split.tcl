@@ -1,0 +1,252 @@
+# Channel entry buffers.
+#
+# The SRAMs block Metal1 to Metal4, so no vertical layer crosses them, and a
+# channel between two stacked SRAMs opens on one side only. A net that joins
+# a channel to a pin in another channel of the same stack, or to a pin above
+# or below the stack, has to leave by the channel's mouth and go round the
+# stack. The global router's Steiner tree runs it straight across the SRAM
+# instead, and its maze search, bounded near the net, finds no way round, so
+# the net stays as overflow (R9: 178 nets, 2,779 of 3,119 overflows).
+#
+# For each such net and channel, a buffer at the channel's mouth takes the
+# pins inside the channel (or, where the driver is inside, the pins outside),
+# so that every part of the net lies on one side of the SRAMs. The buffers are
+# kept from being removed by repair.
+#
+# Sourced with the design loaded; writes $::env(BUILD)/$stage/channels.rpt.
+
+proc channel_split {report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
+  set halo $::env(MACRO_HALO)
+
+  # stacks: SRAMs whose x spans overlap, each sorted from south to north
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getName]]
+    }
+  }
+  set stacks {}
+  foreach box [lsort -real -index 1 $boxes] {
+    lassign $box x0 y0 x1 y1
+    set found -1
+    for {set i 0} {$i < [llength $stacks]} {incr i} {
+      lassign [lindex $stacks $i 0] sx0 - sx1
+      if {$x0 < $sx1 && $sx0 < $x1} { set found $i; break }
+    }
+    if {$found < 0} {
+      lappend stacks [list $box]
+    } else {
+      lset stacks $found [concat [lindex $stacks $found] [list $box]]
+    }
+  }
+
+  # channels: a gap with rows between two SRAMs of one stack
+  set channels {}
+  set min_gap [expr {2 * $halo + 5.0}]
+  foreach stack $stacks {
+    set shadow_x0 1e9
+    set shadow_x1 -1e9
+    foreach box $stack {
+      set shadow_x0 [expr {min($shadow_x0, [lindex $box 0])}]
+      set shadow_x1 [expr {max($shadow_x1, [lindex $box 2])}]
+    }
+    for {set i 1} {$i < [llength $stack]} {incr i} {
+      lassign [lindex $stack [expr {$i - 1}]] ax0 ay0 ax1 ay1 aname
+      lassign [lindex $stack $i] bx0 by0 bx1 by1 bname
+      if {$by0 - $ay1 < $min_gap} continue
+      set x0 [expr {max($ax0, $bx0)}]
+      set x1 [expr {min($ax1, $bx1)}]
+      set ymid [expr {($ay1 + $by0) / 2.0}]
+      # The buffers go in the channel's own rows at its open end, where they
+      # find free sites. Placed outside, the legalizer pushed some of them
+      # past the next SRAM, which the nets then crossed.
+      if {$core_ux - $x1 < 1.0} {
+        set mouth [list [expr {$x0 + $halo + 5.0}] $ymid]
+      } else {
+        set mouth [list [expr {$x1 - $halo - 5.0}] $ymid]
+      }
+      lappend channels [list "$aname/$bname" $x0 $ay1 $x1 $by0 $mouth $shadow_x0 $shadow_x1]
+    }
+  }
+
+  set rpt [open $report_file w]
+  puts $rpt "channels between stacked SRAMs (x0 y0 x1 y1, mouth), um"
+  foreach channel $channels {
+    lassign $channel name x0 y0 x1 y1 mouth
+    puts $rpt [format "  %-40s %8.2f %8.2f %8.2f %8.2f  mouth %.2f %.2f" $name $x0 $y0 $x1 $y1 {*}$mouth]
+  }
+  if {[llength $channels] == 0} {
+    close $rpt
+    utl::error FLW 20 "no SRAM channel found"
+  }
+
+  # channel index of a point, -1 outside; SRAM pins lie on the edge, so
+  # their points are taken a little into the channel
+  proc ::channel_at {channels x y} {
+    set i 0
+    foreach channel $channels {
+      lassign $channel - x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 - 1.0 && $y <= $y1 + 1.0} {
+        return $i
+      }
+      incr i
+    }
+    return -1
+  }
+
+  proc ::channel_blocked {channels c pins} {
+    lassign [lindex $channels $c] - - - - - - sx0 sx1
+    foreach pin $pins {
+      lassign $pin pc px
+      if {$pc != $c && ($pc >= 0 || ($px >= $sx0 && $px <= $sx1))} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  set buffer_master $::env(CHANNEL_BUFFER)
+  set buffers {}
+  set count 0
+  set clock_nets {}
+  set skipped {}
+  set nets {}
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type ne "SIGNAL" && $type ne "CLOCK"} continue
+    if {[$net isSpecial]} continue
+    lappend nets $net
+  }
+  foreach net $nets {
+    # pins: channel index, x, whether the pin drives, name
+    set pins {}
+    set driver_channel -2
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} continue
+      } else {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      set c [::channel_at $channels $x $y]
+      set drives [$iterm isOutputSignal]
+      if {$drives} { set driver_channel $c }
+      lappend pins [list $c $x $drives "[$inst getName]/[[$iterm getMTerm] getName]" $y]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set drives [expr {[$bterm getIoType] eq "INPUT"}]
+      if {$drives} { set driver_channel -1 }
+      lappend pins [list [::channel_at $channels $x $y] $x $drives port:[$bterm getName] $y]
+    }
+    set used {}
+    foreach pin $pins {
+      set c [lindex $pin 0]
+      if {$c >= 0 && [lsearch $used $c] < 0} { lappend used $c }
+    }
+    if {[llength $used] == 0} continue
+    # channels whose pins need a way round: another channel's pin, or a pin
+    # in the stack's shadow above or below it
+    set split {}
+    foreach c $used {
+      if {[::channel_blocked $channels $c $pins]} { lappend split $c }
+    }
+    if {[llength $split] == 0} continue
+    # a clock net gets a clock buffer, which adds its delay to the sinks in
+    # the channel
+    if {[$net getSigType] eq "CLOCK"} {
+      set master $::env(CHANNEL_CLOCK_BUFFER)
+      lappend clock_nets [$net getName]
+    } else {
+      set master $buffer_master
+    }
+    # channels with loads only first, the driver's channel last
+    set order {}
+    foreach c $split { if {$c != $driver_channel} { lappend order $c } }
+    if {[lsearch $split $driver_channel] >= 0} { lappend order $driver_channel }
+    set net_name [$net getName]
+    foreach c $order {
+      if {![::channel_blocked $channels $c $pins]} continue
+      set loads {}
+      set port_load 0
+      foreach pin $pins {
+        lassign $pin pc - drives name
+        if {$drives} continue
+        if {($c == $driver_channel) != ($pc == $c)} {
+          if {[string match port:* $name]} { set port_load 1 } else { lappend loads $name }
+        }
+      }
+      if {$port_load || [llength $loads] == 0} {
+        lappend skipped "$net_name ([lindex $channels $c 0])"
+        continue
+      }
+      # pins by their names without the escapes, the net through its first load
+      set load_pins [get_pins [lmap name $loads {string map {\\ {}} $name}]]
+      if {[llength $load_pins] != [llength $loads]} {
+        utl::error FLW 21 "found [llength $load_pins] of the [llength $loads] loads of $net_name"
+      }
+      set sta_net [get_nets -of_objects [lindex $load_pins 0]]
+      set buffer_name chan_buf_$count
+      # at the mouth, level with the net's pins in the channel, so that the
+      # buffers spread over the mouth's rows
+      lassign [lindex $channels $c] - - y0 - y1 mouth
+      set level 0.0
+      set inside 0
+      foreach pin $pins {
+        if {[lindex $pin 0] == $c} {
+          set level [expr {$level + [lindex $pin 4]}]
+          incr inside
+        }
+      }
+      set level [expr {min(max($level / $inside, $y0 + $halo + 2.0), $y1 - $halo - 2.0)}]
+      set location [list [lindex $mouth 0] $level]
+      insert_buffer -buffer_cell $master -net $sta_net -load_pins $load_pins \
+        -location $location -buffer_name $buffer_name -net_name chan_net_$count
+      # insert_buffer adds a number to the names it is given, so the buffer
+      # is found again as the new driver of the first load
+      set new_net [get_nets -of_objects [lindex $load_pins 0]]
+      set buffer [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+      if {[llength $buffer] != 1 || ![string match $buffer_name* [get_full_name $buffer]]} {
+        utl::error FLW 22 "no channel buffer drives the loads of $net_name"
+      }
+      set buffer_name [get_full_name $buffer]
+      lappend buffers $buffer
+      if {[$net getSigType] eq "CLOCK"} {
+        [sta::sta_to_db_net $new_net] setSigType CLOCK
+      }
+      incr count
+      # the driver side of the net keeps its name, with the buffer's input
+      # as a pin in the channel
+      set moved {}
+      foreach pin $pins {
+        lassign $pin pc - drives name
+        if {$drives || !(($c == $driver_channel) != ($pc == $c))} { lappend moved $pin }
+      }
+      lassign $location mx my
+      set pins [concat $moved [list [list $c $mx 0 $buffer_name/A $my]]]
+    }
+  }
+  # kept from repair only now, since a buffer can take later loads
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+  puts $rpt "channel entry buffers $count ($buffer_master)"
+  puts $rpt "of them on clock nets ($::env(CHANNEL_CLOCK_BUFFER)): [llength $clock_nets]"
+  foreach name $clock_nets { puts $rpt "  $name" }
+  puts $rpt "nets left as they are (a port load or no load): [llength $skipped]"
+  foreach name $skipped { puts $rpt "  $name" }
+  close $rpt
+  return $count
+}
