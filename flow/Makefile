@@ -25,7 +25,7 @@ VIEW_VARS := TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM_LEFS SRAM_SLOW_LIBS SRAM_F
 FLOORPLAN_VARS := $(VIEW_VARS) CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO RING_CHANNEL COEF_CHANNEL \
   TAPS_CHANNEL SOUTH_PIN_REACH PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 PDN_VARS := $(VIEW_VARS) RAIL_WIDTH STRAP5_WIDTH STRAP5_ROWS TOP1_WIDTH TOP1_PITCH SRAM_STRAP5_WIDTH SRAM_STRAP5_PITCH SRAM_MASTERS MACRO_HALO
-PLACE_VARS := $(VIEW_VARS) PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCAN_CHAINS SCAN_BALANCE SCAN_COLUMN LOCKUP_CELL
+PLACE_VARS := $(VIEW_VARS) MACRO_HALO PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCAN_CHAINS SCAN_BALANCE SCAN_COLUMN LOCKUP_CELL
 CTS_VARS := $(VIEW_VARS) TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUF_DISTANCE BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES SETUP_REPAIR_MOVES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
 GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER CHANNEL_CLOCK_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
@@ -76,7 +76,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 	@cat $(BUILD)/synth/summary.rpt
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl,$(FLOORPLAN_VARS))
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/channel_attach.tcl,$(FLOORPLAN_VARS))
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
 	$(OPENROAD) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
@@ -89,7 +89,7 @@ $(PDN_DB): $(BUILD)/pdn/inputs.sha
 	$(OPENROAD) $(FLOW_DIR)/pdn.tcl 2>&1 | tee $(BUILD)/pdn/pdn.log
 
 $(BUILD)/place/global.sha: $(PDN_DB) FORCE
-	$(call stamp,$(PDN_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl,$(PLACE_VARS))
+	$(call stamp,$(PDN_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/channel_attach.tcl,$(PLACE_VARS))
 
 $(GLOBAL_DB): $(BUILD)/place/global.sha
 	THREADS=$(PLACE_THREADS) $(OPENROAD) $(FLOW_DIR)/global_place.tcl 2>&1 | tee $(BUILD)/place/global_place.log
@@ -109,7 +109,7 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha
 	@head -3 $(BUILD)/cts/timing.rpt
 
 $(BUILD)/grt/inputs.sha: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/channel_split.tcl $(FLOW_DIR)/report.tcl,$(GRT_VARS))
+	$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/channel_split.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/report.tcl,$(GRT_VARS))
 
 $(GRT_DB): $(BUILD)/grt/inputs.sha
 	THREADS=$(PLACE_THREADS) $(OPENROAD) $(FLOW_DIR)/grt.tcl 2>&1 | tee $(BUILD)/grt/grt.log

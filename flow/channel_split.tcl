@@ -8,70 +8,31 @@
 # instead, and its maze search, bounded near the net, finds no way round, so
 # the net stays as overflow (R9: 178 nets, 2,779 of 3,119 overflows).
 #
-# For each such net and channel, a buffer at the channel's mouth takes the
+# For each such net and channel, a buffer at the channel's open end takes the
 # pins inside the channel (or, where the driver is inside, the pins outside),
-# so that every part of the net lies on one side of the SRAMs. The buffers are
-# kept from being removed by repair.
-#
-# Sourced with the design loaded; writes $::env(BUILD)/$stage/channels.rpt.
+# so that every part of the net can reach the others round the stack. The
+# buffers are kept from being removed by repair.
+
+source $::env(FLOW_DIR)/channels.tcl
 
 proc channel_split {report_file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
   set halo $::env(MACRO_HALO)
 
-  # stacks: SRAMs whose x spans overlap, each sorted from south to north
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getName]]
-    }
-  }
-  set stacks {}
-  foreach box [lsort -real -index 1 $boxes] {
-    lassign $box x0 y0 x1 y1
-    set found -1
-    for {set i 0} {$i < [llength $stacks]} {incr i} {
-      lassign [lindex $stacks $i 0] sx0 - sx1
-      if {$x0 < $sx1 && $sx0 < $x1} { set found $i; break }
-    }
-    if {$found < 0} {
-      lappend stacks [list $box]
-    } else {
-      lset stacks $found [concat [lindex $stacks $found] [list $box]]
-    }
-  }
-
-  # channels: a gap with rows between two SRAMs of one stack
+  # The buffers go in the channel's own rows at its open end, where they
+  # find free sites. Placed outside, the legalizer pushed some of them past
+  # the next SRAM, which the nets then crossed.
   set channels {}
-  set min_gap [expr {2 * $halo + 5.0}]
-  foreach stack $stacks {
-    set shadow_x0 1e9
-    set shadow_x1 -1e9
-    foreach box $stack {
-      set shadow_x0 [expr {min($shadow_x0, [lindex $box 0])}]
-      set shadow_x1 [expr {max($shadow_x1, [lindex $box 2])}]
+  foreach channel [sram_channels] {
+    lassign $channel name x0 y0 x1 y1 open shadow_x0 shadow_x1
+    set ymid [expr {($y0 + $y1) / 2.0}]
+    if {$open eq "west"} {
+      set mouth [list [expr {$x0 + $halo + 5.0}] $ymid]
+    } else {
+      set mouth [list [expr {$x1 - $halo - 5.0}] $ymid]
     }
-    for {set i 1} {$i < [llength $stack]} {incr i} {
-      lassign [lindex $stack [expr {$i - 1}]] ax0 ay0 ax1 ay1 aname
-      lassign [lindex $stack $i] bx0 by0 bx1 by1 bname
-      if {$by0 - $ay1 < $min_gap} continue
-      set x0 [expr {max($ax0, $bx0)}]
-      set x1 [expr {min($ax1, $bx1)}]
-      set ymid [expr {($ay1 + $by0) / 2.0}]
-      # The buffers go in the channel's own rows at its open end, where they
-      # find free sites. Placed outside, the legalizer pushed some of them
-      # past the next SRAM, which the nets then crossed.
-      if {$core_ux - $x1 < 1.0} {
-        set mouth [list [expr {$x0 + $halo + 5.0}] $ymid]
-      } else {
-        set mouth [list [expr {$x1 - $halo - 5.0}] $ymid]
-      }
-      lappend channels [list "$aname/$bname" $x0 $ay1 $x1 $by0 $mouth $shadow_x0 $shadow_x1]
-    }
+    lappend channels [list $name $x0 $y0 $x1 $y1 $mouth $shadow_x0 $shadow_x1]
   }
 
   set rpt [open $report_file w]

@@ -151,6 +151,10 @@ foreach inst [concat $rings $coefs $taps] {
     [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
 }
 
+# no general logic in the channels between stacked SRAMs
+source $::env(FLOW_DIR)/channel_attach.tcl
+channel_blockages
+
 # SRAMs inside the core, on the grid and clear of each other
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set placed [concat $rings $coefs $taps]

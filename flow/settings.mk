@@ -42,9 +42,13 @@ CORE_UTILIZATION := 0.52
 CORE_ASPECT := 1.3
 CORE_MARGIN := 11.34
 MACRO_HALO := 10
-RING_CHANNEL := 70
-COEF_CHANNEL := 60
-TAPS_CHANNEL := 60
+# Channel heights follow the nets that leave each channel by its open end:
+# about 190 for a ring pair, 400 for the coefficient pair (DIN, DOUT and BM
+# of both) and 200 for a tap SRAM, at about 2.5 nets an um on Metal3 and
+# Metal5 at 70%.
+RING_CHANNEL := 90
+COEF_CHANNEL := 160
+TAPS_CHANNEL := 90
 SOUTH_PIN_REACH := 60
 PIN_LAYER_HORIZONTAL := Metal3
 PIN_LAYER_VERTICAL := Metal4

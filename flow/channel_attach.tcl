@@ -1,0 +1,130 @@
+# SRAM interface cells at their pins
+#
+# The channels between stacked SRAMs carry soft blockages, so that global
+# placement puts no general logic there: the placer counts wires straight
+# across the SRAMs, and logic in a channel drew nets that can only leave by
+# the channel's open end. The flops that take DOUT and the ties of the SRAM
+# inputs belong at their pins, so they are put there, legal and fixed, before
+# global placement, and released after it.
+
+source $::env(FLOW_DIR)/channels.tcl
+
+proc channel_attach {report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set channels [sram_channels]
+  set ::attached_cells {}
+
+  # free rows in the channels, as lists of occupied spans
+  array set rows {}
+  set row_list {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    foreach channel $channels {
+      lassign $channel - x0 y0 x1 y1
+      if {$y >= $y0 * $dbu && [$box yMax] <= $y1 * $dbu} {
+        lappend row_list $row
+        set rows($row) {}
+      }
+    }
+  }
+  if {[llength $row_list] == 0} {
+    utl::error FLW 30 "no rows in the SRAM channels"
+  }
+  set site [[lindex $row_list 0] getSite]
+  set site_width [$site getWidth]
+
+  # cells to attach: DOUT loads and the ties of SRAM inputs
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lassign [$iterm getAvgXY] ok px py
+      if {!$ok} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+        set master [[$cell getMaster] getName]
+        if {[$iterm isOutputSignal] && [string match *df* $master] && [[$other getMTerm] getName] eq "D"} {
+          lappend cells [list $cell $px $py]
+        } elseif {[$iterm isInputSignal] && [string match sg13g2_tie* $master]} {
+          lappend cells [list $cell $px $py]
+        }
+      }
+    }
+  }
+
+  set placed 0
+  set far 0
+  foreach entry $cells {
+    lassign $entry cell px py
+    if {[$cell getPlacementStatus] eq "FIRM"} continue
+    set width [[$cell getMaster] getWidth]
+    set best {}
+    foreach row $row_list {
+      set box [$row getBBox]
+      if {$px < [$box xMin] || $px > [$box xMax]} continue
+      set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+      # nearest free span of the cell's width in this row, on the site grid
+      set origin [$box xMin]
+      set x [expr {$origin + (($px - $width / 2 - $origin) / $site_width) * $site_width}]
+      set x [expr {max($origin, min($x, [$box xMax] - $width))}]
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set cx [expr {$x + $step * $width}]
+        set cx [expr {$origin + (($cx - $origin) / $site_width) * $site_width}]
+        if {$cx < $origin || $cx + $width > [$box xMax]} continue
+        set clash 0
+        foreach span $rows($row) {
+          lassign $span sx0 sx1
+          if {$cx < $sx1 && $sx0 < $cx + $width} { set clash 1; break }
+        }
+        if {!$clash} {
+          set cost [expr {$dy + abs($cx + $width / 2 - $px)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row $cx]
+          }
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      incr far
+      continue
+    }
+    lassign $best cost row cx
+    lappend rows($row) [list $cx [expr {$cx + $width}]]
+    $cell setOrient [$row getOrient]
+    $cell setLocation $cx [[$row getBBox] yMin]
+    $cell setPlacementStatus FIRM
+    lappend ::attached_cells $cell
+    incr placed
+  }
+
+  set rpt [open $report_file w]
+  puts $rpt "SRAM interface cells placed at their pins: $placed"
+  puts $rpt "left to the placer (no free site near the pin): $far"
+  close $rpt
+  return $placed
+}
+
+proc channel_release {} {
+  foreach cell $::attached_cells {
+    $cell setPlacementStatus PLACED
+  }
+}
+
+# soft blockages over the channels' rows
+proc channel_blockages {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach channel [sram_channels] {
+    lassign $channel - x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+  }
+}
