@@ -16,24 +16,25 @@ proc channel_attach {report_file} {
   set channels [sram_channels]
   set ::attached_cells {}
 
-  # free rows in the channels, as lists of occupied spans
+  # free rows of each channel, as lists of occupied spans
   array set rows {}
-  set row_list {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [$box yMin]
-    foreach channel $channels {
-      lassign $channel - x0 y0 x1 y1
-      if {$y >= $y0 * $dbu && [$box yMax] <= $y1 * $dbu} {
+  set channel_rows {}
+  foreach channel $channels {
+    lassign $channel - x0 y0 x1 y1
+    set row_list {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= $y0 * $dbu && [$box yMax] <= $y1 * $dbu} {
         lappend row_list $row
         set rows($row) {}
       }
     }
+    if {[llength $row_list] == 0} {
+      utl::error FLW 30 "no rows in the SRAM channel [lindex $channel 0]"
+    }
+    lappend channel_rows $row_list
   }
-  if {[llength $row_list] == 0} {
-    utl::error FLW 30 "no rows in the SRAM channels"
-  }
-  set site [[lindex $row_list 0] getSite]
+  set site [[lindex $channel_rows 0 0] getSite]
   set site_width [$site getWidth]
 
   # cells to attach: DOUT loads and the ties of SRAM inputs
@@ -63,6 +64,17 @@ proc channel_attach {report_file} {
   foreach entry $cells {
     lassign $entry cell px py
     if {[$cell getPlacementStatus] eq "FIRM"} continue
+    # only a pin on a channel's edge; the other pins face open rows
+    set row_list {}
+    set index 0
+    foreach channel $channels {
+      lassign $channel - x0 y0 x1 y1
+      if {$px >= $x0 * $dbu && $px <= $x1 * $dbu && $py >= ($y0 - 1.0) * $dbu && $py <= ($y1 + 1.0) * $dbu} {
+        set row_list [lindex $channel_rows $index]
+      }
+      incr index
+    }
+    if {[llength $row_list] == 0} continue
     set width [[$cell getMaster] getWidth]
     set best {}
     foreach row $row_list {
