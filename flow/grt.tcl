@@ -45,8 +45,8 @@ if {$::env(GRT_REPAIR)} {
 }
 
 # With overflow left, the router's incremental pass after each round of
-# diodes searched the congested nets for over half an hour, so antenna repair
-# can be left out (ANTENNA_ITERATIONS 0) until the overflow is gone.
+# diodes searched the congested nets for over half an hour (R7), so
+# ANTENNA_ITERATIONS 0 leaves antenna repair out of such a run.
 if {$::env(ANTENNA_ITERATIONS) > 0} {
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
 }

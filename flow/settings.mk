@@ -104,15 +104,14 @@ ROUTE_THREADS := 12
 GRT_ADJUST_METAL2 := 0.35
 GRT_ADJUST_METAL3 := 0.3
 GRT_ADJUST_UPPER := 0.1
-# Overflow stays over the SRAM stacks (signoff/pending), so the routes are
-# kept with it rather than stopping the flow, and antenna repair, which
-# stalls in the router's incremental pass while overflow is left, is out.
+# The routes are kept with any overflow rather than stopping the flow, so
+# that a congested run still reaches the router and its report.
 GRT_ALLOW_CONGESTION := 1
-GRT_ITERATIONS := 10
+GRT_ITERATIONS := 30
 GRT_REPAIR := 1
 GRT_REPAIR_ITERATIONS := 300
 ANTENNA_CELL := sg13g2_antennanp
-ANTENNA_ITERATIONS := 0
+ANTENNA_ITERATIONS := 3
 ANTENNA_MARGIN := 30
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 DRT_END_ITER := 64
