@@ -203,6 +203,7 @@ proc channel_split {report_file} {
   foreach buffer $buffers {
     set_dont_touch $buffer
   }
+  set ::channel_buffers $buffers
   puts $rpt "channel entry buffers $count ($buffer_master)"
   puts $rpt "of them on clock nets ($::env(CHANNEL_CLOCK_BUFFER)): [llength $clock_nets]"
   foreach name $clock_nets { puts $rpt "  $name" }

@@ -35,7 +35,12 @@ if {$::env(GRT_REPAIR)} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -sequence $::env(SETUP_REPAIR_MOVES) -skip_last_gasp -repair_tns 0 -max_iterations $::env(GRT_REPAIR_ITERATIONS)
-  # Hold repair sees the shift paths too, with the scan enable released.
+  # Hold repair only adds buffers, and it stops on a net whose load it may
+  # not touch, so the channel buffers are free for it. It sees the shift
+  # paths too, with the scan enable released.
+  foreach buffer $::channel_buffers {
+    unset_dont_touch $buffer
+  }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
   set_case_analysis 0 [get_ports scan_en]
