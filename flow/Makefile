@@ -14,7 +14,7 @@ export PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCA
 export TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
 export CHANNEL_BUFFER CHANNEL_CLOCK_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS DRT_END_ITER
-export EXTRACTION_RULES GDS_FILES
+export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES = $(SDC) $(wildcard $(dir $(SDC))*.tcl)
@@ -31,6 +31,7 @@ CTS_VARS := $(VIEW_VARS) TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS CTS_ROOT_BUF CTS_
 GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER CHANNEL_CLOCK_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
   SETUP_REPAIR_MOVES HOLD_MARGIN
 ROUTE_VARS := $(VIEW_VARS) FILL_CELLS DRT_END_ITER
+ECO_VARS := $(VIEW_VARS) EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER
 FINAL_VARS := $(VIEW_VARS) EXTRACTION_RULES WORST_PATHS IMAGE_RESOLUTION
 
 # A stage's stamp is rewritten only when the content of its inputs or the
@@ -50,10 +51,11 @@ PLACE_DB := $(BUILD)/place/$(DESIGN).odb
 CTS_DB := $(BUILD)/cts/$(DESIGN).odb
 GRT_DB := $(BUILD)/grt/$(DESIGN).odb
 ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
+ECO_DB := $(BUILD)/eco/$(DESIGN).odb
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: synth floorplan pdn global_place place cts grt route final gds check_placed FORCE
+.PHONY: synth floorplan pdn global_place place cts grt route eco final gds check_placed FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -63,6 +65,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -121,8 +124,14 @@ $(BUILD)/route/inputs.sha: $(GRT_DB) FORCE
 $(ROUTE_DB): $(BUILD)/route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
-$(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl,$(FINAL_VARS))
+$(BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report.tcl,$(ECO_VARS))
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+
+$(BUILD)/final/inputs.sha: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl,$(FINAL_VARS))
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha
 	THREADS=$(PLACE_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/final/final.log

@@ -1,7 +1,7 @@
 # Final database, netlist, extracted timing and the layout picture
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/report.tcl
-read_db $::env(BUILD)/route/$::env(DESIGN).odb
+read_db $::env(BUILD)/eco/$::env(DESIGN).odb
 design_settings
 
 check_antennas -report_file $::env(BUILD)/final/antenna.rpt

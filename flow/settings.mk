@@ -116,6 +116,10 @@ ANTENNA_MARGIN := 30
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 DRT_END_ITER := 64
 
+# ECO on the routed database (flow/eco.tcl); 0 passes the database on
+ECO_REPAIR := 0
+ECO_REPAIR_ITERATIONS := 100
+
 # final database, extraction and stream
 EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
