@@ -41,7 +41,7 @@
     {"port": "clk_core", "period_ns": 7.299, "target_ns": 7.299},
     {"port": "clk_axi", "period_ns": 14.598, "target_ns": 14.598},
     {"port": "clk_adc", "period_ns": 9.765, "target_ns": 9.765},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [

@@ -301,6 +301,17 @@ def reset_run(name, ts_base, seed, layout):
     return case
 
 
+def reset_axi():
+    case = reset_run("reset_axi", 0x00654321, 22, ((5, False, 2), (9, True, 2)))
+    # Bin 15 lies above the DOCSIS band, but in the real split it is the bin (with bin 1) whose
+    # partner comes from the bottom of the partner stack, with Z_9 just above it. Beside a burst on
+    # bin 9, a stack that pops one place short shows as interference from bin 9. On bin 15 alone it
+    # is only a gain error, which the equalizer trains out.
+    case.configure(2, 15)
+    case.burst(2, 170, 120, 36, 2)
+    return case
+
+
 def axi_windows():
     case = Case("axi_windows", ts_base=0x0051F2A0, seed=13)
     layout = ((4, False, 2), (7, True, 1), (10, False, 2))
@@ -404,7 +415,7 @@ def all_cases():
     return [
         workload(),
         reset_run("reset_core", 0x00123456, 21, ((4, False, 2), (7, True, 1), (10, False, 0), (12, False, 2))),
-        reset_run("reset_axi", 0x00654321, 22, ((5, False, 2), (9, True, 2))),
+        reset_axi(),
         reset_run("reset_adc", 0x00777777, 23, ((3, False, 2), (6, False, 1))),
         axi_windows(),
         grants(),

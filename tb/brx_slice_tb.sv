@@ -28,6 +28,10 @@ module brx_slice_tb;
   localparam int STALL_CYCLES = 500;
   localparam int DRAIN_CYCLES = 3000;
   localparam int QUEUE_DEPTH = 8;
+  localparam int SHORT_CHANNEL = 3;
+  localparam int SHORT_SPACING_TICKS = 57;
+  localparam int SCAN_FLUSH_CYCLES = 4096;
+  localparam real SCAN_PERIOD_NS = 40.0;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -89,12 +93,15 @@ module brx_slice_tb;
   logic        mac_grant_valid = 1'b0;
   logic [63:0] mac_grant_desc = '0;
 
-  // one grant offered by a run itself, outside the case's grants
+  // grants offered by a run itself, outside the case's grants, on a channel with no case burst to
+  // come; the run judges their start words
+  localparam int MAX_PROBES = 32;
   logic        probe_offer = 1'b0;
   logic [63:0] probe_desc = '0;
   int          probe_channel = -1;
-  logic [31:0] probe_start = '0;
-  bit          probe_seen = 1'b0;
+  logic [31:0] probe_starts [MAX_PROBES];
+  int          probe_started = 0;
+  int          probe_ended = 0;
   int          probe_taken = 0;
   logic        mac_grant_ready;
   logic [31:0] mac_ts_value = '0;
@@ -261,6 +268,10 @@ module brx_slice_tb;
   string       late_failure;
   int          symbol_errors;
   int          word_errors;
+
+  // one-symbol grants of the axi_windows run
+  int          short_count;
+  int          short_modem;
 
   // AXI bookkeeping
   int          reads_outstanding;
@@ -533,11 +544,19 @@ module brx_slice_tb;
     channel = word[29:27];
     words_epoch = words_epoch + 1;
 
-    // the run's own grant: only its start word is judged
+    // the run's own grants: their start words are judged by the run
     if (channel == probe_channel) begin
-      if (word[31:30] == 2'b01 && !probe_seen) begin
-        probe_start = word;
-        probe_seen = 1'b1;
+      if (word[31:30] == WORD_START) begin
+        if (probe_started < MAX_PROBES) begin
+          probe_starts[probe_started] = word;
+        end
+        probe_started = probe_started + 1;
+      end
+      if (word[31:30] == WORD_END) begin
+        if (word[23]) begin
+          skipped_epoch = skipped_epoch + 1;
+        end
+        probe_ended = probe_ended + 1;
       end
       return;
     end
@@ -727,6 +746,9 @@ module brx_slice_tb;
       axi_held_b = 1'b0;
       if (checks_on && axi_reset_cycles > 3 && (s_axi_rvalid || s_axi_bvalid)) begin
         fail("AXI response valid during the clk_axi reset");
+      end
+      if (checks_on && axi_reset_cycles > 3 && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        fail($sformatf("AXI port ready during the clk_axi reset (awready %b, wready %b, arready %b)", s_axi_awready, s_axi_wready, s_axi_arready));
       end
     end else begin
       axi_reset_cycles = 0;
@@ -1036,12 +1058,12 @@ module brx_slice_tb;
     return best;
   endfunction
 
-  function automatic int unused_modem();
+  function automatic int unused_modem(input int below = 256);
     int modem;
     int grant;
     bit used;
 
-    for (modem = 255; modem >= 0; modem--) begin
+    for (modem = below - 1; modem >= 0; modem--) begin
       used = 1'b0;
       for (grant = 0; grant < grant_count; grant++) begin
         if (int'(grant_lines[grant][55:48]) == modem) begin
@@ -1054,6 +1076,15 @@ module brx_slice_tb;
     end
     return -1;
   endfunction
+
+  // main tap 1.0 and the rest zero, as setup.hex writes a new modem's entry
+  task automatic write_new_entry(input int modem);
+    int word;
+
+    for (word = 0; word < 6; word++) begin
+      write_checked(16'(taps_address(modem, word)), word == 0 ? 32'd1024 : 32'd0, 4'hF);
+    end
+  endtask
 
   task automatic read_entry(input int modem, output logic [191:0] entry);
     int word;
@@ -1391,6 +1422,9 @@ module brx_slice_tb;
     if (test_name == "workload") begin
       report_throughput();
     end
+    if (test_name == "axi_windows") begin
+      check_short_grants();
+    end
     if (test_name == "grants" && queue_full_seen == 0) begin
       fail("the grant queue was never seen full");
     end
@@ -1399,6 +1433,9 @@ module brx_slice_tb;
     end
     if (late_failure != "") begin
       fail(late_failure);
+    end
+    if (test_name == "neighbours") begin
+      check_scan_out();
     end
     if (!failed) begin
       $display("BENCH PASS");
@@ -1569,6 +1606,164 @@ module brx_slice_tb;
     if (data[3:0] != 4'd0) begin
       late_failure = $sformatf("regional clocks still on in the idle stretch (STATUS %08h)", data);
     end
+
+    check_wake();
+  endtask
+
+  // Wake-up after the idle stretch. Since the bank stopped, the FIFO has held the 17 pairs that
+  // followed its last frame (16 in the store and one in the read register), and every later pair
+  // was dropped. By now the ADC sends zeros. A grant of one symbol opens the bank region, and a
+  // frame captured soon after the wake must hold those 34 samples and then zeros.
+  task automatic check_wake();
+    localparam int WAKE_POLLS = 400;
+    localparam int WAKE_DELAY_TICKS = 40;
+    localparam int WAKE_REARM_CYCLES = 60;
+    int modem;
+    int pass;
+    int polls;
+    int index;
+    int branch;
+    int cycle;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] captured [32];
+
+    while (!bursts_done() || sample_index < sample_count + 64) begin
+      @(posedge clk_core);
+    end
+    for (index = 0; index < 64; index++) begin
+      if (coef_known[64 * coef_set + index] != 4'hF) begin
+        fail("case error: setup.hex does not write the whole working coefficient set");
+      end
+    end
+    read_checked(REG_STATUS, data);
+    if (data[0]) begin
+      fail($sformatf("bank clock on before the wake-up test (STATUS %08h)", data));
+    end
+
+    modem = unused_modem();
+    if (modem < 0) begin
+      fail("no unused modem index for the wake-up grant");
+    end
+    write_new_entry(modem);
+    probe_channel = 0;
+    write_checked(REG_SNAP_CTRL, 32'd1, 4'hF);
+    past_edge();
+    probe_desc = {3'b000, 2'd0, 3'd0, 8'(modem), 16'd1, mac_ts_value + 32'(lead_ticks + WAKE_DELAY_TICKS)};
+    probe_offer = 1'b1;
+
+    // The first capture is the first frame after the wake. Arming again 60 cycles after it is done
+    // catches frame 7 or so, whose tap columns reach back past the last stale sample; frames 3 to
+    // 10 would all serve.
+    for (pass = 0; pass < 2; pass++) begin
+      polls = 0;
+      do begin
+        read_checked(REG_SNAP_CTRL, data);
+        polls = polls + 1;
+        if (polls > WAKE_POLLS) begin
+          fail("SNAP_CTRL never reported done after the wake-up grant");
+        end
+      end while (!data[1]);
+      if (pass == 0) begin
+        wait_core_cycles(WAKE_REARM_CYCLES);
+        write_checked(REG_SNAP_CTRL, 32'd1, 4'hF);
+      end
+    end
+    for (branch = 0; branch < 32; branch++) begin
+      read_checked(16'(REG_SNAP_DATA + 4 * branch), captured[branch]);
+    end
+    judge_wake_snapshot(captured);
+
+    // the grant has no payload, so its start word leaves with its end word
+    for (cycle = 0; cycle < 20000 && probe_ended == 0; cycle++) begin
+      @(posedge clk_core);
+    end
+    expected = {WORD_START, 3'd0, 2'd0, 1'b0, 8'(modem), 16'd0};
+    if (probe_started != 1 || probe_ended != 1) begin
+      fail($sformatf("wake-up grant of one symbol gave %0d start and %0d end words", probe_started, probe_ended));
+    end
+    if (probe_starts[0] != expected) begin
+      fail($sformatf("wake-up grant of one symbol: start word %08h, expected %08h", probe_starts[0], expected));
+    end
+  endtask
+
+  // Branch output of a frame whose newest sample is pin sample `newest`, with every sample after
+  // `last` zero. Pin sample n is adc.hex line n, and zero past the end of the case.
+  function automatic int wake_branch(input int newest, input int last, input int branch);
+    int tap;
+    int sample;
+    int coefficient;
+    int value;
+    int sum;
+    logic [31:0] word;
+
+    sum = 0;
+    for (tap = 0; tap < 4; tap++) begin
+      sample = newest - branch - 32 * tap;
+      word = coef_shadow[2 * (32 * coef_set + branch) + tap / 2];
+      coefficient = (tap % 2 == 1) ? $signed(word[31:16]) : $signed(word[15:0]);
+      value = (sample >= 0 && sample <= last && sample < sample_count) ? $signed(adc_samples[sample]) : 0;
+      sum = sum + coefficient * value;
+    end
+    return (sum + 2048) >>> 12;
+  endfunction
+
+  // The bench does not know where the bank stopped, so it tries every stop in reach of the idle
+  // stretch and frames 3 to 10 after the wake (frames 1 and 2 hold stale samples only, and from
+  // frame 11 on only zeros), once with 17 stale pairs and once with 16.
+  task automatic judge_wake_snapshot(input logic [31:0] captured [32]);
+    int held;
+    int newest;
+    int frame;
+    int branch;
+    int first_newest;
+    int found [2];
+    int found_frame [2];
+    bit same;
+    bit zero;
+
+    zero = 1'b1;
+    for (branch = 0; branch < 32; branch++) begin
+      if (captured[branch] != 32'd0) begin
+        zero = 1'b0;
+      end
+    end
+    if (zero) begin
+      fail("the frame captured after the wake is all zero, so it came more than ten frames after the wake");
+    end
+
+    first_newest = (idle_first - 2048) | 1;
+    for (held = 0; held < 2; held++) begin
+      found[held] = 0;
+      found_frame[held] = 0;
+      for (newest = first_newest; newest < sample_count + 160; newest += 2) begin
+        for (frame = 3; frame <= 10; frame++) begin
+          same = 1'b1;
+          for (branch = 0; branch < 32 && same; branch++) begin
+            if (captured[branch] != 32'(wake_branch(newest, newest - 16 * frame + 2 * (17 - held), branch))) begin
+              same = 1'b0;
+            end
+          end
+          if (same) begin
+            found[held] = found[held] + 1;
+            found_frame[held] = frame;
+          end
+        end
+      end
+    end
+
+    if (found[0] > 0 && found[1] > 0) begin
+      fail($sformatf("frame %0d after the wake fits both 17 and 16 stale pairs in the FIFO, so it cannot tell them apart", found_frame[0]));
+    end
+    if (found[1] > 0) begin
+      fail($sformatf("frame %0d after the wake shows 16 stale pairs from the FIFO, expected 17 (two frames and one pair)", found_frame[1]));
+    end
+    if (found[0] == 0) begin
+      fail("the frame captured after the wake fits no stop of the bank with 17 stale pairs and zeros after them");
+    end
+    if (!failed) begin
+      $display("frame %0d after the wake holds the 17 stale pairs and then zeros", found_frame[0]);
+    end
   endtask
 
   // MAC stall in the middle of the full load
@@ -1714,6 +1909,19 @@ module brx_slice_tb;
     logic [1:0] response;
     logic [15:0] address;
 
+    // one-symbol grants on the spare channel, alongside the rest of this run
+    if (burst_count[SHORT_CHANNEL] > 0) begin
+      fail($sformatf("case error: the axi_windows case uses channel %0d, which the run needs for its own grants", SHORT_CHANNEL));
+    end
+    // the highest unused index is the spare entry of the window test below
+    short_modem = unused_modem(unused_modem());
+    write_new_entry(short_modem);
+    probe_channel = SHORT_CHANNEL;
+    write_checked(REG_CHAN_CFG + 16'(4 * SHORT_CHANNEL), 32'h0000_00D1, 4'hF);
+    fork
+      short_grant_source();
+    join_none
+
     wait_bursts_started();
 
     // The entry of a running burst still holds its initial taps, and an AXI write to it must be
@@ -1792,6 +2000,111 @@ module brx_slice_tb;
     end
   endtask
 
+  // One-symbol grants on the spare channel while every burst of the case decides payload. Such a
+  // burst has no payload, so its start word is built at its end beat, and it must still carry its
+  // own modem and modulation. The grants are 57 ticks apart, so that their ends fall at all eight
+  // phases of a symbol and a frame. Closer than about 50 ticks, one-symbol bursts are lost without
+  // a word (see the bench integration record, "Short bursts lost"), which this run leaves alone.
+  task automatic short_grant_source();
+    int grant;
+    int symbol_ticks;
+    int start;
+    int first;
+    int last;
+    int index;
+
+    first = 0;
+    last = 32'h7FFF_FFFF;
+    for (grant = 0; grant < grant_count; grant++) begin
+      if (grant_burst[grant] >= 0) begin
+        symbol_ticks = channel_narrow[grant_channel[grant]] ? 8 : 4;
+        start = relative_ticks(grant_lines[grant][31:0]);
+        if (start + symbol_ticks * preamble_length > first) begin
+          first = start + symbol_ticks * preamble_length;
+        end
+        if (start + symbol_ticks * int'(grant_lines[grant][47:32]) < last) begin
+          last = start + symbol_ticks * int'(grant_lines[grant][47:32]);
+        end
+      end
+    end
+    short_count = (last - first) / SHORT_SPACING_TICKS;
+    if (short_count > MAX_PROBES) begin
+      short_count = MAX_PROBES;
+    end
+    if (short_count < 8) begin
+      fail($sformatf("the bursts of the case overlap for %0d ticks only, too short for the one-symbol grants", last - first));
+    end
+
+    for (index = 0; index < short_count; index++) begin
+      start = first + SHORT_SPACING_TICKS / 2 + SHORT_SPACING_TICKS * index;
+      while (relative_ticks(mac_ts_value) < start - lead_ticks - 20) begin
+        @(posedge clk_core);
+      end
+      past_edge();
+      probe_desc = {3'b000, 2'(index % 3), 3'(SHORT_CHANNEL), 8'(short_modem), 16'd1, ts_base + 32'(start)};
+      probe_offer = 1'b1;
+      while (probe_offer) begin
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  task automatic check_short_grants();
+    int index;
+    logic [31:0] expected;
+
+    if (probe_started != short_count || probe_ended != short_count) begin
+      fail($sformatf("%0d one-symbol grants gave %0d start and %0d end words", short_count, probe_started, probe_ended));
+    end
+    for (index = 0; index < short_count; index++) begin
+      expected = {WORD_START, 3'(SHORT_CHANNEL), 2'(index % 3), 1'b0, 8'(short_modem), 16'd0};
+      if (probe_starts[index] != expected) begin
+        fail($sformatf("one-symbol grant %0d: start word %08h, expected %08h", index, probe_starts[index], expected));
+      end
+    end
+    if (!failed) begin
+      $display("%0d one-symbol grants on channel %0d, each with its start and end word", short_count, SHORT_CHANNEL);
+    end
+  endtask
+
+  // Shift mode at the end of a run. scan_clk then drives every clock root, so the functional checks
+  // stop first. Each flush is longer than any chain of the final netlist (about 2,200 flops), so
+  // scan_out must then show scan_in on every lane. In the RTL, scan_in stands for the chain tail.
+  task automatic check_scan_out();
+    logic [7:0] pattern;
+    int round;
+    int cycle;
+
+    checks_on = 1'b0;
+    ready_pattern_on = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    for (round = 0; round < 2; round++) begin
+      pattern = (round == 0) ? 8'h5A : 8'hA5;
+      scan_in = pattern;
+      for (cycle = 0; cycle < SCAN_FLUSH_CYCLES; cycle++) begin
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b0;
+      end
+      if (scan_out !== pattern) begin
+        fail($sformatf("scan_out is %02h after %0d shift cycles of scan_in %02h", scan_out, SCAN_FLUSH_CYCLES, pattern));
+      end
+    end
+
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'hFF;
+    #(SCAN_PERIOD_NS / 2.0);
+    if (scan_out !== 8'd0) begin
+      fail($sformatf("scan_out is %02h with scan_mode low again and scan_in %02h", scan_out, scan_in));
+    end
+    if (!failed) begin
+      $display("scan_out followed scan_in through %0d shift cycles with patterns 5a and a5", SCAN_FLUSH_CYCLES);
+    end
+  endtask
+
   // clk_axi resets with a window access pending
   task automatic run_reset_axi();
     int modem;
@@ -1828,6 +2141,12 @@ module brx_slice_tb;
     address = 16'(taps_address(modem, 1));
     write_checked(address, 32'h0DD0_0DD0, 4'hF);
     expect_window(address, "tap word written first after the clk_axi reset");
+
+    // Nothing pending, so the reset alone must hold the readies low. With an access pending they
+    // are low anyway.
+    @(posedge clk_axi);
+    axi_reset_pulse();
+    expect_register(REG_ID, ID_VALUE, "ID, first read after a clk_axi reset with nothing pending");
 
     expect_setup_registers("after the clk_axi resets");
   endtask
@@ -2123,16 +2442,16 @@ module brx_slice_tb;
     write_checked(REG_CHAN_CFG + 16'd8, 32'h0000_0091, 4'hF);
     probe_desc = {3'b000, 2'd2, 3'd2, 8'd7, 16'(PROBE_LENGTH), mac_ts_value + 32'd200};
     probe_offer = 1'b1;
-    for (cycle = 0; cycle < 20000 && !probe_seen; cycle++) begin
+    for (cycle = 0; cycle < 20000 && probe_started == 0; cycle++) begin
       @(posedge clk_core);
     end
-    if (!probe_seen) begin
+    if (probe_started == 0) begin
       fail($sformatf("no start word for a grant of %0d symbols", PROBE_LENGTH));
     end
-    if (probe_start[15:0] != 16'(PROBE_LENGTH - int'(preamble[6:0]))) begin
-      fail($sformatf("start word %08h for a grant of %0d symbols, expected %0d payload symbols", probe_start, PROBE_LENGTH, PROBE_LENGTH - int'(preamble[6:0])));
+    if (probe_starts[0][15:0] != 16'(PROBE_LENGTH - int'(preamble[6:0]))) begin
+      fail($sformatf("start word %08h for a grant of %0d symbols, expected %0d payload symbols", probe_starts[0], PROBE_LENGTH, PROBE_LENGTH - int'(preamble[6:0])));
     end
-    $display("start word %08h for a grant of %0d symbols", probe_start, PROBE_LENGTH);
+    $display("start word %08h for a grant of %0d symbols", probe_starts[0], PROBE_LENGTH);
 
     // channel off, so that no word of the long burst is in flight when the counters are read
     write_checked(REG_CHAN_CFG + 16'd8, 32'h0000_0000, 4'hF);
