@@ -18,7 +18,8 @@ define_process_corner -ext_model_index 0 $::env(EXTRACTION_RULES)
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $::env(BUILD)/eco/before.spef
 read_spef $::env(BUILD)/eco/before.spef
-report_stage eco_before -extracted
+file mkdir $::env(BUILD)/eco/before
+report_stage eco/before -extracted
 
 # each net's pins before the edits
 proc net_pins {net} {
