@@ -52,12 +52,26 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# the wires of every net whose pins changed or moved go, and are routed again
+# The wires of every net whose pins changed or moved go, and are routed
+# again. So do those of the nets to SRAM pins and ports: the router wrote
+# their off-grid pin connections as slanted segments, and stops on them
+# when it reads them back (DRT-1010).
+proc edge_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![info exists before($name)] || $before($name) ne [net_pins $net]} {
+  if {![info exists before($name)] || $before($name) ne [net_pins $net] || [edge_net $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
