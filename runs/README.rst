@@ -120,3 +120,23 @@ tool lines and the diagnosis are beside this file.
      - not run
      - core 2832.5 x 2177.3 um, 54.2% placed
      - placement_closure.rst, rtl_freeze.rst
+   * - E1 to E3
+     - fe9a073 flow on R9's tree database
+     - global route with buffers at the SRAM channels' open ends, three placements of the buffers
+     -
+     -
+     -
+     - 3,857, 4,420 and 7,024
+     - not run
+     -
+     - routed_r10.rst
+   * - R10
+     - 020c3d4 RTL, 22d1f8d flow
+     - synthesis to GDS with sized SRAM channels and no general logic in them; whole sign-off in both modes at every corner
+     - -0.260 placed, -0.290 after the tree, -0.449 at global route, -0.461 signed (slow corner, max RC)
+     - -3.9, -4.8, -31.4
+     - 100 buffers at global route; signed -0.272 func, -3.147 shift
+     - none
+     - clean, no router violation, LVS clean
+     - core 2827.2 x 2173.5 um, 56.4% final
+     - routed_r10.rst, rtl_freeze.rst

@@ -45,10 +45,37 @@ planned 31,000 (buffers, ties and SRAMs aside). The size check's ceiling is
 93,000 cells, so sign-off's size item fails on the frozen RTL; it stands in
 signoff/pending.
 
+Outline of the final netlist
+============================
+
+Run R10 synthesizes the same RTL with register arrays mapped to flops
+before Yosys's memory passes, so that flops keep their RTL names for
+sign-off's rtl check (routed_r10.rst). The netlist then has 127,083 cells
+and 19,646 flops, and the floorplan gives a slightly smaller outline by the
+same rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after scan swap and ties
+     - 2,432,601 um2
+   * - Core area at 52%
+     - (2,432,601 + 765,586) / 0.52 = 6,150,360 um2
+   * - Core width
+     - sqrt(6,150,360 x 1.3) = 2827.63 um, 5891 sites = 2827.68 um
+   * - Core height
+     - 6,150,360 / 2827.68 = 2175.1 um, 575 rows = 2173.50 um
+   * - Die
+     - 2850.36 x 2196.18 um (6.26 mm2)
+   * - Core after snapping to the site grid
+     - 2827.20 x 2173.50 um, 52.0% used at the floorplan
+
 What the freeze covers
 ======================
 
-Every file under rtl/ and design.json. The testbench, the model, the
+Every file under rtl/ and design.json's list of RTL files. The testbench, the model, the
 constraints and the flow may still change, and an ECO on the routed
 database leaves the RTL as it is.
 

@@ -11,41 +11,47 @@ coefficients and the converged taps of 256 modems. clk_core runs on a planned
 trunk to four regional clock gates (bank, fe, eq, mem) so that an idle port
 stops most of its clock tree.
 
-![Placed slice, frozen RTL, run R9](runs/placed_r9.png)
+![Routed slice, frozen RTL, run R10](runs/routed_r10.png)
 
-The design is not signed off. The RTL is frozen (runs/rtl_freeze.rst) and
-places within the timing target (run R9). The trial netlist has been taken
-through the clock trunk and trees, global and detailed routing and a first
-whole sign-off run (run R7, runs/full_pass_r7.rst), whose misses stand in
-signoff/pending. The specification is doc/plan.rst, the ports and registers
-are in doc/interface.rst, the chip integration notes in doc/integration.rst
-and the review findings with their tests in doc/design_review.rst.
+The design is not signed off. The frozen RTL (runs/rtl_freeze.rst) has been
+taken from synthesis to GDS and through a whole sign-off run in both modes
+at every corner (run R10, runs/routed_r10.rst). Global and detailed routing
+are clean, and DRC, LVS, equivalence, the rtl proof, power and IR drop pass.
+What still fails stands in signoff/pending with its figure: size, one reset
+crossing, setup and hold slack, slew and capacitance at one SRAM, port
+buffers, antennas and scan_clk's port skew. The specification is
+doc/plan.rst, the ports and registers are in doc/interface.rst, the chip
+integration notes in doc/integration.rst and the review findings with their
+tests in doc/design_review.rst.
 
 ## Targets and results
 
 Figures come from the runs listed in runs/README.rst; each names its run.
+Sign-off's figures of R10 are in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided | R9 |
+| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided | R10 |
 | 64QAM MER, 3.2 and 1.6 MHz channels, equal-density neighbours | at least 30 dB | 35.6 dB and 36.4 dB (model) | R0 |
-| Bench runs | all pass | 11 of 11 pass (17 of 17 items) | R9 |
-| Coverage | 90% of lines and branches | 99.2% and 98.4% | R9 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 75% (15 of 20) | R9 |
-| Planned size | about 31,000 cells (size check at most 93,000) | 128,724 cells, 19,684 flops, CHANNELS = 4 | R9 |
-| Starting utilization, outline 1.3 : 1 | 52% | 52.1% at floorplan, core 2832.48 x 2177.28 um, 54.2% placed | R9 |
-| Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.292 ns, TNS -4.2 ns | R9 |
-| Setup slack after the tree | not negative | -0.634 ns (placement parasitics) | R9 |
-| clk_core trunk 1.1 ns, gates within 0.2 ns | as stated | 1.46 to 1.60 ns, gates within 0.14 ns (placement parasitics) | R9 |
-| clk_core insertion 2.7 ns, skew 0.6 ns | as stated | 4.2 to 5.5 ns, 1.27 ns (placement parasitics); routed trial netlist: mean arrival 3.94 ns, skew 3.72 ns | R9, R7 |
-| clk_axi within 0.3 ns of clk_core; clk_adc 1.5 ns, 0.5 ns | as stated | 0.06 ns; 1.39 ns and 0.20 ns (placement parasitics) | R9 |
-| Idle standard-cell power | at most 15% of full load | 12.5% (24.7 of 197.9 mW) on the routed trial netlist with its clock tree, wires estimated from placement | R7 |
-| Static IR drop | 3% | 0.12% on VDD | R7 |
-| Global route | no overflow | 2,972 overflows over the SRAM stacks (6,149 in R7) | R9 |
-| Detailed route | no violation | 3,035 after four rounds, mostly Metal4 shorts over the SRAMs | R7 |
-| DRC, LVS | clean | 286 DRC spacing markers, 30 LVS shorts, both from the router's leftovers | R7 |
-| Routed setup and hold, both modes, every corner | not negative | setup -13.03 ns, hold -2.65 ns (trial netlist, no repair after global route) | R7 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | not passed; the misses are in signoff/pending | R7 |
+| Bench runs | all pass | 12 of 12 pass (18 of 18 items), and on both netlists (gatesim 24 of 24) | R10 |
+| Coverage | 90% of lines and branches | 99.2% and 98.4% | R10 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 90% (18 of 20) | R10 |
+| Planned size | about 31,000 cells (size check at most 93,000) | 127,083 cells, 19,646 flops, CHANNELS = 4 | R10 |
+| Starting utilization, outline 1.3 : 1 | 52% | 52.0% at floorplan, core 2827.20 x 2173.50 um, 56.4% final | R10 |
+| Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.260 ns, TNS -3.9 ns | R10 |
+| Global route | no overflow | none | R10 |
+| Detailed route | no violation | none after six rounds | R10 |
+| Routed setup, slow corner | not negative | -0.461 ns, 27 endpoints (sign-off) | R10 |
+| Routed hold, both modes, every corner | not negative | func -0.272 ns; shift -3.147 ns (sign-off) | R10 |
+| clk_core trunk 1.1 ns, gates within 0.2 ns | as stated | 1.23 to 1.47 ns, gates within 0.244 ns | R10 |
+| clk_core insertion 2.7 ns, skew 0.6 ns | as stated | 4.28 to 5.07 ns, 1.39 ns | R10 |
+| clk_axi within 0.3 ns of clk_core; clk_adc 1.5 ns, 0.5 ns | as stated | 0.86 ns; 1.20 ns and 0.06 ns | R10 |
+| Idle standard-cell power | at most 15% of full load | 12.3% (27.6 mW idle) | R10 |
+| Power at full load, typical corner | reported | 246.7 mW | R10 |
+| Static IR drop | 3% | 0.36% on VDD, 0.16% on VSS | R10 |
+| DRC, LVS | clean | clean (the kit's extra rules off above 10,000 cells) | R10 |
+| Antenna | no violation | 57 nets over 200, worst 246 | R10 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | not passed; the misses are in signoff/pending | R10 |
 
 ## Building and testing
 
@@ -62,12 +68,13 @@ which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage
 the flow through global placement, the placed-design check
 (scripts/check_placed.tcl) and `signoff run --early` on the placed database.
 `.ci/run` installs what a fresh machine lacks and calls it. On a clean clone
-of commit 3349c60 with an empty HOME it took 22 minutes on this machine.
+of commit 2e49f66 with an empty HOME it took 24 minutes on this machine.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees, global route, detailed
-route, final database and GDS), then runs the whole sign-off and the
-project's own checks, which stand beside it:
+route, an ECO stage on the routed database that is off by default, final
+database and GDS), then runs the whole sign-off and the project's own
+checks, which stand beside it:
 
 | Target | Checks |
 |---|---|
@@ -89,28 +96,36 @@ tests/cases/), and the unit checks `tests/unit/run_*.sh`.
 Closed: the specification, the reference model and its cases, the RTL of
 every unit (frozen), the bench, coverage and mutants, the constraints of both
 modes, the floorplan and power grid, scan insertion with eight balanced
-chains, placed timing (R9), and the flow's stages to GDS with the clock trunk
-and regional trees.
+chains, placed timing, global and detailed routing, the GDS, DRC, LVS,
+equivalence with the synthesized netlist and the rtl proof, power and IR
+drop (run R10).
 
 Open, with the reasons in runs/ and the figures in signoff/pending:
 
-- The slice is 128,724 cells against the planned 31,000, above the size
+- The slice is 127,083 cells against the planned 31,000, above the size
   check's ceiling of 93,000. CHANNELS stays at 4, the least that meets the
   throughput target.
-- The routed database, the GDS and the whole sign-off run are of the trial
-  netlist (R7), routed without repair after global route, without antenna
-  repair and with the router capped at four rounds: slack, clocks,
-  electrical, antenna, routing, DRC and LVS fail there. The frozen RTL (R9)
-  has been placed, given its trunk and trees and globally routed, and not
-  yet detail routed.
-- Global routing leaves overflow over the SRAM stacks, where nets that join
-  two channels of the bank stack cross the macros.
-- Sign-off's rtl check cannot match 105 flops that keep generated names from
-  synthesis, and so leaves 4,191 registers unproved; the bench passes on
-  both netlists.
+- Setup misses by 0.461 ns on 27 endpoints at sign-off's slow corner (the
+  register read mux into cresp_rdata, the NCO's sine select), and func hold
+  by 0.272 ns on the AXI write data into the coefficient port. In shift
+  mode, paths between clk_adc and clk_core flops, which both run on
+  scan_clk there, miss hold by up to 3.1 ns, and 41 outputs miss their hold
+  budget: the flow repairs hold in func only.
+- taps2 faces open rows, so its DOUT flops were left to the placer and its
+  address pins are driven from afar: 14 slew and 5 capacitance misses. The
+  flow inserts no port buffers (105 ports).
+- 57 nets break the antenna ratio after the router's detours (worst 246).
+- The reset synchronizer of clk_core drives its six regional copies from its
+  first stage, which the crossing check does not accept; the fix is an RTL
+  change (a single second stage ahead of the copies).
+- scan_clk's port skew is 2.99 ns against 1.2 ns, because clk_adc's tree is
+  3 ns shorter than clk_core's and both hang on scan_clk in shift mode.
 - The clock targets of the plan (1.1 ns trunk, 2.7 ns insertion, 0.6 ns
-  skew) were set for a 1960 x 1510 um die; on this one the trunk alone takes
-  about 1.5 ns. The trees are balanced on placement estimates, which do not
-  hold once the wires are extracted.
-- No runs/signoff.csv is recorded yet.
-- The silent-grant case (R4 in the review table) has no bench test yet.
+  skew, clk_axi within 0.3 ns) were set for a 1960 x 1510 um die and are
+  missed on this one (own clock report, R10).
+- The flow's ECO stage (flow/eco.tcl) exists but was not used for R10.
+- A channel loses short bursts when its grants come closer than about 50
+  ticks, though the interface allows one every 24 (runs/bench_integration.rst).
+  Neither the plan nor the interface states that limit.
+- Two FFT mutants survive the top-level bench; only the bank unit check sees
+  them.
