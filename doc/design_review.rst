@@ -8,7 +8,7 @@ only faults that they could show. A later reading of the plan against the
 requirements added the cases R1 to R5, found by reading alone. The table keeps
 each finding, its fix, and the test or check that covers it, with its result
 on the RTL as it stands. The checks that need the routed design have run on
-the trial netlist only (run R7).
+the routed frozen RTL (run R10).
 
 Findings
 ========
@@ -102,8 +102,9 @@ Findings
        it. scan_mode bypasses the synchronizers.
      - The bench run ``reset_core`` (reset while a decision word is held at
        the MAC port) passes. No run aims a reset at a tap write-back. On
-       the routed trial netlist (run R7) sign-off's crossings check passes
-       and its timing check fails overall (setup -13.0 ns), so the reset
+       the routed frozen RTL (run R10) sign-off's crossings check fails on
+       the clk_core synchronizer, whose first stage drives six regional
+       copies, and setup misses by 0.46 ns on 27 endpoints, so the reset
        paths are not shown to meet timing yet.
    * - DR8
      - medium
@@ -111,17 +112,19 @@ Findings
        1.4 ns.
      - Every DOUT goes straight to a flop in its wrapper, placed at the pin.
      - The slow-corner timing of the SRAM read paths in the routed design.
-       Run R7 timed them on the trial netlist, whose setup fails by 13 ns
-       elsewhere; the frozen RTL is not routed yet.
+       R10's signed setup misses on 27 endpoints, the worst of them the
+       register read mux and the NCO's sine select; sign-off's report lists
+       no SRAM read path among its worst 20, and the read paths were not
+       reported on their own.
    * - DR9
      - none
      - Taking the MAC output delay from the clock at the port leaves only
        0.07 ns at 2.7 ns of insertion.
      - None needed. Port budgets count from the mean clock arrival at the
        registers, so the insertion cancels.
-     - Sign-off's sdc and clocks checks. On the routed trial netlist (R7)
+     - Sign-off's sdc and clocks checks. On the routed frozen RTL (R10)
        the sdc check passes; the clocks check fails on scan_clk's port skew
-       in shift mode and on clock slew.
+       in shift mode (2.99 ns against 1.2 ns).
    * - R1
      - high
      - A burst that arrives with its carrier 90 degrees from the NCO phase
@@ -176,8 +179,9 @@ Findings
        path that static timing does not check.
      - Resets are applied synchronously through the data inputs, and the
        four regional gates are held open throughout a core reset.
-     - The bench run ``reset_core`` passes. The sign-off timing check ran
-       on the routed trial netlist only (R7), where setup fails overall.
+     - The bench run ``reset_core`` passes. On the routed frozen RTL (R10)
+       sign-off's setup check misses by 0.46 ns on 27 endpoints, so these
+       paths are not shown to meet timing yet.
 
 Budgets that held
 =================
@@ -187,7 +191,7 @@ Gray pointer bound, the clk_axi crossing and the grid were recomputed and
 held. The outline (0.766 mm2 of SRAM and about 0.8 mm2 of cells at 52% in
 about 1960 by 1510 um) and the trunk (about 0.85 ns to the farthest gate at
 slow) did not hold once the cells were counted: the frozen RTL needs 2.44
-mm2 of cells and a 2832 by 2177 um core, and the trunk takes 1.5 to 1.6 ns
-(runs/rtl_freeze.rst, runs/placement_closure.rst). The idle-to-full-load
-power ratio, estimated at 5 to 10%, came out at 12.5% on the routed trial
-netlist (run R7).
+mm2 of cells and a 2827 by 2174 um core, and the trunk takes 1.2 to 1.5 ns
+extracted (runs/rtl_freeze.rst, runs/routed_r10.rst). The idle-to-full-load
+power ratio, estimated at 5 to 10%, came out at 12.3% on the routed frozen
+RTL (run R10).
