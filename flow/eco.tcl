@@ -21,22 +21,6 @@ read_spef $::env(BUILD)/eco/before.spef
 file mkdir $::env(BUILD)/eco/before
 report_stage eco/before -extracted
 
-# each net's pins before the edits
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
-  }
-  return [lsort $pins]
-}
-array set before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set before([$net getName]) [net_pins $net]
-  }
-}
-
 remove_fillers
 global_route -start_incremental
 
@@ -52,30 +36,17 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# The wires of every net whose pins changed or moved go, and are routed
-# again. So do those of the nets to SRAM pins and ports: the router wrote
-# their off-grid pin connections as slanted segments, and stops on them
-# when it reads them back (DRT-1010).
-proc edge_net {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
+# Every signal wire goes, and the router starts again from the global
+# routes. Kept, the old wires met the new cells in 1.4 million violations
+# after the router's first pass (R11, first try), and the router stops on
+# its own slanted pin connections to the SRAMs when it reads them back
+# (DRT-1010).
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![info exists before($name)] || $before($name) ne [net_pins $net] || [edge_net $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
     incr touched
   }
 }
@@ -83,9 +54,8 @@ utl::info FLW 90 "$touched nets to route again"
 
 global_route -end_incremental
 check_placement
-global_connect
-detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
+detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $::env(BUILD)/eco/drc.rpt -verbose 1
 
 write_db $::env(BUILD)/eco/$::env(DESIGN).odb
