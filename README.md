@@ -123,7 +123,12 @@ Open, with the reasons in runs/ and the figures in signoff/pending:
 - The clock targets of the plan (1.1 ns trunk, 2.7 ns insertion, 0.6 ns
   skew, clk_axi within 0.3 ns) were set for a 1960 x 1510 um die and are
   missed on this one (own clock report, R10).
-- The flow's ECO stage (flow/eco.tcl) exists but was not used for R10.
+- The flow's ECO stage (flow/eco.tcl, repair on extracted wires and a new
+  detailed route) is off by default and was not used for R10. A first try
+  on R10 found 21 electrical misses, a setup miss of 0.126 ns on nominal RC
+  and 350 hold endpoints; it kept the old wires and left the router 1.4
+  million violations after its first pass, so the stage now routes every
+  wire again.
 - A channel loses short bursts when its grants come closer than about 50
   ticks, though the interface allows one every 24 (runs/bench_integration.rst).
   Neither the plan nor the interface states that limit.
