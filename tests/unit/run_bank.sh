@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" && pwd)
-out=$root/build/bank
+out=${BANK_OUT:-$root/build/bank/unit}
 sram=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$out"
