@@ -117,7 +117,7 @@ FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 DRT_END_ITER := 64
 
 # ECO on the routed database (flow/eco.tcl); 0 passes the database on
-ECO_REPAIR := 0
+ECO_REPAIR := 1
 ECO_REPAIR_ITERATIONS := 100
 
 # final database, extraction and stream
