@@ -140,3 +140,13 @@ tool lines and the diagnosis are beside this file.
      - clean, no router violation, LVS clean
      - core 2827.2 x 2173.5 um, 56.4% final
      - routed_r10.rst, rtl_freeze.rst
+   * - R11
+     - 020c3d4 RTL, b379e66 flow (ECO stage on)
+     - R10's routed database through the ECO stage: repair on extracted wires, every wire routed again; whole sign-off again
+     - -0.206 final (nominal RC), -0.550 signed
+     -
+     - 257 ECO hold buffers; signed -0.002 func (1 endpoint), -3.176 shift
+     - none
+     - clean, no router violation, LVS clean
+     - 56.5% final
+     - eco_r11.rst

@@ -11,12 +11,14 @@ coefficients and the converged taps of 256 modems. clk_core runs on a planned
 trunk to four regional clock gates (bank, fe, eq, mem) so that an idle port
 stops most of its clock tree.
 
-![Routed slice, frozen RTL, run R10](runs/routed_r10.png)
+![Routed slice, frozen RTL, run R11](runs/routed_r11.png)
 
 The design is not signed off. The frozen RTL (runs/rtl_freeze.rst) has been
 taken from synthesis to GDS and through a whole sign-off run in both modes
-at every corner (run R10, runs/routed_r10.rst). Global and detailed routing
-are clean, and DRC, LVS, equivalence, the rtl proof, power and IR drop pass.
+at every corner (run R10, runs/routed_r10.rst), then through an ECO on the
+routed database and signed off again (run R11, runs/eco_r11.rst). Global
+and detailed routing are clean, and DRC, LVS, equivalence, the rtl proof,
+gate-level simulation, power and IR drop pass.
 What still fails stands in signoff/pending with its figure: size, one reset
 crossing, setup and hold slack, slew and capacitance at one SRAM, port
 buffers, antennas and scan_clk's port skew. The specification is
@@ -27,31 +29,31 @@ tests in doc/design_review.rst.
 ## Targets and results
 
 Figures come from the runs listed in runs/README.rst; each names its run.
-Sign-off's figures of R10 are in runs/signoff.csv.
+Sign-off's figures of R11 are in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided | R10 |
 | 64QAM MER, 3.2 and 1.6 MHz channels, equal-density neighbours | at least 30 dB | 35.6 dB and 36.4 dB (model) | R0 |
-| Bench runs | all pass | 12 of 12 pass (18 of 18 items), and on both netlists (gatesim 24 of 24) | R10 |
+| Bench runs | all pass | 12 of 12 pass (18 of 18 items), and on both netlists (gatesim 24 of 24) | R11 |
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | R10 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 90% (18 of 20) | R10 |
 | Planned size | about 31,000 cells (size check at most 93,000) | 127,083 cells, 19,646 flops, CHANNELS = 4 | R10 |
-| Starting utilization, outline 1.3 : 1 | 52% | 52.0% at floorplan, core 2827.20 x 2173.50 um, 56.4% final | R10 |
+| Starting utilization, outline 1.3 : 1 | 52% | 52.0% at floorplan, core 2827.20 x 2173.50 um, 56.5% final | R10, R11 |
 | Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.260 ns, TNS -3.9 ns | R10 |
 | Global route | no overflow | none | R10 |
-| Detailed route | no violation | none after six rounds | R10 |
-| Routed setup, slow corner | not negative | -0.461 ns, 27 endpoints (sign-off) | R10 |
-| Routed hold, both modes, every corner | not negative | func -0.272 ns; shift -3.147 ns (sign-off) | R10 |
-| clk_core trunk 1.1 ns, gates within 0.2 ns | as stated | 1.23 to 1.47 ns, gates within 0.244 ns | R10 |
-| clk_core insertion 2.7 ns, skew 0.6 ns | as stated | 4.28 to 5.07 ns, 1.39 ns | R10 |
-| clk_axi within 0.3 ns of clk_core; clk_adc 1.5 ns, 0.5 ns | as stated | 0.86 ns; 1.20 ns and 0.06 ns | R10 |
-| Idle standard-cell power | at most 15% of full load | 12.3% (27.6 mW idle) | R10 |
-| Power at full load, typical corner | reported | 246.7 mW | R10 |
-| Static IR drop | 3% | 0.36% on VDD, 0.16% on VSS | R10 |
-| DRC, LVS | clean | clean (the kit's extra rules off above 10,000 cells) | R10 |
-| Antenna | no violation | 57 nets over 200, worst 246 | R10 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | not passed; the misses are in signoff/pending | R10 |
+| Detailed route | no violation | none after six rounds (R10), after eight (R11) | R10, R11 |
+| Routed setup, slow corner | not negative | -0.550 ns, 30 endpoints (sign-off, max RC); R10 -0.461 ns | R11 |
+| Routed hold, both modes, every corner | not negative | func -0.002 ns at one endpoint; shift -3.176 ns, 48 endpoints (sign-off) | R11 |
+| clk_core trunk 1.1 ns, gates within 0.2 ns | as stated | 1.22 to 1.46 ns, gates within 0.247 ns | R11 |
+| clk_core insertion 2.7 ns, skew 0.6 ns | as stated | 4.29 to 5.09 ns, 1.42 ns | R11 |
+| clk_axi within 0.3 ns of clk_core; clk_adc 1.5 ns, 0.5 ns | as stated | 0.81 ns; 1.20 ns and 0.05 ns | R11 |
+| Idle standard-cell power | at most 15% of full load | 12.2% (27.5 mW idle) | R11 |
+| Power at full load, typical corner | reported | 246.8 mW | R11 |
+| Static IR drop | 3% | 0.36% on VDD, 0.16% on VSS | R11 |
+| DRC, LVS | clean | clean (the kit's extra rules off above 10,000 cells) | R10, R11 |
+| Antenna | no violation | 55 nets over 200, worst 417 | R11 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | not passed; the misses are in signoff/pending | R11 |
 
 ## Building and testing
 
@@ -72,8 +74,8 @@ of commit 5424113 with an empty HOME it took 22 minutes on this machine.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees, global route, detailed
-route, an ECO stage on the routed database that is off by default, final
-database and GDS), then runs the whole sign-off and the project's own
+route, an ECO stage on the routed database (repair on extracted wires and
+a new detailed route), final database and GDS), then runs the whole sign-off and the project's own
 checks, which stand beside it:
 
 | Target | Checks |
@@ -97,38 +99,34 @@ Closed: the specification, the reference model and its cases, the RTL of
 every unit (frozen), the bench, coverage and mutants, the constraints of both
 modes, the floorplan and power grid, scan insertion with eight balanced
 chains, placed timing, global and detailed routing, the GDS, DRC, LVS,
-equivalence with the synthesized netlist and the rtl proof, power and IR
-drop (run R10).
+equivalence with the synthesized netlist and the rtl proof, gate-level
+simulation, func hold but for one endpoint by 2 ps, power and IR drop
+(runs R10 and R11).
 
 Open, with the reasons in runs/ and the figures in signoff/pending:
 
 - The slice is 127,083 cells against the planned 31,000, above the size
   check's ceiling of 93,000. CHANNELS stays at 4, the least that meets the
   throughput target.
-- Setup misses by 0.461 ns on 27 endpoints at sign-off's slow corner (the
-  register read mux into cresp_rdata, the NCO's sine select), and func hold
-  by 0.272 ns on the AXI write data into the coefficient port. In shift
-  mode, paths between clk_adc and clk_core flops, which both run on
-  scan_clk there, miss hold by up to 3.1 ns, and 41 outputs miss their hold
-  budget: the flow repairs hold in func only.
+- Setup misses by 0.550 ns on 30 endpoints at sign-off's slow corner (the
+  register read mux into cresp_rdata, the NCO's sine select), because the
+  flow repairs on nominal RC and sign-off takes the maximum. In shift mode,
+  paths between clk_adc and clk_core flops, which both run on scan_clk
+  there, miss hold by up to 3.2 ns, and 41 outputs miss their hold budget:
+  the flow repairs hold in func only.
 - taps2 faces open rows, so its DOUT flops were left to the placer and its
-  address pins are driven from afar: 14 slew and 5 capacitance misses. The
-  flow inserts no port buffers (105 ports).
-- 57 nets break the antenna ratio after the router's detours (worst 246).
+  address pins are driven from afar: 13 slew and 4 capacitance misses. The
+  flow inserts no port buffers (94 ports).
+- 55 nets break the antenna ratio (worst 417): no antenna repair follows
+  detailed route.
 - The reset synchronizer of clk_core drives its six regional copies from its
   first stage, which the crossing check does not accept; the fix is an RTL
   change (a single second stage ahead of the copies).
-- scan_clk's port skew is 2.99 ns against 1.2 ns, because clk_adc's tree is
+- scan_clk's port skew is 3.03 ns against 1.2 ns, because clk_adc's tree is
   3 ns shorter than clk_core's and both hang on scan_clk in shift mode.
 - The clock targets of the plan (1.1 ns trunk, 2.7 ns insertion, 0.6 ns
   skew, clk_axi within 0.3 ns) were set for a 1960 x 1510 um die and are
-  missed on this one (own clock report, R10).
-- The flow's ECO stage (flow/eco.tcl, repair on extracted wires and a new
-  detailed route) is off by default and was not used for R10. A first try
-  on R10 found 21 electrical misses, a setup miss of 0.126 ns on nominal RC
-  and 350 hold endpoints; it kept the old wires and left the router 1.4
-  million violations after its first pass, so the stage now routes every
-  wire again.
+  missed on this one (own clock report, R11).
 - A channel loses short bursts when its grants come closer than about 50
   ticks, though the interface allows one every 24 (runs/bench_integration.rst).
   Neither the plan nor the interface states that limit.
