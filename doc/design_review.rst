@@ -8,7 +8,7 @@ only faults that they could show. A later reading of the plan against the
 requirements added the cases R1 to R5, found by reading alone. The table keeps
 each finding, its fix, and the test or check that covers it, with its result
 on the RTL as it stands. The checks that need the routed design have run on
-the routed frozen RTL (run R10).
+the routed frozen RTL (runs R10 and R11).
 
 Findings
 ========
@@ -102,9 +102,9 @@ Findings
        it. scan_mode bypasses the synchronizers.
      - The bench run ``reset_core`` (reset while a decision word is held at
        the MAC port) passes. No run aims a reset at a tap write-back. On
-       the routed frozen RTL (run R10) sign-off's crossings check fails on
+       the routed frozen RTL (run R11) sign-off's crossings check fails on
        the clk_core synchronizer, whose first stage drives six regional
-       copies, and setup misses by 0.46 ns on 27 endpoints, so the reset
+       copies, and setup misses by 0.55 ns on 30 endpoints, so the reset
        paths are not shown to meet timing yet.
    * - DR8
      - medium
@@ -112,7 +112,7 @@ Findings
        1.4 ns.
      - Every DOUT goes straight to a flop in its wrapper, placed at the pin.
      - The slow-corner timing of the SRAM read paths in the routed design.
-       R10's signed setup misses on 27 endpoints, the worst of them the
+       R11's signed setup misses on 30 endpoints, the worst of them the
        register read mux and the NCO's sine select; sign-off's report lists
        no SRAM read path among its worst 20, and the read paths were not
        reported on their own.
@@ -122,9 +122,9 @@ Findings
        0.07 ns at 2.7 ns of insertion.
      - None needed. Port budgets count from the mean clock arrival at the
        registers, so the insertion cancels.
-     - Sign-off's sdc and clocks checks. On the routed frozen RTL (R10)
+     - Sign-off's sdc and clocks checks. On the routed frozen RTL (R11)
        the sdc check passes; the clocks check fails on scan_clk's port skew
-       in shift mode (2.99 ns against 1.2 ns).
+       in shift mode (3.03 ns against 1.2 ns).
    * - R1
      - high
      - A burst that arrives with its carrier 90 degrees from the NCO phase
@@ -179,8 +179,8 @@ Findings
        path that static timing does not check.
      - Resets are applied synchronously through the data inputs, and the
        four regional gates are held open throughout a core reset.
-     - The bench run ``reset_core`` passes. On the routed frozen RTL (R10)
-       sign-off's setup check misses by 0.46 ns on 27 endpoints, so these
+     - The bench run ``reset_core`` passes. On the routed frozen RTL (R11)
+       sign-off's setup check misses by 0.55 ns on 30 endpoints, so these
        paths are not shown to meet timing yet.
 
 Budgets that held
