@@ -70,7 +70,7 @@ which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage
 the flow through global placement, the placed-design check
 (scripts/check_placed.tcl) and `signoff run --early` on the placed database.
 `.ci/run` installs what a fresh machine lacks and calls it. On a clean clone
-of commit 5424113 with an empty HOME it took 22 minutes on this machine.
+of commit 0744387 with an empty HOME it took 20 minutes on this machine.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees, global route, detailed
