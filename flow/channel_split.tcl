@@ -125,14 +125,16 @@ proc channel_split {report_file} {
       if {[::channel_blocked $channels $c $pins]} { lappend split $c }
     }
     if {[llength $split] == 0} continue
-    # a clock net gets a clock buffer, which adds its delay to the sinks in
-    # the channel
+    # The clock tree gets no channel buffer: its leaves in a channel are
+    # planned from the mouth (flow/clock_tree.tcl), and a buffer here would
+    # make the channel's sinks late (R12: up to five on one path, about
+    # 1.2 ns). A clock net that still needs a way round is listed and left
+    # to the router.
     if {[$net getSigType] eq "CLOCK"} {
-      set master $::env(CHANNEL_CLOCK_BUFFER)
       lappend clock_nets [$net getName]
-    } else {
-      set master $buffer_master
+      continue
     }
+    set master $buffer_master
     # channels with loads only first, the driver's channel last
     set order {}
     foreach c $split { if {$c != $driver_channel} { lappend order $c } }
@@ -184,9 +186,6 @@ proc channel_split {report_file} {
       }
       set buffer_name [get_full_name $buffer]
       lappend buffers $buffer
-      if {[$net getSigType] eq "CLOCK"} {
-        [sta::sta_to_db_net $new_net] setSigType CLOCK
-      }
       incr count
       # the driver side of the net keeps its name, with the buffer's input
       # as a pin in the channel
@@ -205,7 +204,7 @@ proc channel_split {report_file} {
   }
   set ::channel_buffers $buffers
   puts $rpt "channel entry buffers $count ($buffer_master)"
-  puts $rpt "of them on clock nets ($::env(CHANNEL_CLOCK_BUFFER)): [llength $clock_nets]"
+  puts $rpt "clock nets that need a way round, left to the router without a buffer: [llength $clock_nets]"
   foreach name $clock_nets { puts $rpt "  $name" }
   puts $rpt "nets left as they are (a port load or no load): [llength $skipped]"
   foreach name $skipped { puts $rpt "  $name" }

@@ -3,7 +3,33 @@
 # fanout, and a leaf buffer drives at most CTS_FANOUT sinks, so that every
 # sink of every region sits behind the same number of stages.
 
-# sinks as {x y iterm}, at their pins
+source $::env(FLOW_DIR)/channels.tcl
+
+# A channel between two stacked SRAMs opens on one side only, so a clock net
+# that joins a sink in the channel to a buffer above or below the stack has
+# to go round by the mouth. The tree is therefore planned on points where a
+# channel's sinks stand just outside its mouth: the levels above the leaves
+# come out beside the stack, and a leaf buffer, placed at the real mean of
+# its sinks, sits in the channel. Every net of the tree then reaches its
+# channel by the mouth, and needs no channel buffer (R12: the channel split
+# put up to five of them on the tree's nets, about 1.2 ns).
+set ::tree_channels [sram_channels]
+
+proc project_point {x y} {
+  foreach channel $::tree_channels {
+    lassign $channel - x0 y0 x1 y1 open shadow_x0 shadow_x1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 - 1.0 && $y <= $y1 + 1.0} {
+      set outside [expr {$::env(MACRO_HALO) + 10.0}]
+      if {$open eq "west"} {
+        return [list [expr {$shadow_x0 - $outside}] $y]
+      }
+      return [list [expr {$shadow_x1 + $outside}] $y]
+    }
+  }
+  return [list $x $y]
+}
+
+# sinks as {x y iterm real_x real_y}: the planning point, the pin
 proc sink_points {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set points {}
@@ -12,8 +38,9 @@ proc sink_points {net} {
       continue
     }
     set box [$iterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend points [list {*}[project_point $x $y] $iterm $x $y]
   }
   return $points
 }
@@ -74,12 +101,12 @@ proc new_buffer {cell name x y driver} {
   return $net
 }
 
-proc mean_point {points} {
+proc mean_point {points {first 0}} {
   set x 0.0
   set y 0.0
   foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
+    set x [expr {$x + [lindex $point $first]}]
+    set y [expr {$y + [lindex $point [expr {$first + 1}]]}]
   }
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
@@ -124,7 +151,8 @@ proc grow_tree {driver points levels fanouts name} {
   set cell [expr {$levels == 1 ? $::env(CTS_LEAF_CELL) : $::env(CTS_TREE_CELL)}]
   set index 0
   foreach group [split_points $points [lindex $fanouts 0] [part_capacity [lrange $fanouts 1 end]]] {
-    lassign [mean_point $group] x y
+    # a leaf at its sinks, a buffer above it at the planning points
+    lassign [mean_point $group [expr {$levels == 1 ? 3 : 0}]] x y
     set net [new_buffer $cell ${name}_$index $x $y $driver]
     grow_tree $net $group [expr {$levels - 1}] [lrange $fanouts 1 end] ${name}_$index
     incr index
@@ -242,7 +270,8 @@ proc gather_strays {region} {
           continue
         }
         lassign [inst_location [net_driver $twig]] tx ty
-        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        lassign [project_point $x $y] px py
+        set distance [expr {abs($px - $tx) + abs($py - $ty)}]
         if {$distance < $best} {
           set best $distance
           set nearest $twig

@@ -123,7 +123,6 @@ HOLD_MARGIN := 0.03
 # routing
 # buffer at an SRAM channel's mouth (flow/channel_split.tcl)
 CHANNEL_BUFFER := sg13g2_buf_4
-CHANNEL_CLOCK_BUFFER := sg13g2_buf_8
 ROUTE_THREADS := 12
 # Metal2 and Metal3 keep room for pin access and short hops. At 0.65 and 0.5
 # the first pass could not remove its overflow in 100 rounds.
