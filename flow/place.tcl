@@ -33,6 +33,32 @@ foreach bterm [$block getBTerms] {
     lappend port_buffers [[lindex [[$bterm getNet] getITerms] 0] getInst]
   }
 }
+
+# The func constraints hold scan_in by case analysis, but it switches in
+# shift and sign-off's port-buffer rule counts it (R12: the 8 scan_in ports
+# met their first flop or lockup latch without a buffer). insert_buffer
+# ignores -net on a net with one load, so the loads are named.
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $::env(PORT_BUFFER)} continue
+  set loads {}
+  foreach iterm $iterms {
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[llength $loads] == 0} {
+    utl::error FLW 46 "[$bterm getName] has no load"
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -buffer_name scan_in_buffer -net_name scan_in_net \
+    -load_pins $loads -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1 || [[[[lindex $iterms 0] getInst] getMaster] getName] ne $::env(PORT_BUFFER)} {
+    utl::error FLW 47 "no buffer at [$bterm getName]"
+  }
+  lappend port_buffers [[lindex $iterms 0] getInst]
+}
 utl::info FLW 45 "[llength $port_buffers] port buffers"
 
 # The constraints hold scan_en at 0, which would leave its net, one pin on

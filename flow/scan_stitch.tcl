@@ -91,16 +91,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set ordered [lsort -integer -index 1 $ordered]
   set ordered [lsort -integer -index 0 $ordered]
 
-  # the tail must not be a synchronizer's first stage
-  set last [expr {[llength $ordered] - 1}]
-  set tail $last
-  while {$tail >= 0 && ![feeds_logic [lindex $ordered $tail 3]]} {
-    incr tail -1
+  # Neither the chain's tail nor the last flop of a domain, whose output
+  # feeds a lockup latch, may be a synchronizer's first stage: each domain's
+  # part of the chain ends on a flop that also feeds logic (R12: a lockup
+  # latch after u_rsync_axi's first stage failed sign-off's crossings check).
+  set segments {}
+  foreach entry $ordered {
+    set domain [lindex $entry 4]
+    if {[llength $segments] == 0 || [lindex $segments end 0 4] ne $domain} {
+      lappend segments [list $entry]
+    } else {
+      lset segments end [concat [lindex $segments end] [list $entry]]
+    }
   }
-  if {$tail < 0 || [lindex $ordered $tail 4] ne [lindex $ordered $last 4]} {
-    utl::error FLW 31 "chain $chain has no flop to end on"
+  set ordered {}
+  foreach segment $segments {
+    set tail [expr {[llength $segment] - 1}]
+    while {$tail >= 0 && ![feeds_logic [lindex $segment $tail 3]]} {
+      incr tail -1
+    }
+    if {$tail < 0} {
+      utl::error FLW 31 "chain $chain has no flop to end its [lindex $segment 0 4] part on"
+    }
+    set ordered [concat $ordered [lreplace $segment $tail $tail] [list [lindex $segment $tail]]]
   }
-  set ordered [concat [lreplace $ordered $tail $tail] [list [lindex $ordered $tail]]]
 
   # stitch from scan_in through SCD and Q
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
