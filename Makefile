@@ -9,13 +9,18 @@ ci:
 	signoff run signoff/brx_slice.toml --early $(GLOBAL_DB) --out $(BUILD)/ci/early
 
 # Every stage to GDS, the whole sign-off run and the project's own checks.
-# The own checks run even when sign-off fails, and make then fails.
+# The own checks run beside sign-off, on CHECKS_THREADS cores, and even when
+# sign-off fails; make then fails. Sign-off's output follows the checks'.
+SIGNOFF_CORES ?= 10
 signoff: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/brx_slice.toml || status=1; \
+	signoff run signoff/brx_slice.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff/run.log 2>&1 & pid=$$!; \
 	for check in scan_shift reset_x utilization power_ratio clock_report; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
+	wait $$pid || status=1; \
+	cat $(BUILD)/signoff/run.log; \
 	exit $$status
 
 include flow/handoff.mk

@@ -13,7 +13,7 @@ export RAIL_WIDTH STRAP5_WIDTH STRAP5_ROWS TOP1_WIDTH TOP1_PITCH SRAM_STRAP5_WID
 export PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCAN_CHAINS SCAN_BALANCE SCAN_COLUMN LOCKUP_CELL OPEN_ROW_DEPTH PORT_BUFFER WORST_PATHS IMAGE_RESOLUTION
 export TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PITCH CTS_LEVELS CTS_FANOUT CTS_TREE_CELL CTS_LEAF_CELL CTS_BRANCH_SPACING CTS_LEAF_REACH CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
-export CHANNEL_BUFFER CHANNEL_CLOCK_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS DRT_END_ITER
+export CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS DRT_END_ITER
 export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS REPAIR_TNS
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -27,12 +27,12 @@ FLOORPLAN_VARS := $(VIEW_VARS) DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO RING_
 PDN_VARS := $(VIEW_VARS) RAIL_WIDTH STRAP5_WIDTH STRAP5_ROWS TOP1_WIDTH TOP1_PITCH SRAM_STRAP5_WIDTH SRAM_STRAP5_PITCH SRAM_MASTERS MACRO_HALO
 PLACE_VARS := $(VIEW_VARS) MACRO_HALO PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCAN_CHAINS SCAN_BALANCE SCAN_COLUMN LOCKUP_CELL \
   OPEN_ROW_DEPTH PORT_BUFFER
-CTS_VARS := $(VIEW_VARS) TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PITCH CTS_LEVELS CTS_FANOUT CTS_TREE_CELL CTS_LEAF_CELL CTS_BRANCH_SPACING CTS_LEAF_REACH CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+CTS_VARS := $(VIEW_VARS) MACRO_HALO TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PITCH CTS_LEVELS CTS_FANOUT CTS_TREE_CELL CTS_LEAF_CELL CTS_BRANCH_SPACING CTS_LEAF_REACH CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUF_DISTANCE BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES SETUP_REPAIR_MOVES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
-GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER CHANNEL_CLOCK_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
+GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
   SETUP_REPAIR_MOVES HOLD_MARGIN
 ROUTE_VARS := $(VIEW_VARS) FILL_CELLS DRT_END_ITER
-ECO_VARS := $(VIEW_VARS) EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
+ECO_VARS := $(VIEW_VARS) SHIFT_SDC EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_VARS := $(VIEW_VARS) EXTRACTION_RULES WORST_PATHS IMAGE_RESOLUTION
 
@@ -108,7 +108,7 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/trunk.tcl \
-	  $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/balance.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/report.tcl,$(CTS_VARS) SHIFT_SDC)
+	  $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/balance.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/report.tcl,$(CTS_VARS) SHIFT_SDC)
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha
 	THREADS=$(PLACE_THREADS) $(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
@@ -130,9 +130,10 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 $(BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna_repair.tcl $(FLOW_DIR)/report.tcl,$(ECO_VARS))
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna_repair.tcl $(FLOW_DIR)/report.tcl,$(ECO_VARS))
 
 $(ECO_DB): $(BUILD)/eco/inputs.sha
+	THREADS=$(PLACE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco_shift.tcl 2>&1 | tee $(BUILD)/eco/eco_shift.log
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 
 $(BUILD)/final/inputs.sha: $(ECO_DB) FORCE

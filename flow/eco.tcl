@@ -1,7 +1,8 @@
 # ECO on the routed database: repair on extracted wires, route the changes
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/report.tcl
-read_db $::env(BUILD)/route/$::env(DESIGN).odb
+# after the shift-mode hold repair (flow/eco_shift.tcl)
+read_db $::env(BUILD)/eco/$::env(DESIGN)_shift.odb
 design_settings
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
