@@ -32,7 +32,7 @@ CTS_VARS := $(VIEW_VARS) MACRO_HALO TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PI
 GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
   SETUP_REPAIR_MOVES HOLD_MARGIN
 ROUTE_VARS := $(VIEW_VARS) FILL_CELLS DRT_END_ITER
-ECO_VARS := $(VIEW_VARS) SHIFT_SDC EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
+ECO_VARS := $(VIEW_VARS) SHIFT_SDC BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_VARS := $(VIEW_VARS) EXTRACTION_RULES WORST_PATHS IMAGE_RESOLUTION
 
@@ -130,7 +130,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 $(BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna_repair.tcl $(FLOW_DIR)/report.tcl,$(ECO_VARS))
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna_repair.tcl $(FLOW_DIR)/report.tcl,$(ECO_VARS))
 
 $(ECO_DB): $(BUILD)/eco/inputs.sha
 	THREADS=$(PLACE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco_shift.tcl 2>&1 | tee $(BUILD)/eco/eco_shift.log

@@ -1,15 +1,18 @@
-# Shift-mode hold on the routed database, ahead of the func ECO
+# Shift mode on the routed database, ahead of the func ECO
 #
 # The tree stage balances scan_clk at the three clock roots and repairs hold
-# with the shift constraints, but global route and the router move the
-# arrivals again (R12: shift hold +0.028 ns after the tree, -0.461 ns at
-# sign-off on u_fifo's Gray pointer synchronizers). This session repairs hold
-# with the shift constraints on the extracted routes. Shift times the scan
-# data pins and the synchronizers' first stages, which func does not time
-# (scan_en low, asynchronous crossings), so the delay cells cost func nothing.
-# The new cells go into free sites with every other cell held where it is,
-# and the func ECO that follows routes the whole design again.
+# with the shift constraints, both on placement estimates, which put
+# clk_adc's mean arrival in shift at 3.05 ns against clk_core's 3.01 ns on
+# R12. Extracted, R12's were 1.62 ns at u_fifo's clk_adc flops against
+# 2.66 ns at their synchronizers on the bank tree, and shift hold was
+# -0.461 ns. This session balances the scan legs again on the extracted
+# routes, then repairs hold with the shift constraints. The scan legs, the
+# scan data pins and the synchronizers' first stages are not timed in func
+# (scan_mode and scan_en low, asynchronous crossings), so the added cells
+# cost func nothing. They go into free sites with every other cell held
+# where it is, and the func ECO that follows routes the whole design again.
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/clock_procs.tcl
 read_db $::env(BUILD)/route/$::env(DESIGN).odb
 design_settings
 set ::clock_tree_built 1
@@ -27,11 +30,37 @@ puts $report "shift hold wns before [sta::format_time [sta::worst_slack_cmd min]
 report_checks -path_delay min -group_path_count 5 > $::env(BUILD)/eco/shift_hold_before.rpt
 
 set block [ord::get_db_block]
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-remove_fillers
+
+# scan legs of the clk_adc and clk_axi muxes, as in the tree stage; the new
+# stages' nets have no wires yet, so their delay reads a little short
+set roots [dict create]
+foreach clock {core axi adc} {
+  dict set roots $clock [tree_sinks [get_full_name [get_nets -of_objects [get_pins u_cmux_$clock.u_mux/X]]]]
+}
+for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
+  set core_mean [mean_arrival [dict get $roots core]]
+  set added 0
+  foreach clock {axi adc} {
+    set mean [mean_arrival [dict get $roots $clock]]
+    set count [expr {int(floor(($core_mean - $mean) / $::env(BALANCE_STAGE_NS)))}]
+    puts $report [format "round %d clk_%s mean %.3f ns against clk_core %.3f ns, %d stages" $round $clock \
+      $mean $core_mean $count]
+    if {$count > 0} {
+      add_stages u_cmux_$clock.u_mux/A1 $count
+      incr added $count
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+}
+puts $report "shift hold wns after the scan legs [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 
 # only the new cells move
