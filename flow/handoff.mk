@@ -34,6 +34,10 @@ views: $(FINAL_DB) $(FINAL_GDS)
 	  | tee $(VIEWS_DIR)/log/timing_func.log
 	$(HANDOFF_ENV) MODE=shift MODE_SDC=$(SHIFT_SDC) $(OPENROAD) $(FLOW_DIR)/handoff_timing.tcl 2>&1 \
 	  | tee $(VIEWS_DIR)/log/timing_shift.log
+	for corner in slow typ fast; do \
+	  $(HANDOFF_ENV) MODE=func MODE_SDC=$(SDC) MODEL_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/handoff_timing.tcl 2>&1 \
+	    | tee $(VIEWS_DIR)/log/model_$$corner.log || exit 1; \
+	done
 	$(views_check)
 
 # the read-backs alone, on views already written
@@ -66,3 +70,5 @@ check_views_bad:
 	$(call expect_failure,views_lef,$(MAKE) views_check VIEWS_DIR=$(BAD_DIR)/views_lef,supply pin VDD is on Metal5)
 	$(call bad_views,sdc,$(DESIGN)_func.sdc,sed 's/mac_dec_valid/mac_dec_vld/' $(VIEWS_DIR)/$(DESIGN)_func.sdc)
 	$(call expect_failure,views_sdc,$(MAKE) views_check VIEWS_DIR=$(BAD_DIR)/views_sdc,warnings from .read_sdc)
+	$(call bad_views,model,$(DESIGN)_$(FAST_CORNER).lib,sed -e 's/\(nom_voltage *: *\)[0-9.]*/\11.32/' -e 's/$(SLOW_CORNER)/$(FAST_CORNER)/g' $(VIEWS_DIR)/$(DESIGN)_$(SLOW_CORNER).lib)
+	$(call expect_failure,views_model,$(MAKE) views_check VIEWS_DIR=$(BAD_DIR)/views_model,clk_core insertion does not fall)

@@ -98,6 +98,7 @@ def main():
     print(f"{design}_rc_typ.spef: {nets} nets, {typical:.2f} pF")
 
     # clock insertion in each model
+    core_insertion = {}
     for corner in args.corners:
         with open(path(f"{design}_{corner}.lib")) as lib:
             text = lib.read()
@@ -115,6 +116,20 @@ def main():
             rise = re.findall(r'timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)',
                               pin.group(1))
             print(f"{design}_{corner}.lib: {clock} insertion " + ", ".join(f"{side} {value} ns" for side, value in rise))
+            if clock == "clk_core":
+                late = [float(value) for side, value in rise if side == "max"]
+                if not late:
+                    fail(f"{design}_{corner}.lib has no late clock insertion at clk_core")
+                core_insertion[corner] = max(late)
+
+    # Each model is written in a session with its corner alone. Written
+    # together, the fast model took the slow corner's delays, which would
+    # hide hold misses at the top: the corners' insertion must fall from
+    # slow to fast.
+    ordered = [core_insertion[corner] for corner in args.corners]
+    if any(later >= earlier for earlier, later in zip(ordered, ordered[1:])):
+        fail("clk_core insertion does not fall from " + " to ".join(
+            f"{corner} {core_insertion[corner]} ns" for corner in args.corners))
 
     # The netlist with supply pins must be the plain one with every instance
     # tied to VDD and VSS. The timer can't link it, because the kit's

@@ -1,13 +1,30 @@
 # Constraints as closed, port budgets and timing models of one mode
+#
+# With MODEL_CORNER unset, the session loads the three corners and writes
+# the mode's constraints, slack and port budgets. A timing model is written
+# in a session of its own with MODEL_CORNER (slow, typ or fast) as the only
+# corner loaded: with several loaded, the fast model can take the slow
+# corner's clock-to-output, which would hide hold misses at the chip's top.
 set_thread_count $::env(THREADS)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN)
 set mode $::env(MODE)
-set corners {slow typ fast}
+set corner_libs [dict create \
+  slow [list $::env(SLOW_LIB) $::env(SRAM_SLOW_LIBS) max $::env(SLOW_CORNER)] \
+  typ [list $::env(TYP_LIB) $::env(SRAM_TYP_LIBS) typ $::env(TYP_CORNER)] \
+  fast [list $::env(FAST_LIB) $::env(SRAM_FAST_LIBS) min $::env(FAST_CORNER)]]
+set model_corner [expr {[info exists ::env(MODEL_CORNER)] ? $::env(MODEL_CORNER) : ""}]
+if {$model_corner eq ""} {
+  set corners {slow typ fast}
+} elseif {[dict exists $corner_libs $model_corner] && $mode eq "func"} {
+  set corners [list $model_corner]
+} else {
+  utl::error FLW 116 "no timing model for corner '$model_corner' in mode $mode"
+}
 
 define_corners {*}$corners
-foreach corner $corners cell_lib [list $::env(SLOW_LIB) $::env(TYP_LIB) $::env(FAST_LIB)] \
-    sram_libs [list $::env(SRAM_SLOW_LIBS) $::env(SRAM_TYP_LIBS) $::env(SRAM_FAST_LIBS)] {
+foreach corner $corners {
+  lassign [dict get $corner_libs $corner] cell_lib sram_libs
   read_liberty -corner $corner $cell_lib
   foreach lib $sram_libs {
     read_liberty -corner $corner $lib
@@ -16,8 +33,8 @@ foreach corner $corners cell_lib [list $::env(SLOW_LIB) $::env(TYP_LIB) $::env(F
 read_db $::env(FINAL_DB)
 
 proc read_parasitics {} {
-  foreach corner $::corners rc {max typ min} {
-    read_spef -corner $corner $::views/${::design}_rc_$rc.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::views/${::design}_rc_[lindex [dict get $::corner_libs $corner] 2].spef
   }
 }
 
@@ -36,6 +53,7 @@ if {[llength $warnings] > 0} {
 set_propagated_clock [all_clocks]
 read_parasitics
 
+if {$model_corner eq ""} {
 # constraints as closed
 set sdc $views/${design}_$mode.sdc
 write_sdc -no_timestamp -digits 4 $sdc
@@ -100,43 +118,44 @@ dict for {clock reference} $references {
   puts $fd [format "%-9s %8s %8s %8s  %s" $clock {*}$means $reference]
 }
 close $fd
+exit
+}
 
-# timing models, func only
-# The writer takes the nominal conditions of the first library read, the
-# slow one, for every corner. They are set from the corner's own cell
-# library. It also gives the supply ports as plain input pins, which are
-# made supply pins so that the chip's timer does not see two unconstrained
-# inputs.
-if {$mode eq "func"} {
-  foreach corner $corners name [list $::env(SLOW_CORNER) $::env(TYP_CORNER) $::env(FAST_CORNER)] \
-      cell_lib [list $::env(SLOW_LIB) $::env(TYP_LIB) $::env(FAST_LIB)] {
-    set lib $views/${design}_$name.lib
-    write_timing_model -scene $corner -library_name ${design}_$name -cell_name $design $lib
-    set fd [open $cell_lib]
-    set header [read $fd 20000]
-    close $fd
-    set fd [open $lib]
-    set text [read $fd]
-    close $fd
-    foreach condition {process temperature voltage} {
-      if {![regexp "\\n\\s*nom_$condition\\s*:\\s*(-?\[0-9.\]+)\\s*;" $header - nominal($condition)]} {
-        utl::error FLW 113 "$cell_lib has no nom_$condition"
-      }
-      if {![regsub "(\\n\\s*nom_$condition\\s*:\\s*)\[^;\]*;" $text "\\1$nominal($condition);" text]} {
-        utl::error FLW 114 "$lib has no nom_$condition"
-      }
+# timing model of one corner, func only
+# The inputs' driving cell would count into every arc of the model, and the
+# chip's timer adds its own driver, so the model is written without it. The
+# writer gives the supply ports as plain input pins, which are made supply
+# pins so that the chip's timer does not see two unconstrained inputs; the
+# nominal conditions are set from the corner's own cell library.
+set_drive 0 [all_inputs]
+foreach corner $corners {
+  lassign [dict get $corner_libs $corner] cell_lib - - name
+  set lib $views/${design}_$name.lib
+  write_timing_model -scene $corner -library_name ${design}_$name -cell_name $design $lib
+  set fd [open $cell_lib]
+  set header [read $fd 20000]
+  close $fd
+  set fd [open $lib]
+  set text [read $fd]
+  close $fd
+  foreach condition {process temperature voltage} {
+    if {![regexp "\\n\\s*nom_$condition\\s*:\\s*(-?\[0-9.\]+)\\s*;" $header - nominal($condition)]} {
+      utl::error FLW 113 "$cell_lib has no nom_$condition"
     }
-    regsub {(\n\s*nom_voltage\s*:[^\n]*)} $text "\\1\n  voltage_map (VDD, $nominal(voltage));\n  voltage_map (VSS, 0.0);" text
-    foreach {supply type} {VDD primary_power VSS primary_ground} {
-      set pin "\n    pin(\"$supply\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
-      set pg "\n    pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}"
-      if {[string first $pin $text] < 0} {
-        utl::error FLW 115 "$lib has no plain pin $supply to make a supply pin"
-      }
-      set text [string map [list $pin $pg] $text]
+    if {![regsub "(\\n\\s*nom_$condition\\s*:\\s*)\[^;\]*;" $text "\\1$nominal($condition);" text]} {
+      utl::error FLW 114 "$lib has no nom_$condition"
     }
-    set fd [open $lib w]
-    puts -nonewline $fd $text
-    close $fd
   }
+  regsub {(\n\s*nom_voltage\s*:[^\n]*)} $text "\\1\n  voltage_map (VDD, $nominal(voltage));\n  voltage_map (VSS, 0.0);" text
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set pin "\n    pin(\"$supply\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
+    set pg "\n    pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}"
+    if {[string first $pin $text] < 0} {
+      utl::error FLW 115 "$lib has no plain pin $supply to make a supply pin"
+    }
+    set text [string map [list $pin $pg] $text]
+  }
+  set fd [open $lib w]
+  puts -nonewline $fd $text
+  close $fd
 }
