@@ -635,6 +635,17 @@ first-level branch of every tree gets the same number of sg13g2_buf_16
 repeaters, as many as the longest needs at 400 um spacing. Clock nets route
 on Metal4 and Metal5, and the wire estimates take those layers.
 
+A channel between two stacked SRAMs opens on one side only, and no vertical
+layer below TopMetal1 crosses an SRAM, so a clock net from a channel sink to
+a buffer above or below the stack would have to go round by the mouth. The
+parts are therefore cut on planning points where a channel's sinks stand
+just outside the stack, level with their channel: the buffers above the
+leaves come out beside the stack, and a leaf, placed at the real mean of its
+sinks, sits in its channel. The channel buffers that global route puts on
+signal nets at the mouths are kept off clock nets, since each would add
+about 0.2 ns to the channel's sinks alone (R12: up to five on one path,
+runs/routed_r12.rst).
+
 .. list-table::
    :header-rows: 1
 

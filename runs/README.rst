@@ -79,7 +79,7 @@ tool lines and the diagnosis are beside this file.
      -
      -
      -
-     - model/check_acquisition.py
+     - acquisition.rst, model/check_acquisition.py
    * - R6
      - 75e998d
      - bench, mutants: pass, 26 of 30 (86.7%) over all modules and 14 of 20 (70%) in control

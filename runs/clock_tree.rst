@@ -57,6 +57,12 @@ Runs
        last-level buffer
      - 2.33 to 2.80
      - 0.47
+   * - C8
+     - On R12's placed database: a channel's sinks planned from outside its
+       mouth, leaves at the real mean of their sinks, no channel buffers on
+       clock nets at global route
+     - 2.21 to 2.74
+     - 0.53
 
 C1's first level was the fault. A tap drove five or six buffers up to 1.2
 mm away on one net, and its far branch took 1.43 ns (``u_cg_bank_tap`` out
@@ -85,3 +91,19 @@ The flow goes on with C6's tree. On placement estimates it meets the trunk,
 gate matching, skew, clk_axi and clk_adc targets, and its latest sinks are
 0.05 ns over the 2.7 ns insertion target. The routed design's clock report
 decides.
+
+R12, routed with C6's tree, missed insertion and skew at the SRAM channels
+(bank 3.45 ns, mem 3.40 ns, skew 1.46 ns; runs/routed_r12.rst): the channel
+split at global route had put up to five sg13g2_buf_8 on the tree's nets at
+the channel mouths. C8 plans each tree on points where a channel's sinks
+stand just outside the stack (flow/clock_tree.tcl), so that the levels above
+the leaves come out beside the stack and each leaf, placed at the real mean
+of its sinks, sits in its channel. The channel split now leaves clock nets
+to the router. On R12's placement (a trial of the tree stage and global
+route of the flow at commit 8633f03), the tree report reads 2.21 to 2.74 ns
+balanced (bank 2.40 to 2.74, eq 2.21 to 2.50); seven clock nets of the bank
+tree still join a channel leaf to a leaf in the stack's shadow and were left
+to the router; global route had no overflow, and setup after its repair was
+-0.405 ns on 80 endpoints, all in the front end (Farrow ``mu`` to ``sixth``,
+NCO ``trig_a`` to ``product_a``), against R12's -0.516 ns at the same stage.
+R13 routes C8's tree.
