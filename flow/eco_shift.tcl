@@ -31,6 +31,10 @@ report_checks -path_delay min -group_path_count 5 > $::env(BUILD)/eco/shift_hold
 
 set block [ord::get_db_block]
 remove_fillers
+# The new cells' nets need global routes of their own: the func ECO routes
+# every wire again from the global routes, and a net without one is left
+# unrouted (R13: 50 opens at sign-off's LVS, one for each cell added here).
+global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -75,7 +79,19 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+global_route -end_incremental
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+# every net with a load has its global route
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 99 "$unguided nets without a global route after the shift hold repair"
+}
 set violations [check_placement -verbose -report_file_name $::env(BUILD)/eco/check_placement_shift.rpt]
 if {$violations > 0} {
   utl::error FLW 98 "$violations placement violations after the shift hold repair"
