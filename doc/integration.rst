@@ -9,9 +9,9 @@ the north edge, and its clocks and resets in the middle of the south edge.
 These notes give what chip integration must provide and accept. The port
 behaviour is in the interface specification and the design in the plan.
 
-The figures below come from run R11, the routed frozen RTL after its ECO
-stage, which is the best routed database so far. R11 is not signed off, and
-its misses stand in signoff/pending. The die is 2850.36 by 2196.18 um, a core
+The figures below come from run R13, the release run: one ``make signoff``
+from a clean checkout of commit c1c62f1 (runs/release_1_0.rst). What R13
+leaves open stands in signoff/pending and in the release record. The die is 2850.36 by 2196.18 um, a core
 of 2827.20 by 2173.50 um with a margin of 11.34 to 11.64 um on each side.
 
 Pins
@@ -116,7 +116,7 @@ driven by sg13g2_buf_4 and every output as loading 10 fF.
 scan_in, scan_en, scan_mode and scan_clk are held at 0 in func, and scan_out
 is then held at 0 inside the block, so the scan pins are timed in shift only.
 
-On R11 the mean arrivals behind these budgets are as follows (make views,
+On R13 the mean arrivals behind these budgets are as follows (make views,
 the budget reports in build/views). Each SDC names the register nearest the
 mean at every corner as its reference pin.
 
@@ -128,17 +128,17 @@ mean at every corner as its reference pin.
      - Typical (ns)
      - Fast (ns)
    * - clk_core
-     - 4.138
-     - 2.547
-     - 1.666
+     - 2.052
+     - 1.326
+     - 0.914
    * - clk_axi
-     - 3.535
-     - 2.203
-     - 1.481
+     - 1.873
+     - 1.199
+     - 0.829
    * - scan_clk (shift)
-     - 4.584
-     - 2.759
-     - 1.762
+     - 2.474
+     - 1.538
+     - 1.026
 
 Abutment
 --------
@@ -249,14 +249,13 @@ the block the targets are up to 1.5 ns of insertion and 0.5 ns of skew for
 clk_adc, and 2.7 ns of insertion and 0.6 ns of skew for clk_core at every
 flop and SRAM clock pin.
 
-The clock report below is ``make clock_report`` on R11's final database
-(runs/r11/clock.rpt). Latencies are rise arrivals from the clock pin at the
-slow corner with extracted wires. clk_adc meets its targets. clk_core misses
-its insertion target in every region, by 1.6 to 2.4 ns, its trunk targets,
-the bank's skew and the skew over all its sinks, and clk_axi is 0.81 ns
-early against clk_core where they cross. These misses stand in signoff/pending.
-The chip sees them as a larger insertion, which the timing models carry at
-each clock pin, and as port budgets that count from the later mean arrival.
+The clock report below is ``make clock_report`` on the final database of
+the release run R13 (runs/r13/clock.rpt), run by ``make signoff``. Latencies
+are rise arrivals from the clock pin at the slow corner with extracted wires
+and maximum RC. Every target is met; the skew over all clk_core sinks, 0.591
+ns against 0.6 ns, has the least room. The timing models carry the insertion
+at each clock pin, and the port budgets count from the mean arrival at our
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -269,57 +268,57 @@ each clock pin, and as port budgets that count from the later mean arrival.
      - Target
    * - clk_core trunk to u_cg_bank, u_cg_fe, u_cg_eq, u_cg_mem
      - 4 gates
-     - 1.233, 1.233, 1.215, 1.461
+     - 0.680 to each
      -
-     - 0.247
+     - 0.001
      - 1.1 ns to each gate, gates within 0.2 ns
    * - clk_core, bank
      - 4030
-     - 3.668 to 4.378
-     - 3.870
-     - 0.711
+     - 2.123 to 2.590
+     - 2.203
+     - 0.466
      - 2.7 ns insertion, 0.6 ns skew
    * - clk_core, fe
-     - 7822
-     - 4.028 to 4.289
-     - 4.215
-     - 0.260
+     - 8168
+     - 2.122 to 2.258
+     - 2.174
+     - 0.136
      - 2.7 ns insertion, 0.6 ns skew
    * - clk_core, eq
      - 4443
-     - 4.071 to 4.359
-     - 4.257
-     - 0.288
+     - 1.999 to 2.265
+     - 2.141
+     - 0.266
      - 2.7 ns insertion, 0.6 ns skew
    * - clk_core, mem
      - 437
-     - 4.542 to 5.087
-     - 4.767
-     - 0.545
+     - 2.090 to 2.260
+     - 2.149
+     - 0.170
      - 2.7 ns insertion, 0.6 ns skew
    * - clk_core, ungated
-     - 2378
-     - 4.293 to 4.670
-     - 4.428
-     - 0.377
+     - 2379
+     - 2.080 to 2.414
+     - 2.136
+     - 0.334
      - 2.7 ns insertion, 0.6 ns skew
    * - clk_core, all sinks
-     - 19110
-     - 3.668 to 5.087
+     - 19457
+     - 1.999 to 2.590
      -
-     - 1.419
+     - 0.591
      - 0.6 ns skew
    * - clk_axi against clk_core at u_csr
      - 120 and 919
      -
-     - 3.651 and 4.460
-     - 0.809
+     - 1.983 and 2.124
+     - 0.141
      - means within 0.3 ns
    * - clk_adc
      - 436
-     - 1.152 to 1.203
+     - 1.002 to 1.023
      -
-     - 0.051
+     - 0.021
      - 1.5 ns insertion, 0.5 ns skew
 
 clk_core and clk_adc must both run whenever the slice works. A core reset
@@ -332,7 +331,8 @@ Power
 
 ``make power_ratio`` takes the standard-cell power at the typical corner
 (1.2 V, 25 C) on the extracted wires, and the figures here are from its run
-on R11's final database. The testbench's workload run gives two windows,
+on the final database of the release run R13 (runs/r13/power.txt). The
+testbench's workload run gives two windows,
 full load with all four channels busy and the idle stretch with no grants,
 and the netlist's activity in each is annotated on every driver pin. When
 idle the regional gates stop bank, fe, eq and mem, so nearly all of the idle
@@ -343,10 +343,10 @@ Each cell counts in one region. A walk down each clock from its pin finds the
 clock tree cells and the registers below each gate. The trunk is clk_core
 from its pin to the five taps, with the four gates. Every other cell counts
 in the region that drives most of its inputs, so the logic between two bank
-registers is bank's. SRAMs are left out (21.1 mW at full load in the sign-off
-power check).
+registers is bank's. SRAMs are left out (21.1 mW at full load in the
+same run).
 
-.. list-table:: Standard-cell power of R11 in mW, typical corner (make power_ratio)
+.. list-table:: Standard-cell power of R13 in mW, typical corner (make power_ratio)
    :header-rows: 1
 
    * - Region
@@ -359,76 +359,76 @@ power check).
      - Full load, other logic
      - Full load, total
    * - trunk, with the four gates
-     - 0.362
+     - 0.179
      - 0.000
      - 0.000
-     - 0.362
-     - 0.420
+     - 0.179
+     - 0.200
      - 0.000
      - 0.000
-     - 0.420
+     - 0.200
    * - bank
-     - 0.001
-     - 0.013
-     - 0.004
-     - 0.018
-     - 16.575
-     - 29.234
-     - 14.289
-     - 60.098
-   * - fe
-     - 0.001
-     - 0.008
-     - 0.007
-     - 0.016
-     - 26.678
-     - 44.485
-     - 13.647
-     - 84.809
-   * - eq
      - 0.001
      - 0.006
      - 0.004
-     - 0.010
-     - 16.194
-     - 25.676
-     - 6.116
-     - 47.986
+     - 0.011
+     - 17.019
+     - 29.354
+     - 13.759
+     - 60.132
+   * - fe
+     - 0.001
+     - 0.006
+     - 0.007
+     - 0.014
+     - 28.628
+     - 46.515
+     - 13.914
+     - 89.057
+   * - eq
+     - 0.001
+     - 0.003
+     - 0.004
+     - 0.007
+     - 16.695
+     - 25.672
+     - 6.251
+     - 48.618
    * - mem
      - 0.000
      - 0.000
      - 0.000
      - 0.001
-     - 2.660
-     - 2.568
+     - 3.160
+     - 2.576
      - 0.000
-     - 5.228
+     - 5.737
    * - ungated
-     - 10.303
-     - 16.438
-     - 0.397
-     - 27.139
-     - 10.302
-     - 16.038
-     - 0.392
-     - 26.733
+     - 11.135
+     - 16.476
+     - 0.378
+     - 27.989
+     - 11.135
+     - 16.092
+     - 0.415
+     - 27.642
    * - all
-     - 10.667
-     - 16.466
-     - 0.412
-     - 27.545
-     - 72.828
-     - 118.001
-     - 34.445
-     - 225.274
+     - 11.318
+     - 16.491
+     - 0.393
+     - 28.201
+     - 76.837
+     - 120.209
+     - 34.339
+     - 231.386
 
-The idle power is 27.5 mW, 12.2% of the 224.9 mW at full load, against a
+The idle power is 28.2 mW, 12.2% of the 230.9 mW at full load, against a
 limit of 15%. The ratio takes the timer's total for the design less the
-SRAMs, which it gives to three digits, so the rows above add up to slightly
-more. Of the idle power, 27.1 mW is in the ungated part, almost all of it in
-the clock pins of its 2,934 registers (2,378 on clk_core, 436 on clk_adc and
+SRAMs, which it gives to four digits, so the rows above add up to slightly
+more. Of the idle power, 28.0 mW is in the ungated part, almost all of it in
+the clock pins of its 2,935 registers (2,379 on clk_core, 436 on clk_adc and
 120 on clk_axi) and in the trees that feed them. The gated regions together
-draw 0.05 mW when idle.
+draw 0.03 mW when idle.
 
 Resets
 ======
@@ -467,8 +467,9 @@ In shift mode the reset synchronizers are bypassed, so the reset pins drive
 the flops directly and the tester must hold them high. Eight chains run from
 scan_in[i] to scan_out[i]. They are stitched after placement, balanced
 within 10%, and change clock domain only through a lockup latch, and no chain
-ends on a synchronizer's first stage. On R11 the chains hold 2,454 to 2,458
-flops each, so a full load takes about 98 us at 25 MHz. The nine SRAMs have no test access, because their BIST pins are
+ends on a synchronizer's first stage, nor does a domain's part of a chain
+ahead of its lockup latch. On R13 the chains hold 2,493 to 2,500 flops
+each, so a full load takes about 100 us at 25 MHz. The nine SRAMs have no test access, because their BIST pins are
 tied inactive inside the block.
 
 Hand-off views
@@ -478,9 +479,11 @@ Hand-off views
 which is never committed, and reads each one back. The target fails when a
 view is missing or empty or a read-back fails. ``make views_check`` repeats
 the read-backs alone, and ``make check_views_bad`` shows that they fail on a
-broken SPEF, abstract and SDC. On a copy of R11 ``make views`` took 22
-minutes with three threads, 16 of them to write the views and 6 to read them
-back.
+broken SPEF, abstract, SDC and timing model. On R13's final database ``make
+views`` wrote every view and passed the file checks and the abstract's
+read-back; the func read-back then stopped on one net of the extraction,
+as described below, so the func and shift read-backs are open for R13 (they
+passed on a copy of R11).
 
 .. list-table::
    :header-rows: 1
@@ -501,9 +504,11 @@ back.
    * - Timing models, func
      - brx_slice_slow_1p08V_125C.lib, brx_slice_typ_1p20V_25C.lib,
        brx_slice_fast_1p32V_m40C.lib
-     - write_timing_model on the extracted design at each corner
+     - write_timing_model on the extracted design, each corner in a session
+       with that corner alone, the inputs' driving cell taken off
      - read_liberty: the abstract's pins, supply pins, the corner's voltage
-       and the clock insertion at clk_core, clk_axi and clk_adc
+       and the clock insertion at clk_core, clk_axi and clk_adc, which must
+       fall from slow to fast
    * - Netlist
      - brx_slice.v
      - write_verilog
@@ -556,8 +561,17 @@ RC corners scale the capacitance of one extraction as the sign-off timing
 does, and for R11 the typical SPEF equals the sign-off's own extraction but
 for its header.
 
-Read back on the netlist, the SPEF and the written SDC, R11 times exactly as
-its database does with the mode constraints, and as its sign-off run did.
+The mode sessions of ``make views`` on R13 timed the final database with
+the mode constraints and the three SPEFs as below (build/views/log). Read
+back on the netlist, the SPEF and the written SDC, R11 timed exactly as its
+database did; on R13 the func and shift read-backs stopped before timing,
+because one net's extraction leaves a pin unjoined: in the SPEF of
+``_070252_`` (driven by ``_294918_``), the pin ``_295117_/A1`` hangs on a
+node with no resistance to the rest of the net, though the routed wires
+reach it (a Metal2 run from the net's junction to the Via1 on A1). The
+flow's own final extraction has the same gap. The read-back takes any
+partly annotated driver as a fault, so this stays open until the net is
+extracted whole.
 
 .. list-table::
    :header-rows: 1
@@ -568,31 +582,37 @@ its database does with the mode constraints, and as its sign-off run did.
      - Worst hold slack (ns)
    * - func
      - slow
-     - -0.550
-     - 0.120
+     - 0.144
+     - 0.148
    * - func
      - typical
-     - 1.678
-     - 0.067
+     - 1.946
+     - 0.085
    * - func
      - fast
-     - 2.617
-     - -0.002
+     - 2.717
+     - 0.026
    * - shift
      - slow
-     - 18.413
-     - -3.176
+     - 18.035
+     - 0.148
    * - shift
      - typical
-     - 18.803
-     - -1.896
+     - 18.710
+     - 0.085
    * - shift
      - fast
-     - 19.058
-     - -1.225
+     - 19.090
+     - 0.026
 
-The negative slacks are R11's own misses. Note the following when the views
-are used at the chip level.
+With each model written in a session of its own, clk_core's insertion in
+the models is 1.88 to 2.47 ns (slow), 1.20 to 1.64 ns (typical) and 0.82 to
+1.16 ns (fast). Written with the three corners loaded together, as R11's
+were, the fast model carried the slow corner's clock-to-output (4.80 ns
+where its own corner gives 1.82 ns), which would have hidden hold misses at
+the chip's top.
+
+Note the following when the views are used at the chip level.
 
 - The models carry the 5% early and late derates with which the block was
   closed, so the chip must not derate the arcs of a brx_slice instance again.
@@ -615,8 +635,8 @@ What the MAC owner accepts
 
 - The east-edge pins of the pin table, with the abutment rules above.
 - The budgets of 2.9 ns on inputs and 3.6 ns on outputs, counted from the
-  mean clock arrival at our registers (4.138 ns after the clk_core pin at
-  the slow corner on R11). The MAC's clock must be balanced with ours for
+  mean clock arrival at our registers (2.052 ns after the clk_core pin at
+  the slow corner on R13). The MAC's clock must be balanced with ours for
   those budgets to hold.
 - The grant and decision formats and handshakes of the interface
   specification, with grants in start-time order, no overlap on one channel,

@@ -170,3 +170,23 @@ tool lines and the diagnosis are beside this file.
      - no router violation; DRC and LVS clean
      - 52.9% at floorplan, 57.4% final
      - routed_r12.rst
+   * - C8
+     - 8633f03 flow (its trial) on R12's placement
+     - the planned tree with channel sinks planned from their mouths and no channel buffers on clock nets, tree stage and global route
+     - +0.010 after the tree, -0.405 at global route (front end)
+     -
+     - shift hold +0.033 after the scan-leg stages
+     - none
+     -
+     - clk_core insertion 2.21 to 2.74 ns, skew 0.53 ns (placement estimates)
+     - clock_tree.rst
+   * - R13
+     - c1c62f1, one make signoff from a clean checkout
+     - synthesis to GDS with the ECO stage (shift session first), own checks; make's sign-off step killed by the out-of-memory killer; whole sign-off in a record run of its own on the same build
+     - -0.266 placed, +0.010 after the tree, -0.382 at global route, -0.319 extracted before the ECO, +0.144 final (max RC); sign-off's slack items all pass
+     - -4.2, 0.0, -13.4, -1.1, 0.0
+     - 20 buffers at global route, 50 cells in the ECO's shift session, 5 in its func session; func and shift +0.026 ns at worst
+     - none
+     - no router violation, DRC clean; LVS 50 opens (nets of the shift session's cells left unrouted)
+     - 52.9% at floorplan, 57.4% final
+     - signoff_r13.rst
