@@ -193,6 +193,6 @@ Still open
 - The flow with the ECO fix has not run: the next clean ``make signoff``
   (about 5 hours, sign-off alone, no second run beside it) decides lvs,
   parasitics and the views' read-backs.
-- electrical: scan_mode's net and the nets that antenna diodes loaded after
-  the ECO's repair.
+- electrical: scan_mode's net, unbuffered because the flow holds it by case
+  analysis, and a few gates, most likely behind it (not traced).
 - Release 1.0 and ``signoff run --release``.

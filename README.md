@@ -22,8 +22,8 @@ when a second whole sign-off run was started beside it, and that second run
 (the record of R13) found 50 opens, nets that the ECO stage's shift session
 added without global routes. The flow is fixed for both (commit 505d1d5),
 but not yet run again. What R13 still misses stands in signoff/pending:
-the opens (lvs, parasitics, routing) and slew on scan_mode's net and a few
-nets loaded by antenna diodes (electrical).
+the opens (lvs, parasitics, routing) and slew on scan_mode's net and a few gates,
+most likely behind it (electrical).
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the chip integration notes in doc/integration.rst and
 the review findings with their tests in doc/design_review.rst.
@@ -125,7 +125,8 @@ signoff/pending:
 - 50 opens from the ECO stage (lvs, parasitics, routing, and the views'
   func and shift read-backs). The flow now routes the shift session's changes
   globally and stops on an open net (commit 505d1d5); it has not run again.
-- Slew over the limit on scan_mode's net and on a few nets that antenna
-  diodes loaded after the ECO's repair (electrical).
+- Slew over the limit on scan_mode's net, which the flow holds by case
+  analysis and never buffers, and on a few gates, most likely behind it
+  (electrical).
 - One `make signoff` from a clean checkout with a sign-off step that runs to
   its end, release 1.0 and `signoff run --release`.
