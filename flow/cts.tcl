@@ -57,9 +57,9 @@ close $tree_report
 
 # repair with the scan enable released, as in placement
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence $::env(SETUP_REPAIR_MOVES) -skip_last_gasp -repair_tns $::env(CTS_REPAIR_TNS) \

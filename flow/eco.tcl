@@ -23,9 +23,9 @@ global_route -start_incremental
 
 # slew, capacitance and fanout, then setup and hold, with the scan enable
 # released as in the earlier stages
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -sequence $::env(SETUP_REPAIR_MOVES) -skip_last_gasp -repair_tns $::env(REPAIR_TNS) \
   -max_iterations $::env(ECO_REPAIR_ITERATIONS)
 unset_case_analysis [get_ports scan_en]

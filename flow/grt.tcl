@@ -33,9 +33,9 @@ if {$::env(GRT_REPAIR)} {
     unset_dont_touch $buffer
   }
   estimate_parasitics -global_routing
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/grt/congestion_repair.rpt {*}$congestion

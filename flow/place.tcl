@@ -34,12 +34,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The func constraints hold scan_in by case analysis, but it switches in
-# shift and sign-off's port-buffer rule counts it (R12: the 8 scan_in ports
-# met their first flop or lockup latch without a buffer). insert_buffer
-# ignores -net on a net with one load, so the loads are named.
+# The func constraints hold scan_in and scan_mode by case analysis, but
+# they switch in test and sign-off's rules count them (R12: the 8 scan_in
+# ports met their first flop or lockup latch without a buffer; R13:
+# scan_mode's 138 pins straight from its port, slew up to 2.64 ns against
+# 2.51). insert_buffer ignores -net on a net with one load, so the loads
+# are named; repair_design, with scan_mode released as scan_en is, then
+# buffers scan_mode's net.
 foreach bterm [$block getBTerms] {
-  if {![string match {scan_in\[*\]} [$bterm getName]]} continue
+  if {![string match {scan_in\[*\]} [$bterm getName]] && [$bterm getName] ne "scan_mode"} continue
   set net [$bterm getNet]
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $::env(PORT_BUFFER)} continue
@@ -61,12 +64,13 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 45 "[llength $port_buffers] port buffers"
 
-# The constraints hold scan_en at 0, which would leave its net, one pin on
-# every flop, without buffers. It is released for repair only.
+# The constraints hold scan_en and scan_mode at 0, which would leave their
+# nets, one pin on every flop and on every clock mux and reset bypass,
+# without buffers. They are released for repair only.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # Setup repair's unbuffer move would take the port buffers out again, so
