@@ -193,6 +193,9 @@ Still open
 - The flow with the ECO fix has not run: the next clean ``make signoff``
   (about 5 hours, sign-off alone, no second run beside it) decides lvs,
   parasitics and the views' read-backs.
-- electrical: scan_mode's net, unbuffered because the flow holds it by case
-  analysis, and a few gates, most likely behind it (not traced).
+- electrical: scan_mode's net, unbuffered because the flow held it by case
+  analysis, and a few gates, most likely behind it (not traced). The flow
+  now buffers scan_mode at its port and releases it for repair_design
+  (commit b8c3edb); on R13's global placement that gives 0 electrical misses
+  at placement against 11, and the later stages have not run with it.
 - Release 1.0 and ``signoff run --release``.

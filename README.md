@@ -125,8 +125,9 @@ signoff/pending:
 - 50 opens from the ECO stage (lvs, parasitics, routing, and the views'
   func and shift read-backs). The flow now routes the shift session's changes
   globally and stops on an open net (commit 505d1d5); it has not run again.
-- Slew over the limit on scan_mode's net, which the flow holds by case
-  analysis and never buffers, and on a few gates, most likely behind it
-  (electrical).
+- Slew over the limit on scan_mode's net, which R13's flow held by case
+  analysis and never buffered, and on a few gates, most likely behind it
+  (electrical). The flow now buffers scan_mode and releases it for repair
+  (commit b8c3edb, checked at placement only).
 - One `make signoff` from a clean checkout with a sign-off step that runs to
   its end, release 1.0 and `signoff run --release`.
