@@ -75,7 +75,7 @@ the flow through global placement, the placed-design check
 (scripts/check_placed.tcl) and `signoff run --early` on the placed database.
 `.ci/run` installs what a fresh machine lacks and calls it. On a clean clone
 with an empty HOME it exited 0 in 1,719 s (29 minutes) on commit c1c62f1,
-while R13's placement ran beside it.
+while R13's placement ran beside it, and in 1,593 s on commit c12e66a.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees, global route, detailed
