@@ -14,10 +14,12 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 extract_corners $::env(BUILD)/final/$::env(DESIGN).spef
 
-# A net whose extraction leaves a load unjoined, or a driven net with a load
-# and no extracted wire at all, is open in the layout (R13: 50 opens at
-# sign-off's LVS), so the flow stops before the stream. Unread inputs and
-# SRAM outputs drive nets without a load, which have no wire.
+# A driven net with a load and no extracted wire at all is open in the
+# layout (R13: 50 opens at sign-off's LVS), so the flow stops before the
+# stream. Unread inputs and SRAM outputs drive nets without a load, which
+# have no wire. A net that the extraction leaves in pieces is only reported:
+# R13's one such net was routed whole and LVS found no open on it, and
+# sign-off's parasitics check judges it.
 utl::redirectStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::redirectStringEnd]
@@ -43,8 +45,11 @@ foreach line [split $annotation "\n"] {
     lappend open_nets [get_full_name $net]
   }
 }
-if {$partial > 0 || [llength $open_nets] > 0} {
-  utl::error FLW 101 "$partial drivers whose nets the extraction found in pieces, [llength $open_nets] loaded nets without wires (first: [lrange $open_nets 0 4]), see $::env(BUILD)/final/annotation.rpt"
+if {[llength $open_nets] > 0} {
+  utl::error FLW 101 "[llength $open_nets] loaded nets without wires (first: [lrange $open_nets 0 4]), see $::env(BUILD)/final/annotation.rpt"
+}
+if {$partial > 0} {
+  utl::warn FLW 102 "$partial drivers whose nets the extraction found in pieces, see $::env(BUILD)/final/annotation.rpt"
 }
 
 report_stage final -extracted
