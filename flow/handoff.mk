@@ -23,7 +23,7 @@ define views_check
 	done
 endef
 
-.PHONY: views views_check pin_table check_views_bad
+.PHONY: views views_check pin_table handoff_tables check_views_bad check_tables_bad
 
 views: $(FINAL_DB) $(FINAL_GDS)
 	@rm -rf $(VIEWS_DIR)
@@ -51,6 +51,22 @@ PIN_TABLE_RUN ?=
 
 pin_table: $(FINAL_DB)
 	PIN_TABLE_DB=$(FINAL_DB) PIN_TABLE=$(PIN_TABLE) PIN_TABLE_RUN="$(PIN_TABLE_RUN)" $(OPENROAD) scripts/pin_table.tcl
+
+# clock and power tables of the integration notes, from the own checks' reports
+# (make handoff_tables HANDOFF_RUN=R14 names the run in their captions)
+HANDOFF_RUN ?= this run
+HANDOFF_TABLES = $(PYTHON_EXE) scripts/handoff_tables.py --run "$(HANDOFF_RUN)" --power-limit $(POWER_LIMIT)
+
+handoff_tables: $(CHECKS_DIR)/clock.rpt $(CHECKS_DIR)/power_ratio/good/regions.txt
+	$(HANDOFF_TABLES) --clock-report $(CHECKS_DIR)/clock.rpt --power-dir $(CHECKS_DIR)/power_ratio/good \
+	  --clock-out doc/clock_report.rst --power-out doc/power_report.rst
+
+# a clock report without its clk_adc lines
+check_tables_bad: $(CHECKS_DIR)/clock.rpt $(CHECKS_DIR)/power_ratio/good/regions.txt
+	@mkdir -p $(BAD_DIR)
+	grep -v 'clk_adc' $(CHECKS_DIR)/clock.rpt > $(BAD_DIR)/clock_no_adc.rpt
+	$(call expect_failure,handoff_tables,$(HANDOFF_TABLES) --clock-report $(BAD_DIR)/clock_no_adc.rpt \
+	  --power-dir $(CHECKS_DIR)/power_ratio/good --clock-out $(BAD_DIR)/clock.rst --power-out $(BAD_DIR)/power.rst,^HANDOFF_TABLES FAIL)
 
 # bad views, each a copy of the good ones with one file broken
 COMMA := ,
