@@ -2,13 +2,21 @@
 Design review findings
 =======================
 
-The plan was reviewed against the requirements before design work, in
-independent passes that each worked concrete cases through it and reported
-only faults that they could show. A later reading of the plan against the
-requirements added the cases R1 to R5, found by reading alone. The table keeps
-each finding, its fix, and the test or check that covers it, with its result
-on the RTL as it stands. The checks that need the routed design have run on
-the routed frozen RTL (runs R10 and R11).
+The plan was reviewed against the specification's targets before design
+work, in independent passes that each worked concrete cases through it and
+reported only faults that they could show. A later reading of the plan
+against the specification's targets added the cases RV1 to RV5, found by
+reading alone. The table keeps each finding, its fix, and the test or check
+that covers it.
+
+Bench runs and model checks are given with their result on the RTL as it
+stands. For the checks on the routed design, the figures of the released
+design are in the release 1.0 record. Earlier runs are named where they show
+how a finding was fixed, and R13, the latest completed run, where it shows
+the state of a finding. R13's sign-off failed on 50 opens left by the ECO
+stage (the lvs, routing and parasitics checks) and on slew at scan_mode's
+net (the electrical check). The flow has been changed for both since, and
+has not been run again.
 
 Findings
 ========
@@ -47,8 +55,9 @@ Findings
        starts 30 samples apart) passes with FIGURE msym_per_s 10.24. The
        equalizer's assertions, that no symbol starts before its channel's
        taps are written and that no symbol finds its slot full, held in all
-       eleven runs of the bench at RTL freeze. The equalizer's unit check passes at 37 cycles (40 for
-       a burst's first symbol).
+       eleven runs that the bench had at RTL freeze. A twelfth run,
+       ``silent_grant``, was added later. The equalizer's unit check passes
+       at 37 cycles (40 for a burst's first symbol).
    * - DR3
      - high
      - Switching bursts when the timestamp reaches a grant decides the last
@@ -101,31 +110,37 @@ Findings
        applied synchronously, so the ordinary setup and hold checks cover
        it. scan_mode bypasses the synchronizers.
      - The bench run ``reset_core`` (reset while a decision word is held at
-       the MAC port) passes. No run aims a reset at a tap write-back. On
-       the routed frozen RTL (run R11) sign-off's crossings check fails on
-       the clk_core synchronizer, whose first stage drives six regional
-       copies, and setup misses by 0.55 ns on 30 endpoints, so the reset
-       paths are not shown to meet timing yet.
+       the MAC port) passes. No run aims a reset at a tap write-back.
+       Sign-off's crossings check covers the synchronizers and its slack
+       check the reset paths, with figures in the release 1.0 record.
+       Crossings failed on R10 and R11, where the first stage of the
+       clk_core synchronizer drove six regional copies, and on R12, where
+       u_rsync_axi's first stage also fed a scan lockup latch. The copies
+       now hang on the second stage and no chain ends on a first stage. In
+       R13 both checks passed every item.
    * - DR8
      - medium
      - The SRAM read path has about 1.1 ns of slack at the slow corner, not
        1.4 ns.
      - Every DOUT goes straight to a flop in its wrapper, placed at the pin.
-     - The slow-corner timing of the SRAM read paths in the routed design.
-       R11's signed setup misses on 30 endpoints, the worst of them the
-       register read mux and the NCO's sine select; sign-off's report lists
-       no SRAM read path among its worst 20, and the read paths were not
-       reported on their own.
+     - Sign-off's slack check (setup at the slow corner with maximum RC)
+       covers the SRAM read paths, with figures in the release 1.0 record.
+       The read paths are not reported on their own. R11's report listed no
+       SRAM read path among its worst 20, and R12's worst paths started at
+       the tap store's response flops, whose clock came late through channel
+       buffers. In R13 every setup item passed, at +0.144 ns at worst.
    * - DR9
      - none
      - Taking the MAC output delay from the clock at the port leaves only
        0.07 ns at 2.7 ns of insertion.
      - None needed. Port budgets count from the mean clock arrival at the
        registers, so the insertion cancels.
-     - Sign-off's sdc and clocks checks. On the routed frozen RTL (R11)
-       the sdc check passes; the clocks check fails on scan_clk's port skew
-       in shift mode (3.03 ns against 1.2 ns).
-   * - R1
+     - Sign-off's sdc and clocks checks, with figures in the release 1.0
+       record. The clocks check failed on R10 and R11 on scan_clk's port
+       skew in shift mode (3.03 ns against 1.2 ns on R11), which went away
+       with the shift-mode balance of the scan legs. Both checks passed on
+       R12 and R13.
+   * - RV1
      - high
      - A burst that arrives with its carrier 90 degrees from the NCO phase
        lands every point on another valid point, so decision-directed loops
@@ -140,7 +155,7 @@ Findings
        every bench run compares each payload decision with the transmitted
        symbol. All twelve runs pass. The silent grants of ``silent_grant``
        carry no symbols, so their decisions are checked for form only.
-   * - R2
+   * - RV2
      - high
      - The MAC may hold mac_dec_ready low for 500 cycles, which valid/ready
        allows, and the plan gave no buffer, stall limit or overflow result.
@@ -149,7 +164,7 @@ Findings
        are dropped, its end word is marked, and DEC_OVERFLOWS counts it.
      - The bench run ``mac_stall`` (500 cycles of ready low at full load,
        nothing lost) passes.
-   * - R3
+   * - RV3
      - medium
      - A 32-bit AXI write to a 64-bit coefficient or tap word overwrote the
        other half with BM all ones.
@@ -157,7 +172,7 @@ Findings
        Tap write-back keeps BM all ones.
      - The bench run ``axi_windows`` (half-word and strobed writes during
        bursts leave the other bytes intact) passes.
-   * - R4
+   * - RV4
      - medium
      - A grant in which the modem stays silent adapts the taps on noise and
        stores them.
@@ -172,38 +187,52 @@ Findings
        At the 512 of the other runs, silent 64QAM and 16QAM grants (mean
        errors of about 246 and 503 in the model) would still be written
        back, because the limit does not scale with the modulation.
-   * - R5
+   * - RV5
      - medium
      - The cleared flops of an asynchronously asserted reset could change
        SRAM address and write pins inside their setup or hold window, on a
        path that static timing does not check.
      - Resets are applied synchronously through the data inputs, and the
        four regional gates are held open throughout a core reset.
-     - The bench run ``reset_core`` passes. On the routed frozen RTL (R11)
-       sign-off's setup check misses by 0.55 ns on 30 endpoints, so these
-       paths are not shown to meet timing yet.
+     - The bench run ``reset_core`` passes. Sign-off's slack check covers
+       the reset paths to the SRAM inputs in both modes at every corner,
+       with figures in the release 1.0 record. R11 missed setup by 0.55 ns
+       on 30 endpoints. In R13 every setup and hold item passed (setup
+       +0.144 ns, hold +0.026 ns).
 
-Budgets that held
-=================
+Recomputed budgets
+==================
 
 The pin counts (133 east, 138 north), the gate enable path (5.5 ns), the
 Gray pointer bound, the clk_axi crossing and the grid were recomputed and
-held. The outline (0.766 mm2 of SRAM and about 0.8 mm2 of cells at 52% in
-about 1960 by 1510 um) and the trunk (about 0.85 ns to the farthest gate at
-slow) did not hold once the cells were counted: the frozen RTL needs 2.44
-mm2 of cells and a 2827 by 2174 um core, and the trunk takes 1.2 to 1.5 ns
-extracted (runs/rtl_freeze.rst, runs/routed_r10.rst). The idle-to-full-load
-power ratio, estimated at 5 to 10%, came out at 12.3% on the routed frozen
-RTL (run R10).
+held.
+
+The outline (0.766 mm2 of SRAM and about 0.8 mm2 of cells at 52% in about
+1960 by 1510 um) did not hold once the cells were counted. The frozen RTL
+needs 2.43 mm2 of cells and a core of 2827 by 2174 um, as the RTL freeze
+record derives in its section "Outline of the final netlist".
+
+The trunk (about 0.85 ns to the farthest gate at slow) did not hold in R10
+and R11, whose trunk, built before the planned clock tree, took 1.2 to 1.5
+ns extracted. The planned trunk reached every gate at 0.680 ns in R12 and
+R13. ``make clock_report`` measures it, and the release figure is in the
+release 1.0 record.
+
+The idle-to-full-load power ratio was estimated at 5 to 10%. ``make
+power_ratio`` measured 12.3% on R10 and 12.2% on R13 (28.2 mW idle against
+230.9 mW busy), within the 15% target, and the release figure is in the
+release 1.0 record.
 
 Clock tree review
 =================
 
 The planned clock tree (plan, section "Clock tree") was reviewed before it
-was routed, in one pass that read only the requirements and the plan and
-worked stage delays from the kit's Liberty tables and wire values. Its
-findings, the fixes and the runs that cover them are below. The C runs are
-the tree stage alone on R10's placement (runs/clock_tree.rst).
+was routed, in one pass that read only the specification's targets and the
+plan and worked stage delays from the kit's Liberty tables and wire values.
+Its findings, the fixes and the checks that cover them are below. Runs C1
+to C7 are the tree stage alone on R10's placement, and C8 the tree stage and
+global route on R12's placement, as the run record "Planned clock tree, tree
+stage alone" describes in its section "Runs".
 
 .. list-table::
    :header-rows: 1
@@ -222,11 +251,15 @@ the tree stage alone on R10's placement (runs/clock_tree.rst).
      - The stage figures are taken from the timer on the built tree. The
        first-level repeaters went from four to three (600 um spacing), and
        far sinks and SRAM clock pins got leaves of their own (CT3).
-     - Run C6: 2.33 to 2.75 ns over all clk_core sinks on placement
-       estimates. Run R12, routed and extracted: the trunk 0.68 ns, fe, eq
-       and ungated within 2.40 ns, but bank and mem reach 3.45 ns at their
-       SRAM channels, where the channel split at global route had put up to
-       five buffers on the tree's nets. Open.
+     - ``make clock_report`` on the routed design, with figures in the
+       release 1.0 record. Run C6 gave 2.33 to 2.75 ns over all clk_core
+       sinks on placement estimates. Routed, R12 met the trunk targets but
+       its bank and mem sinks reached 3.45 ns in the SRAM channels, where
+       the channel split at global route had put up to five buffers on the
+       tree's nets. From C8 on, clock nets stay out of the channel split and
+       channel sinks are planned from the channel mouths. R13 met all 13
+       targets, with the trunk at 0.680 ns, the gates within 0.001 ns,
+       insertion of 1.999 to 2.590 ns and 0.591 ns of skew.
    * - CT2
      - high
      - Moving a cut into the widest gap by a tenth of the count can give a
@@ -234,8 +267,9 @@ the tree stage alone on R10's placement (runs/clock_tree.rst).
        front end's tree.
      - A cut moves only as far as every part still fits the leaves below
        it at 8 sinks each.
-     - Sign-off's fanout check on the routed design; the tree report of C6
-       lists the fanouts.
+     - Sign-off's electrical check (fanout) on the routed design, with
+       figures in the release 1.0 record. The tree report of C6 listed the
+       fanouts. R13's electrical check reported slew misses only.
    * - CT3
      - high
      - Equal cuts of the ungated tree join clusters a millimetre and more
@@ -244,9 +278,11 @@ the tree stage alone on R10's placement (runs/clock_tree.rst).
      - Cuts go into the widest gap, and a sink more than 150 um from its
        leaf moves to a leaf of its own, hung on the nearest last-level
        buffer with room, at the same depth.
-     - Run C4 against C2: bank's latest sink 3.13 ns to 2.87 ns (one leaf
-       had joined u_bank.frame_time[0] to FFT flops 1.2 mm away), ungated
-       skew 0.33 to 0.24 ns.
+     - ``make clock_report`` (skew by region), with figures in the release
+       1.0 record. Run C4 against C2 on placement estimates: bank's latest
+       sink 3.13 ns to 2.87 ns (one leaf had joined u_bank.frame_time[0] to
+       FFT flops 1.2 mm away), ungated skew 0.33 to 0.24 ns. Routed, R13's
+       ungated skew was 0.334 ns.
    * - CT4
      - medium
      - The same number of repeaters on first-level branches of 0.3 and 1.9
@@ -254,13 +290,17 @@ the tree stage alone on R10's placement (runs/clock_tree.rst).
        with 5% OCV the skew could reach 0.62 ns.
      - Repeaters are spaced evenly along each branch. The regions are
        trimmed to the latest mean in whole stages.
-     - Run C6: 0.42 ns over all clk_core sinks on placement estimates.
+     - ``make clock_report`` (skew over all clk_core sinks), with figures in
+       the release 1.0 record. Run C6 gave 0.42 ns on placement estimates,
+       and R13, routed, 0.591 ns against 0.6 ns.
    * - CT5
      - medium
      - clk_axi is matched to clk_core on mean arrivals, while the target
        applies at the crossing flops, where the two trees share nothing.
      - Not changed. The clock report measures the mean arrivals.
-     - Open: no pair-by-pair figure is reported.
+     - Open. ``make clock_report`` compares mean arrivals only (0.141 ns in
+       R13), and no pair-by-pair figure is reported. Sign-off's slack check
+       times the crossing paths themselves as single-cycle paths.
    * - CT6
      - medium
      - In shift, scan_clk runs 2.3 mm to the clk_adc mux on the west edge,
@@ -268,20 +308,29 @@ the tree stage alone on R10's placement (runs/clock_tree.rst).
      - The stages on the scan legs are counted from the arrivals measured
        in shift, scan_clk's wire included, and hold is repaired with the
        shift constraints after the tree.
-     - Run C2: clk_adc 3.14 ns and clk_core 3.07 ns mean in shift after
-       four stages, hold +0.026 ns in shift at the tree stage. Run R12
-       signed: the clocks check (port registers within their bound in both
-       modes) passes, and shift hold is -0.461 ns at u_fifo's pointer
-       synchronizers against R11's -3.176 ns. Open.
+     - Sign-off's slack check (hold in shift at every corner) and clocks
+       check, with figures in the release 1.0 record. In run C2 four stages
+       brought clk_adc's mean in shift to 3.14 ns against clk_core's 3.07
+       ns, and hold in shift was +0.026 ns at the tree stage. Routed, shift
+       hold was -3.176 ns on R11 and -0.461 ns on R12, at u_fifo's pointer
+       synchronizers. The ECO stage now balances the scan legs again on the
+       extracted routes and repairs shift hold first. In R13 hold passed in
+       both modes (+0.026 ns at worst) and so did the clocks check. The
+       nets of the 50 cells that this repair added were the ones left open
+       in R13.
    * - CT7
      - low
      - clk_adc's insertion of about 1.4 ns is close to its 1.5 ns target.
      - Not changed. The figure is from the clk_adc pin to its sinks.
-     - Run C6: 1.42 to 1.46 ns on placement estimates; R12 routed 1.00 to
-       1.02 ns.
+     - ``make clock_report`` (clk_adc insertion), with figures in the
+       release 1.0 record. Run C6 gave 1.42 to 1.46 ns on placement
+       estimates. Routed, R12 gave 1.00 to 1.02 ns and R13 1.002 to 1.023
+       ns.
    * - CT8
      - medium
      - The idle power claim leaves out clk_adc, and by switched clock
        capacitance idle clock power is about 16% of full-load clock power.
      - Not changed.
-     - The power ratio check on the routed design.
+     - ``make power_ratio`` on the routed design, with figures in the
+       release 1.0 record. It gave 12.3% on R10 and 12.2% on R13 (28.2 mW
+       idle, 230.9 mW busy) against the 15% target.

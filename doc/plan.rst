@@ -632,8 +632,14 @@ a leaf drives at most 8 sinks, the kit's fanout limit on clocks. The upper
 levels are sg13g2_buf_16, the leaves sg13g2_buf_8. The first level runs
 from the hub to the far parts of the region, up to about 1.9 mm, so every
 first-level branch of every tree gets the same number of sg13g2_buf_16
-repeaters, as many as the longest needs at 400 um spacing. Clock nets route
-on Metal4 and Metal5, and the wire estimates take those layers.
+repeaters, as many as the longest needs. The plan first spaced them 400 um
+apart, which takes four. The built tree uses three, at most 600 um apart,
+because the budget below ended at the insertion target with four (design
+review, finding CT1). Trial C5, which made this change and put the stem
+repeater back, brought the balanced clk_core insertion from 2.46 to 2.86 ns
+down to 2.33 to 2.75 ns on placement estimates, as the run record
+"Planned clock tree, tree stage alone" shows in its section "Runs". Clock
+nets route on Metal4 and Metal5, and the wire estimates take those layers.
 
 A channel between two stacked SRAMs opens on one side only, and no vertical
 layer below TopMetal1 crosses an SRAM, so a clock net from a channel sink to
@@ -643,45 +649,57 @@ just outside the stack, level with their channel: the buffers above the
 leaves come out beside the stack, and a leaf, placed at the real mean of its
 sinks, sits in its channel. The channel buffers that global route puts on
 signal nets at the mouths are kept off clock nets, since each would add
-about 0.2 ns to the channel's sinks alone (R12: up to five on one path,
-runs/routed_r12.rst).
+about 0.2 ns to the channel's sinks alone. R12 had up to five on one path,
+as its run record shows in the section "Clock tree, routed".
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
-     - Sinks
+     - Sinks, frozen RTL
+     - Sinks, R13
      - Fanout by level
-     - Buffers
+     - Buffers, planned
    * - bank
+     - 4,030
      - 4,030
      - 5, 5, 5, 5
      - 800
    * - fe
      - 7,822
+     - 8,168
      - 6, 6, 6, 5
      - 1,362
    * - eq
+     - 4,443
      - 4,443
      - 5, 5, 5, 5
      - 800
    * - mem
      - 437
+     - 437
      - 3, 3, 3, 3
      - 132
    * - ungated
      - 2,378
+     - 2,379
      - 5, 4, 4, 4
      - 445
    * - clk_axi
      - 120
+     - 120
      - 2, 2, 2, 2
      - 38
 
-The budget below is for the slow corner with maximum RC, from the delays
-that the timer gives on R10's placement with the tree built (run C2 in
-runs/README.rst). The leaf and its wire vary most, with how far apart a
-leaf's sinks lie.
+The trees were planned for the frozen RTL's sinks. The RTL built in R13 has 346
+more in the fe region, as many flops as the four-deep burst queue added to
+the front end, and 19,457 clk_core sinks in all. The fanouts and buffer
+counts are those of the plan.
+
+The budget below is the plan's estimate for the slow corner with maximum
+RC, from the delays that the timer gave on R10's placement with the tree of
+trial C2 built, four first-level repeaters at 400 um included. The leaf and
+its wire vary most, with how far apart a leaf's sinks lie.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +733,7 @@ leaf's sinks lie.
      - 0.17
      - 1.29
    * - first-level repeaters
-     - four sg13g2_buf_16, at most 400 um apart
+     - four sg13g2_buf_16, at most 400 um apart (three at 600 um as built)
      - 0.52
      - 1.81
    * - first level
@@ -735,6 +753,12 @@ leaf's sinks lie.
      - 0.15 to 0.30
      - 2.58 to 2.73
 
+The table's stem repeater and hub buffer delays (0.26 and 0.24 ns) are too
+high. The design review (finding CT1) put them at 0.16 and 0.13 ns from the
+Liberty tables, and the routed trunk reached every gate at 0.680 ns in R13
+against the 0.90 ns of the table. On R13's routed and extracted database
+clk_core's insertion was 1.999 to 2.590 ns with 0.591 ns of skew.
+
 The ungated tree skips the gate (0.22 ns) and the clk_axi tree skips the
 hub buffer and the gate, so both are trimmed as below. After the tree,
 sg13g2_buf_4 stages of about 0.14 ns go between a gate and its tap, before
@@ -743,15 +767,17 @@ arrival is within one stage of the latest, and clk_axi's mean is within one
 stage of clk_core's at the registers that the AXI port talks to.
 
 In shift mode ``scan_clk`` reaches all three roots through the scan muxes.
-clk_adc keeps the tree builder's own tree (436 sinks, about 1.4 ns), which is
-about 1 ns shorter than clk_core's, so sg13g2_buf_4 stages on the scan leg
-of the clk_adc mux, which func never selects, bring its mean arrival in
-shift to clk_core's, and the same is done for clk_axi. Hold is then repaired
-with the shift constraints as well as the functional ones.
+clk_adc keeps the tree builder's own tree (436 sinks, about 1.4 ns in the
+plan and 1.023 ns at most in R13), which is about 1 ns shorter than
+clk_core's, so sg13g2_buf_4 stages on the scan leg of the clk_adc mux,
+which func never selects, bring its mean arrival in shift to clk_core's,
+and the same is done for clk_axi. Hold is then repaired with the shift
+constraints as well as the functional ones.
 
-With every gate closed, the trunk, the ungated tree (445 buffers) and the
-clk_axi tree (38) keep running, and the four gated trees (3,094 buffers,
-about 500 of them sg13g2_buf_16) stop with their registers.
+With every gate closed, the trunk, the ungated tree (445 buffers in the
+plan) and the clk_axi tree (38) keep running, and the four gated trees
+(3,094 buffers in the plan, about 500 of them sg13g2_buf_16) stop with
+their registers.
 
 Floorplan
 =========
@@ -782,17 +808,20 @@ Size
 ----
 
 The slice is planned at about 127,000 cells with ``CHANNELS`` at 4, which
-is what the frozen RTL synthesizes to (127,083 cells and 19,646 flops,
-buffers, ties and SRAMs aside). The first estimate of 31,000 cells came
+is what the RTL synthesized to at the freeze (127,083 cells and 19,646
+flops, buffers, ties and SRAMs aside). The RTL changed after the freeze
+(the four-deep burst queue among other changes) and synthesizes to 130,784
+cells and 19,993 flops in R13. The first estimate of 31,000 cells came
 before the units were written and was about four times too small. Four
 channels are kept, because the specification describes a four-channel slice
 and its throughput and power targets are for four channels. The size check
 allows twice the planned count, 254,000 cells.
 
-The table gives each unit's share from a synthesis that keeps the hierarchy
-(``make unit_sizes``, frozen RTL). Since no optimization crosses a unit's
-boundary there, the units add up to 151,368 cells, 19% more than the flat
-netlist, but the proportions hold. The front end and the equalizer are two
+The table gives each unit's share in the frozen RTL, before the four-deep
+burst queue, from a synthesis that keeps the hierarchy (``make
+unit_sizes``). Since no optimization crosses a unit's boundary there, the
+units add up to 151,368 cells, 19% more than the flat netlist, but the
+proportions hold. The front end and the equalizer are two
 thirds of the slice, and each channel costs about 9,300 cells.
 
 .. list-table::
@@ -981,9 +1010,9 @@ mm2, four 702.83 by 136.97 um, two 784.48 by 64.36 um and three 784.48 by
 times that area, rounded to the 0.48 um site width, and the height is the
 area over the width, rounded to the 3.78 um row height. That gives a core of
 2827.20 by 2173.50 um and, with an 11.34 um margin on each side, a die of
-2850.36 by 2196.18 um (6.26 mm2). The arithmetic is in the RTL freeze record
-(runs/rtl_freeze.rst). The first plan of about 1980 by 1520 um rested on
-0.8 mm2 of cells.
+2850.36 by 2196.18 um (6.26 mm2). The arithmetic is in the RTL freeze
+record, section "Outline of the final netlist". The first plan of about
+1960 by 1510 um rested on 0.8 mm2 of cells.
 
 Known limits
 ============

@@ -21,7 +21,7 @@ tool lines and the diagnosis are beside this file.
      - Area
      - Record
    * - R0
-     - 9198ad1, then this commit
+     - 9198ad1, then a218f97
      - model: 64QAM MER with equal-density neighbours, 35.3 dB (3.2 MHz) and 36.1 dB (1.6 MHz) first; 35.6 and 36.4 dB with the loop settings the RTL now runs
      -
      -

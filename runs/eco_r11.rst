@@ -59,3 +59,12 @@ are untouched, since the stage, like the flow, repairs with the func SDC.
 The taps2 misses stay because its pins face open rows and its DOUT flops
 and address drivers were placed far from them. The antenna misses come
 from the new route, which was not followed by antenna repair.
+
+The clock and power figures moved little. ``make clock_report`` on R11's
+final database (runs/r11/clock.rpt) missed the same 13 targets as on R10.
+The trunk reached the gates at 1.215 to 1.461 ns with 0.247 ns between
+them, the skew over all clk_core sinks was 1.419 ns, and clk_axi's mean
+arrival was 0.809 ns ahead of clk_core's at u_csr. Sign-off's power check
+read 246.8 mW at full load with 0.36% of IR drop on VDD, and ``make
+power_ratio`` gave 12.2% (27.5 mW idle against 224.9 mW busy), against
+246.7 mW and 12.3% on R10 (runs/r11/power.txt).

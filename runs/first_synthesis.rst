@@ -4,8 +4,9 @@ First synthesis and placement, full RTL
 
 This was the first run of the flow on the complete RTL, with every unit in
 and ``CHANNELS`` at 4 (``make place``), and a second synthesis at 5
-(``make synth CHANNELS=5``). The RTL was still moving in the front end while
-we ran, so the counts below belong to the working tree of that hour.
+(``make synth CHANNELS=5``). The front end's RTL was still changing, and
+the counts below come from RTL that was not committed, so they are
+indicative only.
 
 Size
 ====

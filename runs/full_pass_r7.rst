@@ -121,9 +121,9 @@ Detailed route and GDS
 ======================
 
 Fill cells (sg13g2_fill_1 and _2, 688,937 of them) went in before the
-router, which ran on 14 threads with its rounds capped at four so that the
-whole sign-off run could follow in the same session. It took 50 minutes,
-13 of them in the first round::
+router, which ran on 14 threads with its rounds capped at four to bound its
+run time on the congested routes. It took 50 minutes, 13 of them in the
+first round::
 
     round          0        1        2        3        4
     violations     68,399   25,686   23,532   3,764    3,035

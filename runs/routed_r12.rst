@@ -7,13 +7,11 @@ second stage, AND-OR register read, full-turn NCO table, four-deep burst
 queue, and the staged start count without its constant fraction) through
 the flow with the planned clock tree, the shift-mode balance, wire
 capacitance scaled as sign-off scales it, port buffers and taps2's cells at
-its pins. It ran with ``make final ECO_REPAIR=0`` in a worktree of the
-repository (commit dbc2426 for global route onwards, ce1ea89 with the same
-flow inputs before it), with the ECO stage passing the routed database on,
-because a run with the ECO stage would not have finished within the
-session. Sign-off then ran in six groups side by side on the final
-database. This is not the one ``make signoff`` from a clean checkout that
-closure asks for.
+its pins. It ran as ``make final ECO_REPAIR=0`` (commit dbc2426 from global
+route onwards, and before that ce1ea89, whose flow inputs are the same). With
+ECO_REPAIR at 0 the ECO stage passed the routed database on unchanged.
+Sign-off then ran in six groups side by side on the final database. R12 is
+therefore not a ``make signoff`` run from a clean checkout.
 
 Two starts of global route stopped with ``RSZ-3006`` (repair could not
 buffer a net whose load was a kept channel buffer). Setup repair now works
@@ -42,10 +40,11 @@ Stages
        three stages on the clk_adc scan leg, means 3.06 ns (clk_adc), 2.94
        ns (clk_axi), 3.02 ns (clk_core), hold +0.028 ns
    * - Global route
-     - no overflow; before repair WNS -1.016 ns on 409 endpoints, after
-       -0.516 ns on 107 (NCO multiplier, a register counter in u_csr, the
-       equalizer's multipliers, the FFT split); 129 hold buffers, 322
-       diodes
+     - no overflow, Metal2 and Metal3 42% used, Metal4 10% and Metal5 9%
+       (runs/r12/congestion.txt); before repair WNS -1.016 ns on 409
+       endpoints, after -0.516 ns on 107 (NCO multiplier, a register
+       counter in u_csr, the equalizer's multipliers, the FFT split); 129
+       hold buffers, 322 diodes
    * - Detailed route
      - 58,875, 21,214, 19,746, 425, 2 and 0 violations in six rounds (R10:
        58,673 to 0 in six), 42 minutes at 12 threads beside CI
@@ -80,13 +79,16 @@ to 2.24 ns against 2.38 to 2.50 ns at the tree stage.
 
 Five targets are missed: insertion and skew in bank (2.11 to 3.45 ns) and
 mem (2.03 to 3.40 ns), and the skew over all clk_core sinks (1.46 ns). The
-late sinks are all in the SRAM channels: the coefficient pair's DOUT flops
-(coef_rdata) near (25 to 137, 469) and the tap SRAMs' response flops
-(tap_rsp_taps) near (2700 to 2820, 1830). Sign-off's worst setup path shows
-why. Its launch clock reaches ``tap_rsp_taps[118]`` at 3.40 ns through the
-planned tree and five ``chan_buf`` sg13g2_buf_8 cells, which the channel
-split at global route (flow/channel_split.tcl) put at the channel mouths on
-the tree's nets as on any net that leaves a channel:
+late sinks are all in the channels between the stacked SRAMs, the bank's in
+the south-west corner and the tap store's in the north-east, as the final
+layout shows (runs/routed_r12.png). They are the coefficient pair's DOUT
+flops (coef_rdata) near (25 to 137, 469) and the tap SRAMs' response flops
+(tap_rsp_taps) near (2700 to 2820, 1830). Sign-off's worst setup path
+(runs/r12/worst_setup.txt) shows why. Its launch clock reaches
+``tap_rsp_taps[118]`` at 3.40 ns through the planned tree and five
+``chan_buf`` sg13g2_buf_8 cells, which the channel split at global route
+(flow/channel_split.tcl) put at the channel mouths on the tree's nets as on
+any net that leaves a channel:
 
 ::
 
@@ -175,9 +177,18 @@ against at most 6,260,000); that needs the whole run.
      - 0.81 ns
      - 0.128 ns
 
+The worst shift hold path (runs/r12/worst_hold_shift.txt) runs from the
+clk_adc side of a FIFO pointer into the first stage of its synchronizer
+(u_fifo.wr_gray_sync[1]). In shift both flops run on scan_clk, but the
+launching flop's clock arrives at 1.63 ns through the clk_adc tree and the
+first stage's at 2.66 ns through the bank tree, so the path misses hold by
+0.461 ns.
+
 The project's own checks on R12: scan_shift and reset_x pass, utilization
-passes (52.9% at floorplan, 57.4% final), the clock report misses 5 of 13 targets as above, and the
-power ratio passes at 12.16% (28.2 mW idle against 231.9 mW busy, standard cells, typical corner; runs/r12/power.txt), of which the ungated tree and registers are 28.0 mW.
+passes (52.9% at floorplan, 57.4% final), the clock report misses 5 of 13
+targets as above, and the power ratio passes at 12.16% (28.2 mW idle
+against 231.9 mW busy, standard cells, typical corner; runs/r12/power.txt),
+of which the ungated tree and registers are 28.0 mW.
 
 Not run: the ECO stage, and with it the antenna repair after the last
 route; ``make views`` on R12 (it ran on a copy of R11).
