@@ -11,11 +11,13 @@ ci:
 # Every stage to GDS, the whole sign-off run and the project's own checks.
 # The own checks run beside sign-off, on CHECKS_THREADS cores, and even when
 # sign-off fails; make then fails. Sign-off's output follows the checks'.
+# SIGNOFF_FLAGS=--release runs sign-off with the release bars.
 SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/brx_slice.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff/run.log 2>&1 & pid=$$!; \
+	signoff run signoff/brx_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run.log 2>&1 & pid=$$!; \
 	for check in scan_shift reset_x utilization power_ratio clock_report; do \
 	  $(MAKE) $$check || status=1; \
 	done; \

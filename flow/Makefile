@@ -14,7 +14,7 @@ export PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCA
 export TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PITCH CTS_LEVELS CTS_FANOUT CTS_TREE_CELL CTS_LEAF_CELL CTS_BRANCH_SPACING CTS_LEAF_REACH CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
 export CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS DRT_END_ITER
-export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS REPAIR_TNS
+export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES = $(SDC) $(wildcard $(dir $(SDC))*.tcl)
@@ -32,7 +32,7 @@ CTS_VARS := $(VIEW_VARS) MACRO_HALO TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PI
 GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
   SETUP_REPAIR_MOVES HOLD_MARGIN
 ROUTE_VARS := $(VIEW_VARS) FILL_CELLS DRT_END_ITER
-ECO_VARS := $(VIEW_VARS) SHIFT_SDC BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
+ECO_VARS := $(VIEW_VARS) SHIFT_SDC BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_VARS := $(VIEW_VARS) EXTRACTION_RULES WORST_PATHS IMAGE_RESOLUTION
 

@@ -23,8 +23,14 @@ global_route -start_incremental
 
 # slew, capacitance and fanout, then setup and hold, with the scan enable
 # released as in the earlier stages
+# The margins keep room for the full detailed route and the antenna diodes
+# that follow: at no margin, R14 came out of them with slew 20% over the limit
+# at three SRAM inputs (u_taps2.u_macro/A_MEN 0.717 ns against 0.595), 2% over
+# at two a221oi_1 outputs, and 8% over the capacitance limit at one flop's
+# output (coef_addr[1]_reg/Q, 324 fF against 300), which sign-off's
+# electrical check rejects.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -sequence $::env(SETUP_REPAIR_MOVES) -skip_last_gasp -repair_tns $::env(REPAIR_TNS) \
   -max_iterations $::env(ECO_REPAIR_ITERATIONS)

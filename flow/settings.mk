@@ -149,6 +149,9 @@ DRT_END_ITER := 64
 # ECO on the routed database (flow/eco.tcl); 0 passes the database on
 ECO_REPAIR := 1
 ECO_REPAIR_ITERATIONS := 100
+# slew and capacitance margins (percent) of the ECO's repair_design
+ECO_SLEW_MARGIN := 20
+ECO_CAP_MARGIN := 20
 
 # final database, extraction and stream
 EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
