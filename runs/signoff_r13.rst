@@ -56,7 +56,8 @@ Flow
        clk_adc's scan leg, hold +0.033 ns
    * - Global route
      - 43
-     - no overflow; seven clock nets of the bank tree left to the router
+     - no overflow (runs/r13/congestion.txt); seven clock nets of the bank
+       tree left to the router
        without a channel buffer; WNS -0.382 ns on 81 endpoints after repair
        (front end: Farrow ``mu`` to ``sixth``, NCO ``trig_a`` to
        ``product_a``); 20 hold buffers
@@ -65,7 +66,8 @@ Flow
      - 59,126 violations to 0 in eight rounds, 50 minutes at 12 threads
    * - ECO, shift session
      - 99
-     - extracted: shift hold -0.392 ns; five stages on clk_adc's scan leg
+     - extracted: shift hold -0.392 ns (runs/r13/eco_shift.txt); five
+       stages on clk_adc's scan leg
        and one on clk_axi's (means 2.48 and 2.53 ns against clk_core's
        2.62 ns), then hold repair: +0.033 ns, 50 cells
    * - ECO, func session
@@ -77,8 +79,8 @@ Flow
        three rounds of repair (104, 7 and 1 diodes) to 0
    * - Final, GDS
      - 217
-     - WNS +0.144 ns, TNS 0 (the flow's extraction at sign-off's RC);
-       57.4% final
+     - WNS +0.144 ns, TNS 0 (the flow's extraction at sign-off's RC,
+       runs/r13/worst_setup.txt); 57.4% final
 
 Clock tree, routed
 ==================
@@ -162,8 +164,7 @@ Pending rows that held nothing any more (slack, antenna, crossings and the
 two clock rows) are taken out of signoff/pending; the rows now in it are
 R13's. ``signoff run --release`` was not run: it needs a record taken in a
 run of its own first (it stops with an error when given ``--record``), and
-there was no time left for a third whole run in this session; the release
-bars could not pass with open items anyway.
+the release bars could not pass with open items anyway.
 
 Views
 =====
