@@ -190,3 +190,13 @@ tool lines and the diagnosis are beside this file.
      - no router violation, DRC clean; LVS 50 opens (nets of the shift session's cells left unrouted)
      - 52.9% at floorplan, 57.4% final
      - signoff_r13.rst
+   * - R14
+     - 79b5ecf, one make signoff from a clean checkout
+     - synthesis to GDS with the ECO stage, own checks all passed; the machine was replaced during the sign-off run, and the build went with it before the verdict
+     - -0.266 placed, +0.010 after the tree, -0.379 at global route, -0.384 extracted before the ECO, +0.110 final (max RC); sign-off's slack items all pass
+     - -4.2, 0.0, -14.1, not kept, 0.0
+     - 39 cells in the ECO's shift session (shift hold -0.374 to +0.031 ns), 9 hold buffers in its func session
+     - none (23% of the routing resource)
+     - no router violation; sign-off's drc and lvs pass; antenna 58 nets to 0 in three rounds; electrical fails 15 of 19 (slew and capacitance 2 to 20% over, after the ECO's full route and diodes)
+     - 52.9% at floorplan, 57.4% final
+     - make_signoff_r14.rst
