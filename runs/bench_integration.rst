@@ -602,3 +602,150 @@ front end or the equalizer can move them off that cycle without any run
 failing. The interface says that a burst broken by a converter reset delivers
 one more payload symbol in a data word. A burst broken in its preamble, as
 here, sends its start and end words only.
+
+Survivors 93, 107 and 110
+-------------------------
+
+The mutant check above passed with three control survivors, all recorded as
+equivalent. We worked each one through the RTL again. Survivor 107 is not
+equivalent, and the silent_grant run now catches it. The other two remain,
+for the reasons below.
+
+.. code-block:: text
+
+   pass control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   note: survivor 107 (control): rtl/lms_equalizer.sv:957: the value after 'if (start_now[c]) begin' inverted, in the logic of u_eq.context_modulation
+
+Survivor 107 inverts the write enable of channel 2's ``context_modulation``,
+so the register takes the slot's modulation in every cycle except the start
+of a first symbol. It differs from the RTL only between the capture of a
+burst's first symbol in the slot and the start of that symbol, and only
+matters if the previous burst of the channel still reads its modulation
+then. The earlier note relied on the guard of five symbols to keep the two
+bursts apart. That holds for the instants as granted, but the timing loop
+moves every instant by up to four samples a symbol and nothing bounds the
+sum. The plan's "Front-end burst queue" assumes that a last instant never
+comes 208 samples late. A carrier on the channel's bin, amplitude-modulated
+at 1.2 MHz, pulls the loop at timing gain 0 by about 2.7 samples a symbol,
+and over 127 symbols the last instant moves about 350 samples late. A
+one-symbol burst granted at the guard then takes over on that instant with
+its countdown already spent, and its first symbol reaches the equalizer 21
+or 22 cycles after the last symbol of the burst before. When both bursts
+are all preamble, the first one's start word is built in its end beat from
+``context_modulation``. With the other three channels' last symbols in the
+same frame, its last update waits behind their jobs, and the end beat comes
+3 or 4 cycles after the new symbol has entered the slot. The mutant then
+puts the second burst's modulation into the first burst's start word.
+
+The silent_grant run now ends with 16 such stretches, after its silent
+grants are judged. PREAMBLE is set to 127 symbols and the timing gain in
+LOOPS to 0. All four channels take the interferer's bin (3, 6, 9 and 12 in
+turn) and a 127-symbol grant at the same start, and one channel in turn
+also gets a one-symbol grant five symbols after its burst ends, with QPSK
+and 64QAM swapped every four stretches. The bench computes the interferer
+itself, a 256-sample period, so no case file changed. Each stretch checks
+every start and end word against the interface. A burst with no payload
+symbols has zero payload symbols granted and delivered, and its end status
+is 0, because no payload symbol adds to the write-back sum. The run also
+fails when the one-symbol burst's start word comes more than 100 cycles
+after the first end word, since the stretch then no longer slips. Every
+step keeps to the interface: the grants keep the guard, several channels
+may share a bin, and every register value is allowed.
+
+Survivor 93 is equivalent. ``end_pending_modem`` reaches the MAC only in
+the start word of a burst without payload, built in the end beat, and the
+end beat always comes in the cycle after ``burst_end``. A symbol beat in that
+cycle would need a filter job whose last step comes two cycles before the
+last step of the update job that raises ``burst_end``, and the job stage
+runs one job of four steps at a time. In
+the cycle before ``burst_end``, ``step_channel`` holds the ending channel
+(step 2 of the same update), and that channel's modem cannot change while
+it is busy. The register therefore holds the same modem whenever it is
+read, whatever the front end does.
+
+Survivor 110 is equivalent under the plan's lead-time rule, as recorded
+above, with one exception that no check can use. With a probe outside the
+repository we saw the parity go wrong in six frames after every wake, 17
+cycles apart, and nowhere else in the twelve runs. The exception is a burst
+whose instants slip past its scheduler window, which closes at
+``start + SPS * length + 1024`` samples. A 300-symbol grant on the same
+interferer, with nothing else near, keeps its channel waiting for samples
+after the bank has stopped, with STATUS at 0xE, until an unrelated grant
+opens the bank again. Its remaining symbols then come from the catch-up
+frames, where the mutant acts, but they carry the interferer, whose
+decisions the interface does not determine. No run covers this stall,
+because the RTL holds such a burst's end word until another grant arrives.
+
+Each check was run on hand-planted copies of the RTL and on the RTL itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design simulated
+     - Earlier bench
+     - Bench with the slip stretches
+   * - RTL as written
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - 107 planted on channel 0, 1, 2 or 3
+     - 12 of 12 pass
+     - silent_grant fails at the stretch of that channel
+   * - 93 planted
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - 110 planted
+     - 12 of 12 pass
+     - 12 of 12 pass
+
+.. code-block:: text
+
+   silent_grant: BENCH FAIL slip stretch 2: channel 2 word 0 is 54ff0000, expected 50ff0000   (107 on channel 2)
+
+The mutated netlist of the mutant check fails with the same line. After the
+change (``signoff --only lock,design,bench,coverage,mutants``, three
+threads, 14 minutes):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 867 s
+         pass all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 2 set aside)
+         pass control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+   107,control,caught,test=silent_grant,"rtl/lms_equalizer.sv:957: the value after 'if (start_now[c]) begin' inverted, ..."
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Mutants, all
+     - 100 % (30 of 30)
+     - 100 % (30 of 30)
+   * - Mutants, control
+     - 85 % (17 of 20)
+     - 90 % (18 of 20)
+   * - Coverage, lines and branches
+     - 99.214 % and 98.418 %
+     - 99.379 % and 98.757 %
+   * - CPU time of the twelve runs
+     - 9.4 s
+     - 10.9 s
+   * - CPU time of silent_grant
+     - 0.28 s
+     - 2.4 s
+
+The figures before are those of the last table, except the CPU times, which
+come from ``signoff --only design,bench`` on the bench as it was. We did not
+repeat the mutant or coverage check on the earlier bench.
+
+Not checked: gate simulation of the new stretches. The end beat comes 3 or 4
+cycles after the new symbol, where 2 are needed, so a cycle or two of added
+latency in the equalizer could take the stretches off the mutant without a
+run failing. The 100-cycle check only shows that the bursts still slip. The
+slip also breaks the plan's reasoning for a front-end queue of four, since a
+burst that ends 208 samples late can leave a fifth marked burst with no
+place, but no run sends close grants behind a slipping burst.

@@ -32,6 +32,7 @@ module brx_slice_tb;
   localparam int SHORT_SPACING_TICKS = 57;
   localparam int SCAN_FLUSH_CYCLES = 4096;
   localparam int MARKER_STRETCHES = 12;
+  localparam int SLIP_STRETCHES = 16;
   localparam real SCAN_PERIOD_NS = 40.0;
 
   // register map
@@ -114,6 +115,10 @@ module brx_slice_tb;
   // a 32-sample period that a run may send once the case runs out
   logic [11:0] adc_pattern [32];
   bit          adc_pattern_on = 1'b0;
+
+  // an interferer on one bin that a run may send once the case runs out
+  bit          interferer_on = 1'b0;
+  int          interferer_bin;
 
   logic        mac_grant_ready;
   logic [31:0] mac_ts_value = '0;
@@ -358,6 +363,8 @@ module brx_slice_tb;
         adc_data <= adc_samples[sample_index];
       end else if (adc_pattern_on) begin
         adc_data <= adc_pattern[sample_index % 32];
+      end else if (interferer_on) begin
+        adc_data <= interferer_sample(sample_index);
       end else begin
         adc_data <= '0;
       end
@@ -1386,6 +1393,9 @@ module brx_slice_tb;
     if (test_name == "reset_adc") begin
       limit_ns = limit_ns + MARKER_STRETCHES * 60000.0;
     end
+    if (test_name == "silent_grant") begin
+      limit_ns = limit_ns + SLIP_STRETCHES * 100000.0;
+    end
     fork
       begin
         #(limit_ns);
@@ -1904,6 +1914,147 @@ module brx_slice_tb;
       end
       $display("silent grant on channel %0d, modem %0d: end word %08h, WB_SKIPPED %0d, entry unchanged", channel, modem, last_word, skipped);
     end
+
+    check_slipped_bursts();
+  endtask
+
+  // A carrier on the bin centre, amplitude-modulated at 1.2 MHz. The Gardner loop locks to it as to a
+  // wide channel's symbols at 2.4 Msym/s, so each symbol instant comes about 2.7 samples later than
+  // the one before. The period is 256 samples.
+  localparam int SLIP_AMPLITUDE = 1400;
+  localparam int SLIP_BEAT_PER_256 = 3;
+
+  function automatic logic [11:0] interferer_sample(input int index);
+    real carrier;
+    real beat;
+
+    carrier = $cos(2.0 * 3.141592653589793 * ((interferer_bin * index) % 32) / 32.0);
+    beat = $cos(2.0 * 3.141592653589793 * ((SLIP_BEAT_PER_256 * index) % 256) / 256.0);
+    return 12'($rtoi(SLIP_AMPLITUDE * carrier * beat));
+  endfunction
+
+  // Bursts whose instants slip behind their grant. With the timing loop at full gain, 127 symbols
+  // of the interferer move a burst's last instant about 350 samples late, more than the guard of
+  // five symbols. A one-symbol burst granted at the guard then takes over on that last instant and
+  // has its first symbol on the channel's next sample, a frame later. Both bursts are all preamble,
+  // so each start word is built with the end beat, and the start words must carry their own
+  // modulations.
+  //
+  // The first burst's end beat comes after the one-symbol burst's first symbol has reached the
+  // equalizer only if the last update waits behind other jobs. All four channels therefore take
+  // the interferer's bin and the same 127-symbol burst, so that their last symbols arrive in one
+  // frame, and each channel in turn is the one whose burst is followed.
+  localparam int SLIP_LENGTH = 127;
+  localparam int SLIP_AHEAD_TICKS = 40;
+  localparam int SLIP_TAKEOVER_CYCLES = 100;
+
+  task automatic check_slipped_bursts();
+    int slip_bins [4];
+    int modems [3];
+    int modulations [2];
+    logic [31:0] expected [4][4];
+    int counts [4];
+    logic [31:0] preamble;
+    logic [31:0] loops;
+    int stretch;
+    int slipping;
+    int role;
+    int start;
+    int word;
+    int cycles;
+
+    slip_bins = '{3, 6, 9, 12};
+    if (probe_channel >= 0) begin
+      fail("case error: the slip stretch needs every channel for its own grants");
+    end
+    while (sample_index < sample_count) begin
+      @(posedge clk_core);
+    end
+    wait_core_cycles(2000);
+
+    read_checked(REG_PREAMBLE, preamble);
+    read_checked(REG_LOOPS, loops);
+    write_checked(REG_PREAMBLE, {preamble[31:7], 7'(SLIP_LENGTH)}, 4'hF);
+    write_checked(REG_LOOPS, {loops[31:4], 4'd0}, 4'hF);
+    modems[0] = unused_modem();
+    modems[1] = unused_modem(modems[0]);
+    modems[2] = unused_modem(modems[1]);
+    for (role = 0; role < 3; role++) begin
+      write_new_entry(modems[role]);
+    end
+    for (role = 0; role < 4; role++) begin
+      own_channel[role] = 1'b1;
+      own_count[role] = 0;
+    end
+
+    for (stretch = 0; stretch < SLIP_STRETCHES; stretch++) begin
+      slipping = stretch % 4;
+      modulations[0] = (stretch / 4) % 2 == 0 ? 0 : 2;
+      modulations[1] = 2 - modulations[0];
+      for (role = 0; role < 4; role++) begin
+        counts[role] = 2;
+        expected[role][0] = {WORD_START, 3'(role), 2'd1, 1'b0, 8'(modems[2]), 16'd0};
+        expected[role][1] = {WORD_END, 3'(role), 11'd0, 16'd0};
+      end
+      counts[slipping] = 4;
+      for (word = 0; word < 2; word++) begin
+        expected[slipping][2 * word] = {WORD_START, 3'(slipping), 2'(modulations[word]), 1'b0, 8'(modems[word]), 16'd0};
+        expected[slipping][2 * word + 1] = {WORD_END, 3'(slipping), 11'd0, 16'd0};
+      end
+
+      // every channel on the interferer's bin, then the grants in start order
+      interferer_bin = slip_bins[(stretch / 4) % 4];
+      for (role = 0; role < 4; role++) begin
+        configure_channel(role, 1'b1, interferer_bin);
+      end
+      interferer_on = 1'b1;
+      start = relative_ticks(mac_ts_value) + lead_ticks + SLIP_AHEAD_TICKS;
+      offer_own_grant(slipping, modems[0], SLIP_LENGTH, start, modulations[0]);
+      for (role = 0; role < 4; role++) begin
+        if (role != slipping) begin
+          offer_own_grant(role, modems[2], SLIP_LENGTH, start, 1);
+        end
+      end
+      offer_own_grant(slipping, modems[1], 1, start + 4 * (SLIP_LENGTH + 5), modulations[1]);
+
+      // The one-symbol burst's start word comes a frame or two after the first burst's end word
+      // only if the slip took place. Otherwise they are five symbols apart.
+      while (own_count[slipping] < 2) begin
+        @(posedge clk_core);
+      end
+      for (cycles = 0; own_count[slipping] < 3 && cycles < 4000; cycles++) begin
+        @(posedge clk_core);
+      end
+      if (cycles >= SLIP_TAKEOVER_CYCLES) begin
+        fail($sformatf("slip stretch %0d: the one-symbol burst on channel %0d started %0d cycles after the first one ended, so the interferer no longer moves the instants", stretch, slipping, cycles));
+      end
+      for (role = 0; role < 4; role++) begin
+        for (cycles = 0; own_count[role] < counts[role] && cycles < 4000; cycles++) begin
+          @(posedge clk_core);
+        end
+      end
+      wait_core_cycles(200);
+      interferer_on = 1'b0;
+
+      for (role = 0; role < 4; role++) begin
+        if (own_count[role] != counts[role]) begin
+          fail($sformatf("slip stretch %0d: channel %0d sent %0d words, expected %0d", stretch, role, own_count[role], counts[role]));
+        end
+        for (word = 0; word < counts[role]; word++) begin
+          if (own_words[role][word] != expected[role][word]) begin
+            fail($sformatf("slip stretch %0d: channel %0d word %0d is %08h, expected %08h", stretch, role, word, own_words[role][word], expected[role][word]));
+          end
+        end
+        own_count[role] = 0;
+      end
+    end
+
+    for (role = 0; role < 4; role++) begin
+      own_channel[role] = 1'b0;
+    end
+    write_checked(REG_PREAMBLE, preamble, 4'hF);
+    write_checked(REG_LOOPS, loops, 4'hF);
+    $display("%0d bursts slipped past the guard, each followed by a one-symbol burst with its own modulation", SLIP_STRETCHES);
   endtask
 
   // grants, a case that can fill the queue, has a late grant, and sends grants on every channel at
@@ -2364,9 +2515,9 @@ module brx_slice_tb;
   localparam int MARKER_RESET_SAMPLES = 17;
   localparam int FRONT_END_DELAY = 352;
 
-  task automatic offer_own_grant(input int channel, input int modem, input int length, input int start);
+  task automatic offer_own_grant(input int channel, input int modem, input int length, input int start, input int modulation = 0);
     past_edge();
-    probe_desc = {3'b000, 2'd0, 3'(channel), 8'(modem), 16'(length), ts_base + 32'(start)};
+    probe_desc = {3'b000, 2'(modulation), 3'(channel), 8'(modem), 16'(length), ts_base + 32'(start)};
     probe_offer = 1'b1;
     while (probe_offer) begin
       @(posedge clk_core);
