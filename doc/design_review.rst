@@ -6,17 +6,17 @@ The plan was reviewed against the specification's targets before design
 work, in independent passes that each worked concrete cases through it and
 reported only faults that they could show. A later reading of the plan
 against the specification's targets added the cases RV1 to RV5, found by
-reading alone. The table keeps each finding, its fix, and the test or check
-that covers it.
+reading alone, and a bench stretch written for a surviving mutant found RV6
+and RV7, which are open. The table keeps each finding, its fix, and the
+test or check that covers it.
 
 Bench runs and model checks are given with their result on the RTL as it
 stands. For the checks on the routed design, the figures of the released
-design are in the release 1.0 record. Earlier runs are named where they show
-how a finding was fixed, and R13, the latest completed run, where it shows
-the state of a finding. R13's sign-off failed on 50 opens left by the ECO
-stage (the lvs, routing and parasitics checks) and on slew at scan_mode's
-net (the electrical check). The flow has been changed for both since, and
-has not been run again.
+design are in the release 1.0 record, whose run R15 gave SIGNOFF PASS with
+the release bars and passed every own check. Earlier runs are named where
+they show how a finding was fixed. R13's figures, where they stand below,
+are those of the same RTL and tree, and R15 passed each check that they
+illustrate.
 
 Findings
 ========
@@ -199,6 +199,28 @@ Findings
        with figures in the release 1.0 record. R11 missed setup by 0.55 ns
        on 30 endpoints. In R13 every setup and hold item passed (setup
        +0.144 ns, hold +0.026 ns).
+   * - RV6
+     - medium
+     - The timing loop moves every symbol instant by up to four samples a
+       symbol, and nothing bounds the sum. With a carrier on the channel's
+       bin, amplitude-modulated at 1.2 MHz, a 127-symbol burst ended about
+       350 samples late. The front-end queue of four rests on no last
+       instant coming 208 samples late ("Front-end burst queue" in the
+       plan), so behind such a burst a fifth marked burst can be dropped
+       without a word.
+     - Not fixed. The plan's bound does not hold under this interferer.
+     - Open. The silent_grant run slips bursts past the guard and checks
+       their start and end words, but no run sends close grants behind a
+       slipping burst, because it would fail on the RTL.
+   * - RV7
+     - medium
+     - A burst whose instants slip past its scheduler window, which closes
+       at start + SPS x length + 1024 samples, keeps its channel waiting
+       after the bank clock has stopped. A 300-symbol grant on the same
+       interferer, with nothing else scheduled, stalled with STATUS at 0xE,
+       and its end word came only when an unrelated grant woke the bank.
+     - Not fixed. It needs a decision on how a slipping burst ends.
+     - Open, with no run, because a check would fail on the RTL.
 
 Recomputed budgets
 ==================

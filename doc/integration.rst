@@ -9,10 +9,12 @@ the north edge, and its clocks and resets in the middle of the south edge.
 These notes give what chip integration must provide and accept. The port
 behaviour is in the interface specification and the design in the plan.
 
-The figures below come from run R13, the release run: one ``make signoff``
-from a clean checkout of commit c1c62f1 (runs/release_1_0.rst). What R13
-leaves open stands in signoff/pending and in the release record. The die is 2850.36 by 2196.18 um, a core
-of 2827.20 by 2173.50 um with a margin of 11.34 to 11.64 um on each side.
+The figures below come from run R15, the release run of release 1.0: one
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+3be849a (runs/release_1_0.rst), and ``make views`` on its final database.
+What R15 leaves open stands in the release record. The die is 2850.36 by
+2196.18 um, a core of 2827.20 by 2173.50 um with a margin of 11.34 to 11.64
+um on each side.
 
 Pins
 ====
@@ -116,7 +118,7 @@ driven by sg13g2_buf_4 and every output as loading 10 fF.
 scan_in, scan_en, scan_mode and scan_clk are held at 0 in func, and scan_out
 is then held at 0 inside the block, so the scan pins are timed in shift only.
 
-On R13 the mean arrivals behind these budgets are as follows (make views,
+On R15 the mean arrivals behind these budgets are as follows (make views,
 the budget reports in build/views). Each SDC names the register nearest the
 mean at every corner as its reference pin.
 
@@ -128,17 +130,17 @@ mean at every corner as its reference pin.
      - Typical (ns)
      - Fast (ns)
    * - clk_core
-     - 2.052
-     - 1.326
-     - 0.914
+     - 2.039
+     - 1.317
+     - 0.908
    * - clk_axi
-     - 1.873
+     - 1.871
      - 1.199
-     - 0.829
+     - 0.832
    * - scan_clk (shift)
-     - 2.474
-     - 1.538
-     - 1.026
+     - 2.492
+     - 1.552
+     - 1.035
 
 Abutment
 --------
@@ -200,13 +202,14 @@ Static IR drop is held to 3% per rail inside the block. Our sign-off feeds
 each net over its TopMetal1 pins, so that 3% runs from TopMetal1 down to the
 cells. The drop along TopMetal1 between the chip's crossings adds to it and
 counts in the chip's share, like the drop in the chip's own grid. We expect
-it to be small. R11 draws 246.8 mW at full load at the typical corner (the
-sign-off power check), about 206 mA per net, so each of the 47 stripes of a
-net carries about 4.4 mA, or 2.0 uA per um of its 2174 um. Over 7 mohm per um
+it to be small. R15 draws 252.9 mW at full load at the typical corner (the
+sign-off power check), about 211 mA per net, so each of the 47 stripes of a
+net carries about 4.5 mA, or 2.1 uA per um of its 2174 um. Over 7 mohm per um
 of stripe the drop between crossings 300 um apart is then about 0.16 mV, and
 about 8 mV if the stripes were fed only at their two ends. A stripe fed from
-one end only would drop about 33 mV, 2.8% of 1.2 V, which is why the
-crossings must cover the whole height.
+one end only would drop about 34 mV, 2.8% of 1.2 V, which is why the
+crossings must cover the whole height. Inside the block sign-off's ir check
+gave 0.156% on VDD and 0.080% on VSS on R15.
 
 Clocks
 ======
@@ -250,76 +253,13 @@ clk_adc, and 2.7 ns of insertion and 0.6 ns of skew for clk_core at every
 flop and SRAM clock pin.
 
 The clock report below is ``make clock_report`` on the final database of
-the release run R13 (runs/r13/clock.rpt), run by ``make signoff``. Latencies
-are rise arrivals from the clock pin at the slow corner with extracted wires
-and maximum RC. Every target is met; the skew over all clk_core sinks, 0.591
-ns against 0.6 ns, has the least room. The timing models carry the insertion
-at each clock pin, and the port budgets count from the mean arrival at our
-registers.
+the release run, run by ``make signoff``, and ``make handoff_tables`` writes
+it into these notes. Latencies are rise arrivals from the clock pin at the
+slow corner with extracted wires and maximum RC. The timing models carry the
+insertion at each clock pin, and the port budgets count from the mean
+arrival at our registers.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Tree
-     - Sinks
-     - Insertion (ns)
-     - Mean (ns)
-     - Skew (ns)
-     - Target
-   * - clk_core trunk to u_cg_bank, u_cg_fe, u_cg_eq, u_cg_mem
-     - 4 gates
-     - 0.680 to each
-     -
-     - 0.001
-     - 1.1 ns to each gate, gates within 0.2 ns
-   * - clk_core, bank
-     - 4030
-     - 2.123 to 2.590
-     - 2.203
-     - 0.466
-     - 2.7 ns insertion, 0.6 ns skew
-   * - clk_core, fe
-     - 8168
-     - 2.122 to 2.258
-     - 2.174
-     - 0.136
-     - 2.7 ns insertion, 0.6 ns skew
-   * - clk_core, eq
-     - 4443
-     - 1.999 to 2.265
-     - 2.141
-     - 0.266
-     - 2.7 ns insertion, 0.6 ns skew
-   * - clk_core, mem
-     - 437
-     - 2.090 to 2.260
-     - 2.149
-     - 0.170
-     - 2.7 ns insertion, 0.6 ns skew
-   * - clk_core, ungated
-     - 2379
-     - 2.080 to 2.414
-     - 2.136
-     - 0.334
-     - 2.7 ns insertion, 0.6 ns skew
-   * - clk_core, all sinks
-     - 19457
-     - 1.999 to 2.590
-     -
-     - 0.591
-     - 0.6 ns skew
-   * - clk_axi against clk_core at u_csr
-     - 120 and 919
-     -
-     - 1.983 and 2.124
-     - 0.141
-     - means within 0.3 ns
-   * - clk_adc
-     - 436
-     - 1.002 to 1.023
-     -
-     - 0.021
-     - 1.5 ns insertion, 0.5 ns skew
+.. include:: clock_report.rst
 
 clk_core and clk_adc must both run whenever the slice works. A core reset
 clears the FIFO's write side through a synchronizer on clk_adc, and a clk_adc
@@ -330,105 +270,27 @@ Power
 =====
 
 ``make power_ratio`` takes the standard-cell power at the typical corner
-(1.2 V, 25 C) on the extracted wires, and the figures here are from its run
-on the final database of the release run R13 (runs/r13/power.txt). The
-testbench's workload run gives two windows,
-full load with all four channels busy and the idle stretch with no grants,
-and the netlist's activity in each is annotated on every driver pin. When
-idle the regional gates stop bank, fe, eq and mem, so nearly all of the idle
-power is in the trunk and the ungated part: the scheduler, the control
-registers, ADC capture and the clk_axi and clk_adc trees.
+(1.2 V, 25 C) on the extracted wires, and the table below is from its run on
+the final database of the release run, written into these notes by ``make
+handoff_tables``. The testbench's workload run gives two windows, full load
+with all four channels busy and the idle stretch with no grants, and the
+netlist's activity in each is annotated on every driver pin. When idle the
+regional gates stop bank, fe, eq and mem, so nearly all of the idle power is
+in the trunk and the ungated part: the scheduler, the control registers, ADC
+capture and the clk_axi and clk_adc trees.
 
 Each cell counts in one region. A walk down each clock from its pin finds the
 clock tree cells and the registers below each gate. The trunk is clk_core
 from its pin to the five taps, with the four gates. Every other cell counts
 in the region that drives most of its inputs, so the logic between two bank
-registers is bank's. SRAMs are left out (21.1 mW at full load in the
-same run).
+registers is bank's. The ratio takes the timer's total for the design less
+the SRAMs, which it gives to four digits, so the rows of the table can add up
+to slightly more.
 
-.. list-table:: Standard-cell power of R13 in mW, typical corner (make power_ratio)
-   :header-rows: 1
+.. include:: power_report.rst
 
-   * - Region
-     - Idle, clock tree
-     - Idle, registers
-     - Idle, other logic
-     - Idle, total
-     - Full load, clock tree
-     - Full load, registers
-     - Full load, other logic
-     - Full load, total
-   * - trunk, with the four gates
-     - 0.179
-     - 0.000
-     - 0.000
-     - 0.179
-     - 0.200
-     - 0.000
-     - 0.000
-     - 0.200
-   * - bank
-     - 0.001
-     - 0.006
-     - 0.004
-     - 0.011
-     - 17.019
-     - 29.354
-     - 13.759
-     - 60.132
-   * - fe
-     - 0.001
-     - 0.006
-     - 0.007
-     - 0.014
-     - 28.628
-     - 46.515
-     - 13.914
-     - 89.057
-   * - eq
-     - 0.001
-     - 0.003
-     - 0.004
-     - 0.007
-     - 16.695
-     - 25.672
-     - 6.251
-     - 48.618
-   * - mem
-     - 0.000
-     - 0.000
-     - 0.000
-     - 0.001
-     - 3.160
-     - 2.576
-     - 0.000
-     - 5.737
-   * - ungated
-     - 11.135
-     - 16.476
-     - 0.378
-     - 27.989
-     - 11.135
-     - 16.092
-     - 0.415
-     - 27.642
-   * - all
-     - 11.318
-     - 16.491
-     - 0.393
-     - 28.201
-     - 76.837
-     - 120.209
-     - 34.339
-     - 231.386
-
-The idle power is 28.2 mW, 12.2% of the 230.9 mW at full load, against a
-limit of 15%. The ratio takes the timer's total for the design less the
-SRAMs, which it gives to four digits, so the rows above add up to slightly
-more. Of the idle power, 28.0 mW is in the ungated part, almost all of it in
-the clock pins of its 2,935 registers (2,379 on clk_core, 436 on clk_adc and
-120 on clk_axi) and in the trees that feed them. The gated regions together
-draw 0.03 mW when idle.
+Almost all of the idle power is in the clock pins of the ungated registers
+(on clk_core, clk_adc and clk_axi) and in the trees that feed them.
 
 Resets
 ======
@@ -468,9 +330,9 @@ the flops directly and the tester must hold them high. Eight chains run from
 scan_in[i] to scan_out[i]. They are stitched after placement, balanced
 within 10%, and change clock domain only through a lockup latch, and no chain
 ends on a synchronizer's first stage, nor does a domain's part of a chain
-ahead of its lockup latch. On R13 the chains hold 2,493 to 2,500 flops
-each, so a full load takes about 100 us at 25 MHz. The nine SRAMs have no test access, because their BIST pins are
-tied inactive inside the block.
+ahead of its lockup latch. On R15 the chains hold 2,493 to 2,500 flops
+each, so a full load takes about 100 us at 25 MHz. The nine SRAMs have no
+test access, because their BIST pins are tied inactive inside the block.
 
 Hand-off views
 ==============
@@ -479,11 +341,9 @@ Hand-off views
 which is never committed, and reads each one back. The target fails when a
 view is missing or empty or a read-back fails. ``make views_check`` repeats
 the read-backs alone, and ``make check_views_bad`` shows that they fail on a
-broken SPEF, abstract, SDC and timing model. On R13's final database ``make
-views`` wrote every view and passed the file checks and the abstract's
-read-back; the func read-back then stopped on one net of the extraction,
-as described below, so the func and shift read-backs are open for R13 (they
-passed on a copy of R11).
+broken SPEF, abstract, SDC and timing model. On R15's final database ``make
+views`` wrote every view, and the file checks and the abstract, func and
+shift read-backs passed.
 
 .. list-table::
    :header-rows: 1
@@ -558,20 +418,13 @@ passed on a copy of R11).
 The kit has all three SRAM libraries, but its fast one is characterized at
 -55 C rather than the cells' -40 C, so the fast model mixes the two. The
 RC corners scale the capacitance of one extraction as the sign-off timing
-does, and for R11 the typical SPEF equals the sign-off's own extraction but
-for its header.
+does.
 
-The mode sessions of ``make views`` on R13 timed the final database with
+The mode sessions of ``make views`` on R15 timed the final database with
 the mode constraints and the three SPEFs as below (build/views/log). Read
-back on the netlist, the SPEF and the written SDC, R11 timed exactly as its
-database did; on R13 the func and shift read-backs stopped before timing,
-because one net's extraction leaves a pin unjoined: in the SPEF of
-``_070252_`` (driven by ``_294918_``), the pin ``_295117_/A1`` hangs on a
-node with no resistance to the rest of the net, though the routed wires
-reach it (a Metal2 run from the net's junction to the Via1 on A1). The
-flow's own final extraction has the same gap. The read-back takes any
-partly annotated driver as a fault, so this stays open until the net is
-extracted whole.
+back on the netlist, the SPEF and the written SDC, every loaded net was
+annotated and each mode timed exactly as the database did, to the 0.1 ps
+that the logs give.
 
 .. list-table::
    :header-rows: 1
@@ -582,32 +435,32 @@ extracted whole.
      - Worst hold slack (ns)
    * - func
      - slow
-     - 0.144
-     - 0.148
+     - 0.210
+     - 0.126
    * - func
      - typical
-     - 1.946
-     - 0.085
+     - 2.006
+     - 0.079
    * - func
      - fast
-     - 2.717
-     - 0.026
+     - 2.727
+     - 0.018
    * - shift
      - slow
-     - 18.035
-     - 0.148
+     - 18.124
+     - 0.115
    * - shift
      - typical
-     - 18.710
-     - 0.085
+     - 18.752
+     - 0.074
    * - shift
      - fast
-     - 19.090
-     - 0.026
+     - 19.146
+     - 0.018
 
 With each model written in a session of its own, clk_core's insertion in
-the models is 1.88 to 2.47 ns (slow), 1.20 to 1.64 ns (typical) and 0.82 to
-1.16 ns (fast). Written with the three corners loaded together, as R11's
+R15's models is 1.87 to 2.43 ns (slow), 1.20 to 1.61 ns (typical) and 0.82
+to 1.14 ns (fast). Written with the three corners loaded together, as R11's
 were, the fast model carried the slow corner's clock-to-output (4.80 ns
 where its own corner gives 1.82 ns), which would have hidden hold misses at
 the chip's top.
@@ -635,8 +488,8 @@ What the MAC owner accepts
 
 - The east-edge pins of the pin table, with the abutment rules above.
 - The budgets of 2.9 ns on inputs and 3.6 ns on outputs, counted from the
-  mean clock arrival at our registers (2.052 ns after the clk_core pin at
-  the slow corner on R13). The MAC's clock must be balanced with ours for
+  mean clock arrival at our registers (2.039 ns after the clk_core pin at
+  the slow corner on R15). The MAC's clock must be balanced with ours for
   those budgets to hold.
 - The grant and decision formats and handshakes of the interface
   specification, with grants in start-time order, no overlap on one channel,
@@ -649,10 +502,10 @@ What the MAC owner accepts
 - A decision buffer of 16 words. Holding mac_dec_ready low longer than the
   buffer lasts drops data words, as the interface specification states, and a
   core reset loses the words not yet sent.
-- In the reference model 64QAM is decided without error only with the burst
-  level within +0.5 to +0.75 dB of nominal, not within the 3 dB that the
-  plan aimed for. This is an open limit of the design, and until it is lifted
-  64QAM needs burst levels held that closely.
+- In the reference model no burst of QPSK, 16QAM or 64QAM fails at levels
+  from -3 to +3 dB of nominal (624 bursts each, the plan's known limits).
+  The RTL has been run at the nominal level only, so burst levels away from
+  nominal rest on the model alone.
 
 What the chip-top owner accepts
 ===============================

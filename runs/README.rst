@@ -200,3 +200,13 @@ tool lines and the diagnosis are beside this file.
      - no router violation; sign-off's drc and lvs pass; antenna 58 nets to 0 in three rounds; electrical fails 15 of 19 (slew and capacitance 2 to 20% over, after the ECO's full route and diodes)
      - 52.9% at floorplan, 57.4% final
      - make_signoff_r14.rst
+   * - R15
+     - 3be849a (release 1.0), one make signoff SIGNOFF_FLAGS=--release from a clean checkout
+     - synthesis to GDS with the ECO stage (repair_design at 20% slew and capacitance margin), sign-off with the release bars: SIGNOFF PASS; own checks all passed; 294 minutes
+     - -0.266 placed, +0.010 after the tree, -0.379 at global route, -0.384 extracted before the ECO, +0.210 final (max RC); sign-off +0.210 setup, +0.018 hold
+     - -4.2, 0.0, -14.1, -1.0, 0.0
+     - 39 cells in the ECO's shift session (shift hold -0.374 to +0.031 ns), 13 hold buffers in its func session
+     - none (23% of the routing resource)
+     - no router violation; drc, lvs, antenna, electrical (19 of 19) pass; antenna 68 nets to 0 in three rounds
+     - 52.9% at floorplan, 57.4% final
+     - release_1_0.rst

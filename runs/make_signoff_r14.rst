@@ -97,7 +97,7 @@ the sign-off run, and each passed:
      - 12.21%, 28.2 mW idle against 230.9 mW at full load, standard cells
        at the typical corner (runs/r14/power.txt, 2,025 s)
    * - clock_report
-     - 0 of 13 targets missed (runs/r14/clock.rpt)
+     - 0 of 19 limits missed (runs/r14/clock.rpt)
 
 Sign-off
 ========
