@@ -11,53 +11,51 @@ coefficients and the converged taps of 256 modems. clk_core runs on a planned
 trunk to four regional clock gates (bank, fe, eq, mem) so that an idle port
 stops most of its clock tree.
 
-![Routed slice, run R13](runs/routed_r13.png)
+![Routed slice, run R15](runs/routed_r15.png)
 
-The design is not signed off, and release 1.0 is not made. Run R13 was one
-`make signoff` from a clean checkout of commit c1c62f1 (runs/signoff_r13.rst):
-the flow reached the GDS in 217 minutes with setup and hold met in both
-modes at every corner and every clock target met, and the project's own
-checks passed; but its sign-off step was killed by the out-of-memory killer
-when a second whole sign-off run was started beside it, and that second run
-(the record of R13) found 50 opens, nets that the ECO stage's shift session
-added without global routes. The flow is fixed for both (commit 505d1d5),
-but not yet run again. What R13 still misses stands in signoff/pending:
-the opens (lvs, parasitics, routing) and slew on scan_mode's net and a few gates,
-most likely behind it (electrical).
+The design is signed off. Release 1.0 is commit 3be849a, and run R15 on it,
+one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, gave
+SIGNOFF PASS with the release bars (30 checks passed, four not applicable)
+and passed every own check (runs/release_1_0.rst). `make views` on R15's
+final database wrote the hand-off views and read each back. signoff/pending
+is empty. What stays open is listed under Status below: the acceptance of
+the pin placement, and two design findings from the bench.
+
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the chip integration notes in doc/integration.rst and
 the review findings with their tests in doc/design_review.rst.
 
 ## Targets and results
 
-Figures come from the runs listed in runs/README.rst; each names its run.
-R13's figures come from its flow reports, its own checks (run by `make
-signoff`) and its sign-off record run (`signoff run --record` on R13's
-build, which wrote runs/signoff.csv).
+Every figure below comes from run R15 (runs/release_1_0.rst), one `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 3be849a,
+except the MER, which comes from the reference model (R0). runs/README.rst
+lists every run with its commit.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided | R13 |
-| 64QAM MER, 3.2 and 1.6 MHz channels, equal-density neighbours | at least 30 dB | 35.6 dB and 36.4 dB (model) | R0 |
-| Bench runs | all pass | 12 of 12 (18 of 18 items), and on both netlists (gatesim 24 of 24) | R13 |
-| Coverage | 90% of lines and branches | 99.2% and 98.4% | R13 |
-| Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items) | R13 |
-| Planned size | about 127,000 cells (size check at most 254,000) | 130,784 cells, 19,993 flops, CHANNELS = 4 | R13 |
-| Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um (6,259,913 um2), 52.9% at floorplan, 57.4% final | R13 |
-| Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.266 ns, TNS -4.2 ns | R13 |
-| Global route | no overflow | none | R13 |
-| Detailed route | no violation | none, in the route and in the ECO stage's route | R13 |
-| Routed setup, slow corner | not negative | +0.144 ns (flow's extraction at sign-off's RC); sign-off's slack check: every setup and hold item passes | R13 |
-| Routed hold, both modes, every corner | not negative | func and shift +0.026 ns at worst (fast corner) | R13 |
-| clk_core trunk 1.1 ns, gates within 0.2 ns | as stated | 0.680 ns, gates within 0.001 ns | R13 |
-| clk_core insertion 2.7 ns, skew 0.6 ns | as stated | 1.999 to 2.590 ns, skew 0.591 ns over all 19,457 sinks | R13 |
-| clk_axi within 0.3 ns of clk_core; clk_adc 1.5 ns, 0.5 ns | as stated | 0.141 ns; 1.023 ns and 0.021 ns | R13 |
-| Idle standard-cell power | at most 15% of full load | 12.2% (28.2 mW idle, 230.9 mW busy; the ungated part is 28.0 mW of the idle) | R13 |
-| Power at full load, typical corner | reported | 252.9 mW (sign-off's power check, SRAMs included) | R13 |
-| Static IR drop | 3% | 0.15% on VDD, 0.08% on VSS | R13 |
-| DRC, LVS | clean | DRC clean (3 of 3); LVS 50 opens | R13 |
-| Antenna | no violation | none (61 nets repaired to 0 in the ECO stage) | R13 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | not passed; the misses are in signoff/pending | R13 |
+| Target | Specification | Measured |
+|---|---|---|
+| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided |
+| 64QAM MER, 3.2 and 1.6 MHz channels, equal-density neighbours | at least 30 dB | 35.6 dB and 36.4 dB (model, R0) |
+| Bench runs | all pass | 12 of 12 (18 of 18 items), and on both netlists (gatesim 24 of 24) |
+| Coverage | 90% of lines and branches | 99.2% and 98.4% |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 85% (17 of 20); 90% (18 of 20) with the bench after the release |
+| Planned size | about 127,000 cells (size check at most 254,000) | 130,784 cells, 19,993 flops, CHANNELS = 4 |
+| Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um (6,259,913 um2), 52.9% at floorplan, 57.4% final |
+| Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.266 ns, TNS -4.2 ns |
+| Global route | no overflow | none, 23.35% of the routing resource |
+| Detailed route | no violation | none, in the route and in the ECO stage's route |
+| Routed setup, every mode and corner | not negative | +0.210 ns at the slow corner (sign-off's slack check) |
+| Routed hold, every mode and corner | not negative | +0.018 ns at the fast corner, func and shift |
+| Slew, capacitance, fanout | within the kit's and the SRAMs' limits | 19 of 19 items; worst slew 0.530 ns against 0.595 at an SRAM input |
+| clk_core trunk 1.1 ns, gates within 0.2 ns | as stated | 0.658 ns to each of the four gates (matched to 0.000 ns) |
+| clk_core insertion 2.7 ns, skew 0.6 ns | as stated | 1.969 to 2.548 ns, skew 0.579 ns over all 19,457 sinks |
+| clk_axi within 0.3 ns of clk_core; clk_adc 1.5 ns, 0.5 ns | as stated | 0.141 ns; 1.006 ns and 0.019 ns |
+| Idle standard-cell power | at most 15% of full load | 12.2% (28.2 mW idle, 231.9 mW busy; the ungated part is 28.0 mW of the idle) |
+| Power at full load, typical corner | reported | 252.9 mW (sign-off's power check, 21.1 mW of it in the SRAMs) |
+| Static IR drop | 3% | 0.156% on VDD, 0.080% on VSS |
+| DRC, LVS | clean | DRC 3 of 3, LVS 12 of 12 |
+| Antenna | no violation | none (68 nets repaired to 0 in the ECO stage) |
+| Sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS with the release bars |
 
 ## Building and testing
 
@@ -73,19 +71,20 @@ The test command is
 which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the placed-design check
 (scripts/check_placed.tcl) and `signoff run --early` on the placed database.
-`.ci/run` installs what a fresh machine lacks and calls it. On a clean clone
-with an empty HOME it exited 0 in 1,719 s (29 minutes) on commit c1c62f1,
-while R13's placement ran beside it, and in 1,593 s on commit c12e66a.
+`.ci/run` installs what a fresh machine lacks and calls it. On a clean clone with an empty HOME it exited 0 in
+1,765 s (29 minutes) on commit 3be849a, while R15's placement ran beside
+it.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees, global route, detailed
 route, an ECO stage on the routed database (shift-mode balance and hold
 repair, then repair on extracted wires, a new detailed route and antenna
 repair), final database and GDS), then runs the whole sign-off
-(`signoff run -j 10`) and, beside it, the project's own checks. A whole
-sign-off run needs about 14 GB in its main process and as much again for
-its DRC and LVS tools, so no second one may run beside it on a 48 GB
-machine (R13's was killed). The own checks:
+(`signoff run -j 10`, with the release bars when `SIGNOFF_FLAGS=--release`
+is given) and, beside it, the project's own checks. It took 294
+minutes on R15. A whole sign-off run needs about 14 GB in its main process
+and as much again for its DRC and LVS tools, so no second one may run beside
+it on a 48 GB machine. The own checks:
 
 | Target | Checks |
 |---|---|
@@ -99,35 +98,40 @@ machine (R13's was killed). The own checks:
 Stages save a database under build/ and are redone when the content of their
 inputs changes. `make views` writes the hand-off views from the final
 database and reads each back (doc/integration.rst), `make pin_table` writes
-doc/pin_table.rst, `make unit_sizes` gives the cells of each unit, and `make
-unit UNIT=NAME` synthesizes and places one module alone for timing work. Other targets: `python3 model/check_mer.py`,
+doc/pin_table.rst, `make handoff_tables` writes the clock and power tables of
+the integration notes from the own checks' reports, `make unit_sizes` gives
+the cells of each unit, and `make unit UNIT=NAME` synthesizes and places one
+module alone for timing work. Other targets: `python3 model/check_mer.py`,
 `python3 model/check_bank.py`, `python3 model/make_cases.py` (regenerates
 tests/cases/), and the unit checks `tests/unit/run_*.sh`.
 
 ## Status
 
-Closed: the specification, the reference model and its cases, the RTL of
-every unit, the bench (12 runs, including grants at the interface's minimum
-spacing), coverage and mutants, the constraints of both modes, the
-floorplan on the fixed outline and the power grid, scan insertion with eight
-balanced chains, placed timing, the planned clock tree (every clock target
-met on R13's routed design), global and detailed routing, setup and hold in
-both modes at every corner, antennas, DRC, power and the idle ratio,
-crossings, equivalence with the synthesized netlist, gate-level simulation,
-the pin table and power by region on R13, and the hand-off views, which
-R13 wrote but whose func and shift read-backs stop on its opens (the pin
-placement is offered, and its acceptance by the MAC and chip-top owners is
-open).
+Closed and signed off on R15: the specification, the reference model and its
+cases, the RTL of every unit, the bench (12 runs, including grants at the
+interface's minimum spacing), coverage and mutants, the constraints of both
+modes, the floorplan on the fixed outline and the power grid, scan insertion
+with eight balanced chains, placement, the planned clock tree with every
+clock target met, global and detailed routing, setup and hold in both modes
+at every corner, slew and capacitance, antennas, DRC, LVS, IR drop, power and
+the idle ratio, crossings, equivalence with the synthesized netlist,
+gate-level simulation, and the hand-off views with their read-backs
+(doc/integration.rst).
 
-Open, with the reasons in runs/signoff_r13.rst and the figures in
-signoff/pending:
+Open:
 
-- 50 opens from the ECO stage (lvs, parasitics, routing, and the views'
-  func and shift read-backs). The flow now routes the shift session's changes
-  globally and stops on an open net (commit 505d1d5); it has not run again.
-- Slew over the limit on scan_mode's net, which R13's flow held by case
-  analysis and never buffered, and on a few gates, most likely behind it
-  (electrical). The flow now buffers scan_mode and releases it for repair
-  (commit b8c3edb, checked at placement only).
-- One `make signoff` from a clean checkout with a sign-off step that runs to
-  its end, release 1.0 and `signoff run --release`.
+- The pin placement is offered to the MAC and chip-top owners
+  (doc/integration.rst), and neither has accepted it.
+- Findings RV6 and RV7 (doc/design_review.rst). The timing loop can move a
+  burst's symbol instants far behind its grant, under an interferer on the
+  bin. Behind such a burst the front-end queue of four can drop a fifth
+  marked burst, and a burst that slips past its scheduler window waits for
+  samples after the bank clock has stopped. No run tests either, because
+  each would fail on the RTL.
+- Control mutants 93 and 110 survive. The bench record argues both
+  equivalent (110 under the plan's lead-time rule) but has no proof. The
+  slip stretches that catch mutant 107 came after the release commit, so R15
+  still counts 107 as a survivor, and they have not been run on the
+  netlists.
+- runs/signoff.csv holds R13's figures. R15's lie within the record check's
+  bounds, and `signoff run --record` has not been run on R15's build.
