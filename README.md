@@ -27,35 +27,35 @@ the review findings with their tests in doc/design_review.rst.
 
 ## Targets and results
 
-Every figure below comes from run R15 (runs/release_1_0.rst), one `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 3be849a,
-except the MER, which comes from the reference model (R0). runs/README.rst
-lists every run with its commit.
+The figures come from run R15 (runs/release_1_0.rst), one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 3be849a, and the MER
+from the reference model (R0). runs/README.rst lists every run with its
+commit.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided |
-| 64QAM MER, 3.2 and 1.6 MHz channels, equal-density neighbours | at least 30 dB | 35.6 dB and 36.4 dB (model, R0) |
-| Bench runs | all pass | 12 of 12 (18 of 18 items), and on both netlists (gatesim 24 of 24) |
-| Coverage | 90% of lines and branches | 99.2% and 98.4% |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 85% (17 of 20); 90% (18 of 20) with the bench after the release |
-| Planned size | about 127,000 cells (size check at most 254,000) | 130,784 cells, 19,993 flops, CHANNELS = 4 |
-| Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um (6,259,913 um2), 52.9% at floorplan, 57.4% final |
-| Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.266 ns, TNS -4.2 ns |
-| Global route | no overflow | none, 23.35% of the routing resource |
-| Detailed route | no violation | none, in the route and in the ECO stage's route |
-| Routed setup, every mode and corner | not negative | +0.210 ns at the slow corner (sign-off's slack check) |
-| Routed hold, every mode and corner | not negative | +0.018 ns at the fast corner, func and shift |
-| Slew, capacitance, fanout | within the kit's and the SRAMs' limits | 19 of 19 items; worst slew 0.530 ns against 0.595 at an SRAM input |
-| clk_core trunk 1.1 ns, gates within 0.2 ns | as stated | 0.658 ns to each of the four gates (matched to 0.000 ns) |
-| clk_core insertion 2.7 ns, skew 0.6 ns | as stated | 1.969 to 2.548 ns, skew 0.579 ns over all 19,457 sinks |
-| clk_axi within 0.3 ns of clk_core; clk_adc 1.5 ns, 0.5 ns | as stated | 0.141 ns; 1.006 ns and 0.019 ns |
-| Idle standard-cell power | at most 15% of full load | 12.2% (28.2 mW idle, 231.9 mW busy; the ungated part is 28.0 mW of the idle) |
-| Power at full load, typical corner | reported | 252.9 mW (sign-off's power check, 21.1 mW of it in the SRAMs) |
-| Static IR drop | 3% | 0.156% on VDD, 0.080% on VSS |
-| DRC, LVS | clean | DRC 3 of 3, LVS 12 of 12 |
-| Antenna | no violation | none (68 nets repaired to 0 in the ECO stage) |
-| Sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS with the release bars |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided | R15 |
+| 64QAM MER, 3.2 and 1.6 MHz channels, equal-density neighbours | at least 30 dB | 35.6 dB and 36.4 dB (model) | R0 |
+| Bench runs | all pass | 12 of 12 (18 of 18 items), and on both netlists (gatesim 24 of 24) | R15 |
+| Coverage | 90% of lines and branches | 99.2% and 98.4% | R15 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 85% (17 of 20) | R15 |
+| Planned size | about 127,000 cells (size check at most 254,000) | 130,784 cells, 19,993 flops, CHANNELS = 4 | R15 |
+| Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um (6,259,913 um2), 52.9% at floorplan, 57.4% final | R15 |
+| Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.266 ns, TNS -4.2 ns | R15 |
+| Global route | no overflow | none, 23.35% of the routing resource | R15 |
+| Detailed route | no violation | none, in the route and in the ECO stage's route | R15 |
+| Routed setup, every mode and corner | not negative | +0.210 ns at the slow corner (sign-off's slack check) | R15 |
+| Routed hold, every mode and corner | not negative | +0.018 ns at the fast corner, func and shift | R15 |
+| Slew, capacitance, fanout | within the kit's and the SRAMs' limits | 19 of 19 items; worst slew 0.530 ns against 0.595 at an SRAM input | R15 |
+| clk_core trunk 1.1 ns, gates within 0.2 ns | as stated | 0.658 ns to each of the four gates (matched to 0.000 ns) | R15 |
+| clk_core insertion 2.7 ns, skew 0.6 ns | as stated | 1.969 to 2.548 ns, skew 0.579 ns over all 19,457 sinks | R15 |
+| clk_axi within 0.3 ns of clk_core; clk_adc 1.5 ns, 0.5 ns | as stated | 0.141 ns; 1.006 ns and 0.019 ns | R15 |
+| Idle standard-cell power | at most 15% of full load | 12.2% (28.2 mW idle, 231.9 mW busy; the ungated part is 28.0 mW of the idle) | R15 |
+| Power at full load, typical corner | reported | 252.9 mW (sign-off's power check, 21.1 mW of it in the SRAMs) | R15 |
+| Static IR drop | 3% | 0.156% on VDD, 0.080% on VSS | R15 |
+| DRC, LVS | clean | DRC 3 of 3, LVS 12 of 12 | R15 |
+| Antenna | no violation | none (68 nets repaired to 0 in the ECO stage) | R15 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS with the release bars | R15 |
 
 ## Building and testing
 
@@ -71,9 +71,9 @@ The test command is
 which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the placed-design check
 (scripts/check_placed.tcl) and `signoff run --early` on the placed database.
-`.ci/run` installs what a fresh machine lacks and calls it. On a clean clone with an empty HOME it exited 0 in
-1,765 s (29 minutes) on commit 3be849a, while R15's placement ran beside
-it.
+`.ci/run` installs what a fresh machine lacks and calls it. On a clean clone
+with an empty HOME it exited 0 in 1,269 s (21 minutes) on commit f30875f,
+and in 1,765 s on commit 3be849a while R15's placement ran beside it.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees, global route, detailed
@@ -131,7 +131,8 @@ Open:
 - Control mutants 93 and 110 survive. The bench record argues both
   equivalent (110 under the plan's lead-time rule) but has no proof. The
   slip stretches that catch mutant 107 came after the release commit, so R15
-  still counts 107 as a survivor, and they have not been run on the
+  still counts 107 as a survivor. CI on f30875f, with the stretches, caught
+  18 of 20 control mutants (90%). The stretches have not been run on the
   netlists.
 - runs/signoff.csv holds R13's figures. R15's lie within the record check's
   bounds, and `signoff run --record` has not been run on R15's build.
