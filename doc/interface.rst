@@ -144,7 +144,8 @@ must start at least five symbols after the earlier one ends. The MAC sends
 grants in start-time order.
 
 At that spacing the slice sends the words of every grant that it accepts,
-however short the bursts and on every channel at once. The closest case is a
+however short the bursts, on every channel at once, and whatever the bursts
+carry. The closest case is a
 grant of one symbol every 24 ticks on a wide channel (six symbols of four
 ticks), or every 48 ticks on a narrow one. A grant that starts closer to the
 one before it than the rule allows can be lost without a word, and no
@@ -196,6 +197,20 @@ preamble length in PREAMBLE when the burst's first symbol reached the
 equalizer, or zero when the length is not larger. The payload symbols
 delivered in an end word count the symbols of the data words that were
 sent. A burst with no payload symbols sends its start and end words only.
+
+Every accepted burst whose grant keeps the spacing rule ends with its end
+word by the close of its window, ``start + SPS x length + 1024`` samples of
+slice time (``SPS`` is 40 on a wide channel and 80 on a narrow one, and a
+tick is 10 samples), as long as mac_dec_ready is high from the grant's
+acceptance to that time and neither reset nor a CHAN_CFG write intervenes
+(see "Resets" and "Registers"). A one-symbol grant on a wide channel starting at
+tick 1000, for example, ends by sample 11,064 (tick 1106.4). This holds for
+a burst that cannot be decoded too, such as one under an interferer, because
+the slice never moves a burst's symbol instants more than 16 samples from
+where the grant puts them. Such a burst's end word carries the usual status,
+and no register counts it. The MAC finds its bad decisions as it finds those
+of any noisy burst. While mac_dec_ready is low, the end word waits for its
+turn in the decision buffer.
 
 The slice holds 16 words for the MAC. A data word that finds no room is
 dropped, and so are the later data words of its burst, whose end word then
@@ -327,6 +342,13 @@ to the value in the table, and the windows' memories keep their contents.
      - kept
      - modem m, word w (0 to 5) at 0x8000 + 32 m + 4 w
 
+Write CHAN_CFG[c] only while channel ``c`` has no grant queued or in
+progress, that is, after its last burst's end word, and write PREAMBLE only
+while no channel has. The front end and the scheduler read these registers
+while a burst runs, so a write during a burst can leave that burst with a
+wrong payload count, moved instants or, with the enable cleared, no end
+word.
+
 A read or write of an unlisted address answers DECERR. SNAP_CTRL armed
 captures the 32 branch outputs of the next whole frame.
 
@@ -381,6 +403,12 @@ Requests that meet
        so it sees the written taps.
    * - Grant queue full
      - mac_grant_ready is low until the head grant leaves the queue.
+   * - A burst whose timing loop reaches its limit
+     - The symbol instants stay within 16 samples of the grant's, and with
+       mac_dec_ready high from the grant's acceptance the burst ends by its
+       window's close with its usual end word. Its decisions can be wrong,
+       and neither the end word nor a register says so. The bursts queued
+       behind it start as granted.
    * - Late grant
      - Dropped with no decision words, counted in GRANTS_LATE.
    * - Due grant and its channel's previous burst not yet taken
@@ -440,7 +468,9 @@ Resets
        not yet sent a decision therefore sends a start word, one data word
        with that symbol, and its end word. The FIFO stays empty until 12
        clk_core cycles after the end of the reset reaches clk_core, and
-       BURSTS_BROKEN counts as stated under "Registers".
+       BURSTS_BROKEN counts as stated under "Registers". The extra symbol
+       comes whenever that first sample does, however long the reset, so
+       its instant is not bound to the grant's.
 
 The first access after any reset ends is accepted normally, in its first
 cycle.

@@ -327,9 +327,25 @@ at least 22 cycles before the channel's next one.
 
 The Gardner error ``e = Re{(y_k - y_k-1) conj(y_k-1/2)}`` is taken on the
 interpolants before derotation, for every on-time symbol except a burst's
-first and last. The step ``-(e >>> (10 + timing_gain))``, limited to
-+-1023 (1/256 sample), is added to the countdown before the next on-time
-instant. The reference model rounds the step instead (see Known limits).
+first and last. The step ``-((e + 2^(9 + timing_gain)) >>> (10 +
+timing_gain))``, the error shifted with rounding and limited to +-1023
+(1/256 sample), is added to the countdown before the next on-time instant.
+
+Each channel also keeps its slip, the sum of the steps of the burst in
+progress, which its first on-time interpolant clears. A step that would take
+the slip past 16 samples either way (4096 in 1/256 sample) is cut so that
+the slip stops at the limit, and then only steps back toward zero move the
+instants. A burst's instants therefore never lie more than 16 samples from
+where its grant puts them. A modem that ranging has placed needs far less
+(the model's cases and its acquisition check offset bursts by at most 0.4
+sample). A loop that has moved further has lost the burst, whose decisions
+then mean nothing, but the burst still ends on time with its end word.
+Without the limit, a carrier on the channel's bin amplitude-modulated at
+1.2 MHz pulls the loop about 2.7 samples a symbol, and a 127-symbol burst
+ended about 350 samples late (design review, RV6 and RV7). The slip costs
+56 flops at four channels, and the step and slip logic sit between the
+product and step registers of the timing detector, which release 1.1 changed
+as an ECO on the routed block.
 
 If a sample carrying ``sel_broken`` reaches a channel with a burst in
 progress, that burst ends at once with one more symbol, flagged broken and
@@ -451,7 +467,16 @@ samples. ``SPS`` is the channel's own symbol length, 40 samples on a wide
 channel and 80 on a narrow one, taken from the width bit of CHAN_CFG. The
 1024 samples cover the pipeline and the filter tails after the last symbol.
 A 2,048-symbol burst on a wide channel, for example, keeps its window until
-82,944 samples after its start. Channels are checked in turn,
+82,944 samples after its start. The last instant of a burst comes at most
+351.5 + 16 samples after the pin time of its last symbol, so the window
+outlasts it by at least ``SPS + 656`` samples (6.8 us on a wide channel).
+From the sample that carries the last instant, the stage delays above add
+up to about 170 cycles (about 130 samples) before the end word reaches the
+MAC port. Every burst therefore sends its end word before its window closes,
+and the interface states this bound. The width bit is read live, so the
+interface asks the MAC to change CHAN_CFG only between a channel's bursts. In release 1.0 a burst whose instants slipped
+past its window kept its channel waiting once the bank clock stopped, until
+an unrelated grant woke the bank (RV7). Channels are checked in turn,
 one a cycle. When ``adc_flush`` rises, every channel whose window is past its
 mark time is marked broken and counted once in BURSTS_BROKEN. A broken
 window is not counted again before its channel's next dispatch.
@@ -468,7 +493,12 @@ enough for the bank to refill its ring and for the pipeline to fill, and the
 model's cases use 128 ticks.
 
 A burst is near when the head grant is valid and due, when any slot holds a
-burst, or when any channel's window is open. Every enable is on during a
+burst, when any channel's window is open, or while the front end holds a
+burst in progress or queued. The last term matters only when a burst
+outlives its window. A clk_adc reset that lasts past the window's close, for
+example, leaves the broken burst in the front end until the first sample
+after the reset, and without the term the bank would stop before that sample
+arrived. Release 1.0 lacked it (design review, RV8). Every enable is on during a
 core reset and while ``adc_flush`` is high, and otherwise:
 
 .. list-table::
@@ -946,17 +976,20 @@ last symbol (the timing offset aside). With ``S(i)`` the start and ``L(i)``
 the length of burst ``i`` of one channel, bursts ``j`` to ``j + n - 1`` are
 all in the context at once when
 
-``S(j+n-1) - 640 < S(j) + SPS * (L(j) - 1) + 351.5``
+``S(j+n-1) - 640 < S(j) + SPS * (L(j) - 1) + 351.5 + D``
 
-The interface requires each grant to start at least five symbols after the
-one before it ends, and a grant has at least one symbol, so
-``S(j+n-1) - S(j) >= SPS * (L(j) + 5) + 6 * SPS * (n - 2)``, and the
-condition then needs ``6 * SPS * (n - 1) < 991.5``. That allows
-``n - 1 = 4`` on a wide channel (``SPS`` 40, 991.5 / 240 = 4.1) and 2 on a
-narrow one (991.5 / 480 = 2.1). The context therefore queues four bursts
-behind the current one. A fifth would be needed only if a burst's last
-instant came 208 samples (more than five symbols) later than planned, far
-more than the timing loop moves it.
+where ``D`` is how late the timing loop has moved the last instant, at most
+16 samples (see "Front end"). The interface requires each grant to start at
+least five symbols after the one before it ends, and a grant has at least
+one symbol, so ``S(j+n-1) - S(j) >= SPS * (L(j) + 5) + 6 * SPS * (n - 2)``,
+and the condition then needs ``6 * SPS * (n - 1) < 991.5 + D``, at most
+1007.5. That allows ``n - 1 = 4`` on a wide channel (``SPS`` 40,
+1007.5 / 240 = 4.2) and 2 on a narrow one (1007.5 / 480 = 2.1). The context
+therefore queues four bursts behind the current one. A fifth would be needed
+only if a last instant came more than 208 samples late, which the slip limit
+rules out. Release 1.0 had no limit, and behind a burst that an interferer
+had pulled about 350 samples late the fifth burst at the minimum guard was
+dropped without a word (RV6).
 
 For example, one-symbol grants on a wide channel every 24 ticks start at 0,
 240, 480, 720 and 960 samples. The first is marked at about -640 and leaves
@@ -1049,16 +1082,19 @@ fails.
 
 Before the main tap started alone, with all eight taps training at
 ``mu_train`` 8 (LOOPS 0x4865), 406 of the 624 64QAM bursts failed, and only
-the bursts 0.5 dB above nominal were all decoded. The bench's cases all run
-at the nominal level, so the RTL itself has not been run across the level
-range.
+the bursts 0.5 dB above nominal were all decoded. Release 1.0's cases all
+ran at the nominal level. From release 1.1 one run covers the two ends of
+the range, and the levels between them have been run on the model alone.
 
-The RTL floors the Gardner step, while the reference model rounds it as
-``-((e + 2^(9 + timing_gain)) >>> (10 + timing_gain))``. A floored step
-gains half a unit a symbol on average, which walks a 2,048-symbol burst four
-samples off its instants unless the loop is fast enough to add its own
-noise. The bench's cases decide every symbol with the floored step, but the
-acquisition figures above rest on the rounded one.
+Up to release 1.0 the RTL floored the Gardner step, which gains half a
+unit a symbol on average and walks a 2,048-symbol burst four samples off its
+instants. From release 1.1 the RTL rounds it as the reference model does,
+and both hold the slip within 16 samples, so the model's acquisition figures
+above stand for the RTL's timing loop. The model still applies every carrier
+error to the next symbol (see "Front end"), so its MER figures are those of
+the algorithm, and the bench compares decisions rather than soft values. The
+levels_edge run of the bench sends 64QAM bursts at -3 and +3 dB on both
+widths through the RTL, with the model's expected words (release 1.1 record).
 
 ``CAPTURE_LATENCY`` was set by calibration on the model's cases, not derived
 from the delays of the capture, the FIFO and the time base, so a change to
