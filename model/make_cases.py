@@ -2,6 +2,7 @@
 """Write the testbench runs into tests/cases/ and check each with the receiver model."""
 
 import argparse
+import dataclasses
 import pathlib
 import sys
 from dataclasses import dataclass, field
@@ -37,6 +38,16 @@ TAIL_SAMPLES = 1536
 IDLE_SAMPLES = 3072
 SNR_DB = 40.0
 
+# A carrier on a bin centre, amplitude-modulated at 1.2 MHz (3 periods in 256 samples). At timing
+# gain 0 the Gardner loop locks to it as to a wide channel's symbols at 2.4 Msym/s, and each instant
+# comes about 2.7 samples after the one before.
+INTERFERER_AMPLITUDE = 1400
+INTERFERER_BEAT_PER_256 = 3
+
+# release 1.1's front end, which holds a burst's instants within 16 samples of its grant
+LIMITED_LOOPS = dataclasses.replace(LOOPS, slip_limit=receiver.SLIP_LIMIT)
+SLIP_LOOPS = dataclasses.replace(LIMITED_LOOPS, timing_gain=0)
+
 # register map
 ADDR_CTRL = 0x0004
 ADDR_PREAMBLE = 0x0010
@@ -54,6 +65,7 @@ class Grant:
     burst: Burst
     late: bool = False
     silent: bool = False
+    interfered: bool = False
 
 
 @dataclass
@@ -69,6 +81,9 @@ class Case:
     impulse: tuple = None
     snap_frames: int = 0
     wb_limit: int = WB_LIMIT
+    preamble_len: int = PREAMBLE_LEN
+    loops: receiver.Loops = field(default_factory=lambda: LOOPS)
+    interferer_bins: tuple = ()
 
     def __post_init__(self):
         self.rng = np.random.default_rng(self.seed)
@@ -87,7 +102,7 @@ class Case:
         )
         values.update(overrides)
         item = Burst(channel=number, bin=bin_index, narrow=narrow, start_tick=start_tick, length=length,
-                     modem=modem, modulation=modulation, preamble_len=PREAMBLE_LEN,
+                     modem=modem, modulation=modulation, preamble_len=self.preamble_len,
                      preamble_seed=PREAMBLE_SEED, **values)
         item.draw(rng)
         self.grants.append(Grant(None, item))
@@ -97,6 +112,18 @@ class Case:
         """A grant whose modem sends nothing: the channel sees noise only."""
         item = self.burst(number, start_tick, length, modem, modulation)
         self.grants[-1].silent = True
+        return item
+
+    def interfered_grant(self, number, start_tick, length, modem, modulation):
+        """A grant whose modem sends nothing while the interferer sits on the channel's bin."""
+        bin_index, narrow = self.channels[number]
+        if bin_index not in self.interferer_bins:
+            raise ValueError(f"{self.name}: no interferer on bin {bin_index}")
+        item = Burst(channel=number, bin=bin_index, narrow=narrow, start_tick=start_tick, length=length,
+                     modem=modem, modulation=modulation, preamble_len=self.preamble_len,
+                     preamble_seed=PREAMBLE_SEED)
+        item.draw(self.rng)
+        self.grants.append(Grant(None, item, interfered=True))
         return item
 
     def late_grant(self, number, issue_tick, start_tick, length, modem, modulation):
@@ -110,7 +137,7 @@ class Case:
         return [grant.burst for grant in self.grants if not grant.late]
 
     def transmitted(self):
-        return [grant.burst for grant in self.grants if not grant.late and not grant.silent]
+        return [grant.burst for grant in self.grants if not (grant.late or grant.silent or grant.interfered)]
 
     def next_start(self, previous, guard=5):
         """Earliest start tick on the same channel after `previous` (minimum guard)."""
@@ -154,8 +181,8 @@ def setup_writes(case, prototype):
         writes += tap_writes(modem)
     for number, (bin_index, narrow) in sorted(case.channels.items()):
         writes.append((ADDR_CHAN_CFG + 4 * number, 1 | (int(narrow) << 1) | (bin_index << 4)))
-    writes.append((ADDR_PREAMBLE, PREAMBLE_LEN | (PREAMBLE_SEED << 8)))
-    writes.append((ADDR_LOOPS, LOOPS.register))
+    writes.append((ADDR_PREAMBLE, case.preamble_len | (PREAMBLE_SEED << 8)))
+    writes.append((ADDR_LOOPS, case.loops.register))
     writes.append((ADDR_WB_LIMIT, case.wb_limit))
     writes.append((ADDR_LEAD, LEAD_TICKS | (LATE_TICKS << 16)))
     writes.append((ADDR_CTRL, 1 | (COEF_SET << 4)))
@@ -200,7 +227,17 @@ def build_samples(case):
     total = -(-total // 16) * 16
     samples = channel.adc_samples(case.transmitted(), total, case.rng, snr_db=None if case.impulse else SNR_DB,
                                   neighbours=case.neighbours, impulse=case.impulse)
+    for bin_index in case.interferer_bins:
+        samples = np.clip(samples + interferer(bin_index, total), -channel.ADC_MAX - 1, channel.ADC_MAX)
     return samples, idle
+
+
+def interferer(bin_index, total):
+    """The interferer on bin `bin_index`, truncated to whole LSBs."""
+    index = np.arange(total)
+    carrier = np.cos(2 * np.pi * ((bin_index * index) % 32) / 32)
+    beat = np.cos(2 * np.pi * ((INTERFERER_BEAT_PER_256 * index) % 256) / 256)
+    return np.trunc(INTERFERER_AMPLITUDE * carrier * beat).astype(np.int64)
 
 
 def mean_error(result):
@@ -217,8 +254,8 @@ def mean_error(result):
 def burst_words(case, grant, result):
     """Decision words of a burst, with status bit 3 where the model skips the write-back.
 
-    The decisions of a silent grant are noise, which the model does not reproduce bit for bit, so
-    only its start and end words are listed.
+    The decisions of a silent or interfered grant are noise, which the model does not reproduce bit
+    for bit, so only its start and end words are listed.
     """
     item = grant.burst
     words = receiver.decision_words(item, item.payload_bits())
@@ -235,6 +272,7 @@ def burst_words(case, grant, result):
         if np.array_equal(result.taps, receiver.initial_taps()):
             raise ValueError(f"{case.name}: silent grant on c{item.channel} leaves its taps as loaded, "
                              f"so a write-back would not show in the entry")
+    if grant.silent or grant.interfered:
         words = [words[0], words[-1]]
     return words, size
 
@@ -246,7 +284,7 @@ def write_case(case, root, prototype):
     samples, idle = build_samples(case)
     setup = setup_writes(case, prototype)
     ticks = issue_ticks(case)
-    results = receiver.receive(samples, case.bursts(), LOOPS, prototype=prototype)
+    results = receiver.receive(samples, case.bursts(), case.loops, prototype=prototype)
     by_burst = {id(result.burst): result for result in results}
 
     expected = {number: [] for number in range(MAX_CHANNELS)}
@@ -432,6 +470,59 @@ def silent_grant():
     return case
 
 
+# Behind a burst whose instants slip, one-symbol grants at the closest spacing on a wide channel. Up
+# to four of them are marked while the slipping burst is still in the front end if its last instant
+# comes less than 208 samples late. The first burst is all preamble, so none of these bursts sends a
+# decision and every start word is built in its end beat. Each one-symbol grant has its own modem
+# and modulation, so that a lost burst shows in the next start word. A narrow channel is left out:
+# it fills the queue only with a last instant 1,409 samples late, and 126 steps of at most 1023/256
+# sample take an all-preamble burst 504 samples at most.
+SLIP_BURST_LENGTH = 127
+SLIP_FOLLOWERS = 6
+
+
+def slip_queue():
+    case = Case("slip_queue", ts_base=0x00C0FFEE, seed=25, preamble_len=SLIP_BURST_LENGTH, loops=SLIP_LOOPS,
+                interferer_bins=(3,))
+    case.configure(0, 3)
+    item = case.interfered_grant(0, 160, SLIP_BURST_LENGTH, 120, 2)
+    for position in range(SLIP_FOLLOWERS):
+        item = case.interfered_grant(0, case.next_start(item), 1, 121 + position, position % 3)
+    return case
+
+
+# One grant long enough to slip past its scheduler window without the limit, with nothing after it.
+# Its payload decisions are noise, so the bench checks their count and format only.
+def slip_window():
+    case = Case("slip_window", ts_base=0x00D1A6E5, seed=26, loops=SLIP_LOOPS, interferer_bins=(6,))
+    case.configure(0, 6)
+    case.interfered_grant(0, 160, 300, 130, 2)
+    return case
+
+
+# 64QAM 3 dB below and above the nominal level on both widths, with equal-density channels in both
+# neighbouring bins, as the model's acquisition check runs them
+LEVEL_EDGES_DB = (-3.0, 3.0)
+
+
+def levels_edge():
+    case = Case("levels_edge", ts_base=0x00E3DB00, seed=27, loops=LIMITED_LOOPS)
+    layout = ((3, False), (6, False), (9, True), (12, True))
+    for number, (bin_index, narrow) in enumerate(layout):
+        case.configure(number, bin_index, narrow)
+        density = channel.NOMINAL_RMS * (np.sqrt(2.0) if narrow else 1.0)
+        for side in (-1, 1):
+            case.neighbours.append(Neighbour(bin=bin_index + side, narrow=False, level=density,
+                                             phase=case.rng.uniform(0, 2 * np.pi)))
+    for number, (bin_index, narrow) in enumerate(layout):
+        level = channel.NOMINAL_RMS * 10 ** (LEVEL_EDGES_DB[number % 2] / 20)
+        start = 160 + 3 * number
+        for position in range(2):
+            item = case.burst(number, start, 100 if narrow else 200, 140 + 2 * number + position, 2, level=level)
+            start = case.next_start(item)
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -446,6 +537,9 @@ def all_cases():
         impulse(),
         mac_stall(),
         silent_grant(),
+        slip_queue(),
+        slip_window(),
+        levels_edge(),
     ]
 
 
@@ -471,6 +565,11 @@ def main():
         clipped = int(np.count_nonzero(np.abs(samples) >= channel.ADC_MAX))
         print(f"{case.name}: {len(samples)} samples, {len(case.grants)} grants, {clipped} clipped")
         silent = {id(grant.burst) for grant in case.grants if grant.silent}
+        interfered = {id(grant.burst) for grant in case.grants if grant.interfered}
+        if interfered:
+            free_loops = dataclasses.replace(case.loops, slip_limit=None)
+            free = {id(result.burst): result
+                    for result in receiver.receive(samples, case.bursts(), free_loops, prototype=prototype)}
         for result in results:
             item = result.burst
             name = channel.MODULATION_NAMES[item.modulation]
@@ -479,6 +578,12 @@ def main():
             size = sizes[id(item)]
             if id(item) in silent:
                 print(f"{line}silent  mean error {size:6.1f}  write-back skipped")
+                continue
+            if id(item) in interfered:
+                close = item.start_sample + item.sps * item.length + 1024
+                print(f"{line}interfered  last instant {result.last_slip:+6.1f} samples, "
+                      f"{free[id(item)].last_slip:+6.1f} without the limit  mean error {size:6.1f} "
+                      f"({mean_error(free[id(item)]):6.1f})  window closes at sample {close}")
                 continue
             if item.payload == 0:
                 print(f"{line}no payload")

@@ -97,7 +97,12 @@ class Loops:
     frequency, c being the equalizer's carrier error Im(y conj(d)) >> 9 in
     12 bits. Both corrections reach the channel's next symbol.
 
-    The defaults are the ones the cases use. A 64QAM burst's preamble
+    slip_limit, in 1/256 sample, bounds the sum of a burst's steps as release
+    1.1's front end does (4096, 16 samples): a step that would take the sum
+    past it is cut to reach it. None leaves the sum free, as release 1.0 did,
+    and keeps the cases written before the limit as they were.
+
+    The other defaults are the ones the cases use. A 64QAM burst's preamble
     arrives with |x|^2 = 2^19 at the nominal level, so at a level g each tap
     takes g^2 / 2^(1 + mu_train) of its error a symbol, a spread of four over
     +-3 dB. A step that takes up the gain at -3 dB makes the 8-tap LMS too
@@ -117,6 +122,7 @@ class Loops:
     mu_train: int = 4
     mu_track: int = 5
     main_tap_start: int = 16
+    slip_limit: int = None
 
     @property
     def register(self):
@@ -125,12 +131,14 @@ class Loops:
 
     @classmethod
     def from_register(cls, value):
-        return cls(value & 15, (value >> 4) & 15, (value >> 8) & 15, (value >> 12) & 15, cls.main_tap_start)
+        return cls(value & 15, (value >> 4) & 15, (value >> 8) & 15, (value >> 12) & 15, cls.main_tap_start,
+                   cls.slip_limit)
 
 
 # timing offset in 1/256 sample and NCO phase in 1/65536 turn
 TIMING_FRACTION = 256
 STEP_MAX = 1023
+SLIP_LIMIT = 16 * TIMING_FRACTION
 PHASE_UNITS = 65536
 INTERPOLANT_MAX = 8191
 
@@ -177,6 +185,12 @@ class BurstResult:
     equalized: np.ndarray
     decisions: np.ndarray
     taps: np.ndarray
+    offsets: np.ndarray = None
+
+    @property
+    def last_slip(self):
+        """Samples by which the burst's last instant comes after its grant."""
+        return float(self.offsets[-1])
 
     def payload_errors(self):
         preamble = self.burst.preamble_len
@@ -204,9 +218,11 @@ def demodulate(stream, burst, loops, initial_taps, delay):
     previous = 0j
     equalized = np.zeros(burst.length, dtype=complex)
     decisions = np.zeros(burst.length, dtype=np.int64)
+    offsets = np.zeros(burst.length)
     i_ref, q_ref = channel.preamble_indices(burst.preamble_len, burst.preamble_seed)
 
     for k in range(burst.length):
+        offsets[k] = timing / TIMING_FRACTION
         instant = burst.start_sample + k * sps + timing / TIMING_FRACTION
         position = (instant - (FRAME - 1) + delay) / FRAME
         middle = (instant - sps / 2 - (FRAME - 1) + delay) / FRAME
@@ -219,6 +235,8 @@ def demodulate(stream, burst, loops, initial_taps, delay):
             error = int(np.round(((interpolant - previous) * np.conj(halfway)).real))
             shift = 10 + loops.timing_gain
             timing += int(np.clip(-((error + (1 << (shift - 1))) >> shift), -STEP_MAX, STEP_MAX))
+            if loops.slip_limit is not None:
+                timing = int(np.clip(timing, -loops.slip_limit, loops.slip_limit))
         previous = interpolant
 
         # equalizer
@@ -249,7 +267,7 @@ def demodulate(stream, burst, loops, initial_taps, delay):
         phase = (phase + frequency + proportional + integral) % PHASE_UNITS
         frequency = (frequency + integral) % PHASE_UNITS
 
-    return BurstResult(burst, equalized, decisions, taps)
+    return BurstResult(burst, equalized, decisions, taps, offsets)
 
 
 def initial_taps():
