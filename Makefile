@@ -5,6 +5,8 @@ include flow/Makefile
 
 ci:
 	signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+	$(MAKE) eco_src
+	signoff run signoff/brx_slice_eco.toml --only design,bench --out $(BUILD)/ci/eco_function
 	$(MAKE) global_place check_placed
 	signoff run signoff/brx_slice.toml --early $(GLOBAL_DB) --out $(BUILD)/ci/early
 
@@ -26,3 +28,4 @@ signoff: $(FINAL_GDS)
 	exit $$status
 
 include flow/handoff.mk
+include eco/eco.mk
