@@ -1082,7 +1082,7 @@ fails.
 Before the main tap started alone, with all eight taps training at
 ``mu_train`` 8 (LOOPS 0x4865), 406 of the 624 64QAM bursts failed, and only
 the bursts 0.5 dB above nominal were all decoded. Release 1.0's cases all
-ran at the nominal level. From release 1.1 one run covers the two ends of
+ran at the nominal level. From release 1.1 one case covers the two ends of
 the range, and the levels between them have been run on the model alone.
 
 Up to release 1.0 the RTL floored the Gardner step, which gains half a
@@ -1092,8 +1092,9 @@ and both hold the slip within 16 samples, so the model's acquisition figures
 above stand for the RTL's timing loop. The model still applies every carrier
 error to the next symbol (see "Front end"), so its MER figures are those of
 the algorithm, and the bench compares decisions rather than soft values. The
-levels_edge run of the bench sends 64QAM bursts at -3 and +3 dB on both
-widths through the RTL, with the model's expected words (release 1.1 record).
+bench's levels_edge case, which the modulations run plays after its own,
+sends 64QAM bursts at -3 and +3 dB on both widths through the RTL, with the
+model's expected words (release 1.1 record).
 
 ``CAPTURE_LATENCY`` was set by calibration on the model's cases, not derived
 from the delays of the capture, the FIFO and the time base, so a change to
