@@ -7,8 +7,13 @@ work, in independent passes that each worked concrete cases through it and
 reported only faults that they could show. A later reading of the plan
 against the specification's targets added the cases RV1 to RV5, found by
 reading alone, and a bench stretch written for a surviving mutant found RV6
-and RV7, which are open. The table keeps each finding, its fix, and the
-test or check that covers it.
+and RV7. Release 1.1 fixes both. Its change to the plan was reviewed once,
+as the plan was, by a pass that read only the specification and the changed
+plan and worked concrete cases through them (slip at each channel width,
+mode changes and resets during a slipped burst, the queue at its full depth,
+the regional gates while a burst runs to the end of its window). It found
+RV8 to RV12. The table keeps each finding, its fix, and the test or check
+that covers it.
 
 Bench runs and model checks are given with their result on the RTL as it
 stands. For the checks on the routed design, the figures of the released
@@ -208,10 +213,16 @@ Findings
        instant coming 208 samples late ("Front-end burst queue" in the
        plan), so behind such a burst a fifth marked burst can be dropped
        without a word.
-     - Not fixed. The plan's bound does not hold under this interferer.
-     - Open. The silent_grant run slips bursts past the guard and checks
-       their start and end words, but no run sends close grants behind a
-       slipping burst, because it would fail on the RTL.
+     - Release 1.1 rounds the Gardner step and holds each burst's slip, the
+       sum of its steps, within 16 samples either way (plan, "Front end").
+       The queue condition then holds with 16 samples to spare at most
+       (plan, "Front-end burst queue").
+     - The grants run plays the slip_queue case, a 127-symbol burst under
+       the interferer followed by six one-symbol grants at the minimum
+       guard. On 1.0's RTL the fifth burst is lost and the sixth's start
+       word comes in its place. On 1.1 every word matches. The silent_grant
+       slip stretches check that the end words of a slipping burst and the
+       burst at its guard lie as the limit allows.
    * - RV7
      - medium
      - A burst whose instants slip past its scheduler window, which closes
@@ -219,8 +230,88 @@ Findings
        after the bank clock has stopped. A 300-symbol grant on the same
        interferer, with nothing else scheduled, stalled with STATUS at 0xE,
        and its end word came only when an unrelated grant woke the bank.
-     - Not fixed. It needs a decision on how a slipping burst ends.
-     - Open, with no run, because a check would fail on the RTL.
+     - The slip limit keeps a burst's last instant at least SPS + 656
+       samples before its window closes (plan, "Scheduler"), and the
+       interface states that the end word comes by the window's close
+       ("Decision words").
+     - The back_to_back run plays the slip_window case, a 300-symbol grant
+       under the interferer with nothing else scheduled, and checks that
+       the end word comes by the window's close. On 1.0's RTL it does not
+       come. On 1.1 it comes 643 samples before the close, with the status
+       and payload count that the model gives.
+   * - RV8
+     - medium
+     - A clk_adc reset that lasts past a burst's window close leaves the
+       broken burst in the front end. Once the flush ends no burst is near,
+       the bank stops, and the first sample after the reset, which would
+       end the burst, never arrives. A one-symbol wide grant at tick 1000
+       with rst_adc_n low from sample 10,100 to 12,100 shows it.
+     - A burst that the front end still holds counts as near, so the bank
+       runs until the burst has ended (plan, "Regional clock gates"). The
+       interface bounds the broken burst's end word from the reset's end
+       ("Resets").
+     - The reset_adc run ends with a stretch that grants one narrow burst,
+       holds rst_adc_n low from after its start word to 2,048 samples past
+       its window's close, and checks the broken burst's words and that its
+       end word comes within the interface's bound of the release. On 1.0's
+       RTL no end word comes. On 1.1 it comes 979 ns after the release.
+   * - RV9
+     - medium
+     - A CHAN_CFG write during a burst breaks the end word's deadline.
+       With the enable cleared, the channel's bins stop and the burst never
+       ends. With the width changed, the window and the instants follow the
+       new symbol length.
+     - The interface asks the MAC to write CHAN_CFG[c] only while channel c
+       has no grant queued or in progress ("Registers"), and its deadline
+       holds only then ("Decision words").
+     - Document only. An assertion written for the rule found that three
+       runs write CHAN_CFG during a burst or its window on purpose: the
+       reset_adc marker stretch (12 writes), impulse (3) and the silent_grant
+       slip stretches (61, all after the end word). They pass, and the
+       cases that check the deadline write neither register during their
+       bursts. The assertion was not kept, because the rule conditions the
+       deadline rather than forbidding the write.
+   * - RV10
+     - low
+     - PREAMBLE is read when a burst starts in the front end for its
+       training symbols and when its first symbol reaches the equalizer for
+       its start word, so a write between the two gives a start word whose
+       payload count the burst does not deliver.
+     - The interface asks the MAC to write PREAMBLE only while no channel
+       has a grant queued or in progress ("Registers").
+     - Document only, as for RV9.
+   * - RV11
+     - low
+     - The end word's deadline as first written left out the bursts that a
+       clk_core reset aborts (no end word follows them) and grants closer
+       than the spacing rule, which can be accepted and then lost.
+     - The deadline applies to grants that keep the spacing rule and to no
+       burst that a reset ends ("Decision words").
+     - Document only. The bench's cases keep the spacing rule, and the
+       reset runs check the words of aborted and broken bursts as before.
+   * - RV12
+     - low
+     - A burst whose channel still owes the previous burst's end word sends
+       no words at all, so "mac_dec_ready high" must hold from the grant's
+       acceptance, not merely from the burst's first decision.
+     - The deadline and the new row of "Requests that meet" require
+       mac_dec_ready high from the grant's acceptance to the window's
+       close.
+     - Document only. The deadline is checked only in cases that hold
+       mac_dec_ready high throughout, and no run checks it under a stall.
+   * - RV13
+     - medium
+     - The interface's rst_adc_n row promised one more payload symbol,
+       taken from the first sample after the reset, before a broken
+       burst's end word. The RTL sends none, because the marker symbol that
+       ends the burst sends no decision, and the bench's check of broken
+       bursts accepted any prefix of the data, so no run saw it. The long
+       clk_adc reset stretch of release 1.1 found it on 1.0's RTL and on
+       1.1's.
+     - The interface states what the RTL does: the data words hold the
+       decisions made before the reset ("Resets").
+     - The long clk_adc reset stretch checks that the data word holds
+       exactly the decisions made before the reset.
 
 Recomputed budgets
 ==================

@@ -342,12 +342,14 @@ to the value in the table, and the windows' memories keep their contents.
      - kept
      - modem m, word w (0 to 5) at 0x8000 + 32 m + 4 w
 
-Write CHAN_CFG[c] only while channel ``c`` has no grant queued or in
-progress, that is, after its last burst's end word, and write PREAMBLE only
-while no channel has. The front end and the scheduler read these registers
-while a burst runs, so a write during a burst can leave that burst with a
-wrong payload count, moved instants or, with the enable cleared, no end
-word.
+CHAN_CFG[c] should be written only while channel ``c`` has no grant
+queued or in progress, that is, after its last burst's end word, and
+PREAMBLE only while no channel has. The front end and the scheduler read
+these registers while a burst runs, so a write during a burst takes effect
+on that burst. It can leave the burst with a payload count other than its
+start word's, with moved instants or, with the enable cleared, with no end
+word, and the end word's deadline under "Decision words" does not hold for
+it.
 
 A read or write of an unlisted address answers DECERR. SNAP_CTRL armed
 captures the 32 branch outputs of the next whole frame.
@@ -462,15 +464,15 @@ Resets
    * - rst_adc_n
      - Empties the sample FIFO, restarts the pairing of samples, and breaks
        every burst in progress: each ends with status bit 0 and writes no
-       taps back. Its end word also carries status bit 3. Before it, the
-       burst delivers one more payload symbol, taken from the first sample
-       after the reset, whose bits carry no information. A burst that had
-       not yet sent a decision therefore sends a start word, one data word
-       with that symbol, and its end word. The FIFO stays empty until 12
-       clk_core cycles after the end of the reset reaches clk_core, and
-       BURSTS_BROKEN counts as stated under "Registers". The extra symbol
-       comes whenever that first sample does, however long the reset, so
-       its instant is not bound to the grant's.
+       taps back. Its end word also carries status bit 3. The burst's data
+       words hold the decisions made before the reset, and a burst broken
+       before its first decision sends its start word and its end word
+       only. The end word follows the first sample after the reset, within
+       ``SPS + 1028`` samples and 15 clk_core cycles of the reset's end
+       however long the reset lasted, while mac_dec_ready is high. The FIFO
+       stays empty until 12 clk_core cycles after the end of the reset
+       reaches clk_core, and BURSTS_BROKEN counts as stated under
+       "Registers".
 
 The first access after any reset ends is accepted normally, in its first
 cycle.
