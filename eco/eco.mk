@@ -38,3 +38,6 @@ $(ECO_BUILD)/synth/inputs.sha: $(ECO_DESIGN_JSON) FORCE
 $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/synth/inputs.sha
 	BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) TMPDIR=/tmp yosys -c $(FLOW_DIR)/synth.tcl > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
 	@cat $(ECO_BUILD)/synth/summary.rpt
+
+# layout stages and own checks of the ECO
+include eco/physical.mk

@@ -5,8 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/reset_x
 out=${RESET_X_OUT:-$root/build/checks/reset_x}
-# RESET_X_RTL: a patched copy of rtl/, such as the 1.1 ECO's
-rtl=${RESET_X_RTL:-$root/rtl}
+rtl=$root/rtl
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 

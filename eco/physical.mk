@@ -1,0 +1,118 @@
+# Release 1.1 layout: the changed cones taken from the patched synthesis into
+# release 1.0's final database, one stage a database under $(ECO_BUILD).
+# Release 1.0's final database, netlist and chain report are read as files
+# and never named as prerequisites, so that no 1.0 stage can be rebuilt from
+# here.
+ECO_START_DB := $(FINAL_DB)
+ECO_START_NETLIST := $(BUILD)/final/$(DESIGN).v
+ECO_START_CHAINS := $(BUILD)/place/scan_chains.rpt
+
+ECO_CHANGE := $(ECO_BUILD)/change/change.txt
+ECO_PLACE_DB := $(ECO_BUILD)/place/$(DESIGN).odb
+ECO_CHAINS := $(ECO_BUILD)/place/scan_chains.rpt
+ECO_ROUTE_DB := $(ECO_BUILD)/eco/$(DESIGN).odb
+ECO_FINAL_DB := $(ECO_BUILD)/final/$(DESIGN).odb
+ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(DESIGN).v
+ECO_FINAL_GDS := $(ECO_BUILD)/final/$(DESIGN).gds
+ECO_REPORT := $(ECO_BUILD)/final/change.rpt
+ECO_CHECKS := $(ECO_BUILD)/checks
+
+# Extraction and repair rounds of the routing stage. Setup repair only sizes
+# and buffers: pin swaps and buffer removal would rewire release 1.0's cells
+# under their kept wires.
+ECO_ROUTE_ROUNDS := 3
+ECO_SETUP_MOVES := sizeup,buffer
+export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES
+
+ECO_PLACE_VARS := $(VIEW_VARS) CTS_LEAF_CELL CTS_LEAF_REACH GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION \
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN
+ECO_ROUTE_VARS := $(VIEW_VARS) SHIFT_SDC GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION DRT_END_ITER FILL_CELLS \
+  EXTRACTION_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_ITERATIONS ECO_ROUTE_ROUNDS ECO_SETUP_MOVES REPAIR_TNS HOLD_MARGIN \
+  ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN WORST_PATHS
+ECO_FINAL_VARS := $(FINAL_VARS) SHIFT_SDC
+
+.PHONY: eco_change eco_place eco_route eco_final eco_gds eco_report eco_layout
+eco_change: $(ECO_CHANGE)
+eco_place: $(ECO_PLACE_DB)
+eco_route: $(ECO_ROUTE_DB)
+eco_final: $(ECO_FINAL_DB)
+eco_gds: $(ECO_FINAL_GDS)
+eco_report: $(ECO_REPORT)
+eco_layout: $(ECO_FINAL_GDS) $(ECO_REPORT)
+
+# change list
+$(ECO_BUILD)/change/inputs.sha: $(ECO_SYNTH_NETLIST) FORCE
+	$(call stamp,$(ECO_SYNTH_NETLIST) $(ECO_START_NETLIST) eco/registers.txt eco/change_list.py $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIB))
+
+$(ECO_CHANGE): $(ECO_BUILD)/change/inputs.sha
+	python3 eco/change_list.py --synth $(ECO_SYNTH_NETLIST) --release $(ECO_START_NETLIST) --registers eco/registers.txt \
+	  --liberty $(SLOW_LIB) --lef $(CELL_LEF) $(SRAM_LEFS) --out $(@D) 2>&1 | tee $(@D)/change_list.log
+
+# netlist change, placement and the changed nets' global routes
+$(ECO_BUILD)/place/inputs.sha: $(ECO_CHANGE) FORCE
+	$(call stamp,$(ECO_CHANGE) $(ECO_START_DB) $(basename $(ECO_START_DB))_slow.spef $(ECO_START_CHAINS) $(SDC_FILES) \
+	  $(FLOW_DIR)/views.tcl eco/place.tcl eco/route_procs.tcl,$(ECO_PLACE_VARS))
+
+$(ECO_PLACE_DB) $(ECO_CHAINS) &: $(ECO_BUILD)/place/inputs.sha
+	BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_START_CHAINS=$(ECO_START_CHAINS) THREADS=$(PLACE_THREADS) \
+	  $(OPENROAD) eco/place.tcl 2>&1 | tee $(ECO_BUILD)/place/place.log
+
+# detailed route, repair and antennas in func, then shift hold
+$(ECO_BUILD)/eco/inputs.sha: $(ECO_PLACE_DB) FORCE
+	$(call stamp,$(ECO_PLACE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/antenna_repair.tcl \
+	  eco/route.tcl eco/shift.tcl eco/route_procs.tcl,$(ECO_ROUTE_VARS))
+
+$(ECO_ROUTE_DB): $(ECO_BUILD)/eco/inputs.sha
+	BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/eco/route.log
+	BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/shift.tcl 2>&1 | tee $(ECO_BUILD)/eco/shift.log
+	@cat $(ECO_BUILD)/eco/route.rpt $(ECO_BUILD)/eco/shift.rpt
+
+# final database, netlist, SPEF and reports by the 1.0 script, then timing
+# of both modes and the electrical report
+$(ECO_BUILD)/final/inputs.sha: $(ECO_ROUTE_DB) FORCE
+	$(call stamp,$(ECO_ROUTE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
+	  eco/reports.tcl eco/route_procs.tcl,$(ECO_FINAL_VARS))
+
+$(ECO_FINAL_DB) $(ECO_FINAL_NETLIST) &: $(ECO_BUILD)/final/inputs.sha
+	BUILD=$(ECO_BUILD) THREADS=$(PLACE_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(ECO_BUILD)/final/final.log
+	BUILD=$(ECO_BUILD) MODE=func THREADS=$(PLACE_THREADS) $(OPENROAD) eco/reports.tcl 2>&1 | tee $(ECO_BUILD)/final/reports_func.log
+	BUILD=$(ECO_BUILD) MODE=shift THREADS=$(PLACE_THREADS) $(OPENROAD) eco/reports.tcl 2>&1 | tee $(ECO_BUILD)/final/reports_shift.log
+	@head -5 $(ECO_BUILD)/final/timing_func.rpt $(ECO_BUILD)/final/timing_shift.rpt
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DB) $(FLOW_DIR)/gds.sh
+	BUILD=$(ECO_BUILD) bash $(FLOW_DIR)/gds.sh 2>&1 | tee $(ECO_BUILD)/final/gds.log
+
+$(ECO_REPORT): $(ECO_FINAL_GDS) eco/change_report.tcl
+	BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) $(OPENROAD) eco/change_report.tcl 2>&1 | tee $(ECO_BUILD)/final/change_report.log
+
+# Own checks on the ECO's final database, by the 1.0 scripts. reset_x
+# simulates the RTL beside the scripts, so it runs from a tree whose rtl/
+# and design description are the patched copy's.
+.PHONY: eco_checks eco_scan_shift eco_reset_x eco_utilization eco_power_ratio eco_clock_report
+eco_checks: eco_scan_shift eco_reset_x eco_utilization eco_power_ratio eco_clock_report
+
+eco_scan_shift: $(ECO_FINAL_NETLIST) $(ECO_CHAINS)
+	NETLIST=$(ECO_FINAL_NETLIST) CHAINS=$(ECO_CHAINS) SCAN_SHIFT_OUT=$(ECO_CHECKS)/scan_shift/good \
+	  THREADS=$(CHECKS_THREADS) scripts/scan_shift/run.sh
+
+eco_reset_x: $(ECO_DESIGN_JSON)
+	@rm -rf $(ECO_CHECKS)/reset_x/root
+	@mkdir -p $(ECO_CHECKS)/reset_x/root
+	ln -s $(abspath scripts) $(ECO_CHECKS)/reset_x/root/scripts
+	ln -s $(abspath $(ECO_SRC)/rtl) $(ECO_CHECKS)/reset_x/root/rtl
+	ln -s $(abspath $(ECO_DESIGN_JSON)) $(ECO_CHECKS)/reset_x/root/design.json
+	RESET_X_OUT=$(abspath $(ECO_CHECKS))/reset_x/good $(ECO_CHECKS)/reset_x/root/scripts/reset_x/run.sh good
+
+eco_utilization: $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_CHECKS)/utilization
+	UTILIZATION_DB=$(ECO_FINAL_DB) UTILIZATION_START_DB=$(FLOORPLAN_DB) CORE_UTILIZATION=$(CORE_UTILIZATION) \
+	  $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(ECO_CHECKS)/utilization/utilization.log
+
+eco_power_ratio: $(ECO_FINAL_NETLIST) $(ECO_FINAL_DB)
+	NETLIST=$(ECO_FINAL_NETLIST) POWER_DB=$(ECO_FINAL_DB) SPEF= CLOCKS=propagated LIMIT=$(POWER_LIMIT) \
+	  POWER_OUT=$(ECO_CHECKS)/power_ratio/good THREADS=$(CHECKS_THREADS) scripts/power_ratio/run.sh
+
+eco_clock_report: $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_CHECKS)
+	CLOCK_DB=$(ECO_FINAL_DB) CLOCK_REPORT=$(ECO_CHECKS)/clock.rpt THREADS=$(CHECKS_THREADS) \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(ECO_CHECKS)/clock_report.log

@@ -1,0 +1,737 @@
+# Netlist change and placement of the release 1.1 ECO on release 1.0's final
+# database: the new cones in, the old ones out, new flops clocked and
+# stitched, new cells placed beside their logic with every other cell held
+source $::env(FLOW_DIR)/views.tcl
+source eco/route_procs.tcl
+read_db $::env(ECO_START_DB)
+design_settings
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out $::env(BUILD)/place
+file mkdir $out
+
+# clock arrivals of release 1.0, extracted
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow [file rootname $::env(ECO_START_DB)]_slow.spef
+sta::set_cmd_scene [sta::find_scene slow]
+
+# The incremental global router learns of changes only from its own
+# session's callbacks, so the global routes of every net that the change
+# makes or touches are made here, and the routing stage lays the wires.
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+global_route -start_incremental
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+}
+
+proc is_diode {iterm} {
+  return [string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]
+}
+
+# loads of a net, antenna diodes aside, as sign-off counts fanout
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode $iterm]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set touched [dict create]
+proc touch {net group} {
+  if {![dict exists $::touched [$net getName]]} {
+    dict set ::touched [$net getName] $group
+  }
+}
+
+# change list
+set change [open $::env(BUILD)/change/change.txt]
+set registers {}
+set new_registers {}
+set new_cells {}
+set connections {}
+foreach line [split [read $change] \n] {
+  if {$line eq ""} continue
+  set words [split $line " "]
+  switch [lindex $words 0] {
+    register {
+      lappend registers [lindex $words 1]
+      if {[lindex $words 2] eq "new"} {
+        lappend new_registers [lindex $words 1]
+      }
+      dict set register_master [lindex $words 1] [lindex $words 3]
+    }
+    cell {
+      lappend new_cells [lrange $words 1 2]
+    }
+    pin {
+      lappend connections [lrange $words 1 end]
+    }
+    default {
+      utl::error FLW 200 "unknown line in the change list: $line"
+    }
+  }
+}
+close $change
+utl::info FLW 201 "change list: [llength $registers] registers ([llength $new_registers] new), [llength $new_cells] cells, [llength $connections] pins"
+
+# new cells and flops
+set added {}
+foreach entry $new_cells {
+  lassign $entry name master_name
+  if {[$block findInst $name] ne "NULL"} {
+    utl::error FLW 202 "$name is in release 1.0 already"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 203 "no master $master_name"
+  }
+  lappend added [odb::dbInst_create $block $master $name]
+}
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+foreach name $registers {
+  set scan_name [string map {sg13g2_dfrbp sg13g2_sdfrbp} [dict get $register_master $name]]
+  set inst [$block findInst $name]
+  if {$name in $new_registers} {
+    if {$inst ne "NULL"} {
+      utl::error FLW 204 "new register $name is in release 1.0 already"
+    }
+    if {$scan_name ne [$scan_master getName]} {
+      utl::error FLW 205 "$name is a [dict get $register_master $name], where release 1.0's flops are [$scan_master getName]"
+    }
+    lappend added [odb::dbInst_create $block $scan_master $name]
+  } elseif {$inst eq "NULL" || [[$inst getMaster] getName] ne $scan_name} {
+    utl::error FLW 206 "changed register $name is not a $scan_name in release 1.0"
+  }
+}
+
+# connections; each tied pin gets a tie cell of its own, as in release 1.0
+set old_d_nets {}
+set clocked [dict create]
+set tie_count 0
+foreach entry $connections {
+  lassign $entry name pin kind ref ref_pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 207 "no pin $name/$pin"
+  }
+  switch $kind {
+    net {
+      set net [$block findNet $ref]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $ref]
+        dict set touched $ref new
+      } elseif {![dict exists $touched $ref] || [dict get $touched $ref] ne "new"} {
+        utl::error FLW 208 "new net $ref is in release 1.0 already"
+      }
+    }
+    pin {
+      set net [[[$block findInst $ref] findITerm $ref_pin] getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 209 "boundary pin $ref/$ref_pin has no net in release 1.0"
+      }
+      touch $net boundary
+    }
+    port {
+      set net [[$block findBTerm $ref] getNet]
+      touch $net boundary
+    }
+    tie {
+      set master [[ord::get_db] findMaster [expr {$ref eq "high" ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+      set tie [odb::dbInst_create $block $master eco1_tie_$tie_count]
+      set net [odb::dbNet_create $block eco1_tie_${tie_count}_net]
+      dict set touched [$net getName] new
+      [$tie findITerm [expr {$ref eq "high" ? "L_HI" : "L_LO"}]] connect $net
+      lappend added $tie
+      incr tie_count
+    }
+    clock {
+      dict set clocked $name $ref
+      continue
+    }
+    default {
+      utl::error FLW 210 "unknown connection kind $kind for $name/$pin"
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    if {$pin ne "D" || $name in $new_registers} {
+      utl::error FLW 211 "$name/$pin is connected already"
+    }
+    lappend old_d_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+foreach name $new_registers {
+  if {![dict exists $clocked $name]} {
+    utl::error FLW 212 "new register $name has no clock in the change list"
+  }
+}
+
+# old cones: cells whose every load was in the removed cone or on a changed
+# D pin go, with the antenna diodes of their nets
+proc removable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  return [expr {![regexp {^sg13g2_(s?dfrbp|dll|dlh|sdl|slgcp|lgcp|sighold|antenna|fill|decap)} [$master getName]]}]
+}
+set removed_cells {}
+set removed_nets 0
+set queue [lsort -unique $old_d_nets]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[load_count $net] > 0} {
+    touch $net old_cone
+    continue
+  }
+  set source [driver $net]
+  if {$source eq "" || ![removable [$source getInst]]} {
+    touch $net old_cone
+    continue
+  }
+  set inst [$source getInst]
+  set outputs_free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [load_count [$iterm getNet]] > 0} {
+      set outputs_free 0
+    }
+  }
+  if {!$outputs_free} {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $pin_net
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $pin_net
+    }
+  }
+  lappend removed_cells "[$inst getName] [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+  foreach output $outputs {
+    foreach iterm [$output getITerms] {
+      if {[is_diode $iterm]} {
+        lappend removed_cells "[[$iterm getInst] getName] sg13g2_antennanp"
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    dict unset touched [$output getName]
+    odb::dbNet_destroy $output
+    incr removed_nets
+  }
+  foreach input $inputs {
+    if {$input ni $queue} {
+      lappend queue $input
+    }
+  }
+}
+utl::info FLW 213 "old cones: [llength $removed_cells] cells and $removed_nets nets removed"
+
+# targets: each new cell at the mean of its nets, a net's point being the
+# mean of its other pins; a boundary net counts only at its driver, since
+# its other loads lie anywhere
+set fixed [dict create]
+set links [dict create]
+foreach inst $added {
+  dict set links [$inst getName] {}
+}
+proc add_link {name others fixed_points} {
+  dict lappend ::links $name [list $others $fixed_points]
+}
+proc net_links {net} {
+  set movable {}
+  set points {}
+  set group [dict get $::touched [$net getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $::links [$inst getName]]} {
+      lappend movable [$inst getName]
+    } elseif {$group eq "new" || [$iterm isOutputSignal]} {
+      lappend points [center $inst]
+    }
+  }
+  if {$group ne "new"} {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {[$box xCenter] / $::dbu}] [expr {[$box yCenter] / $::dbu}]]
+    }
+  }
+  foreach name $movable {
+    add_link $name [lsearch -all -inline -not -exact $movable $name] $points
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![info exists linked([$net getName])]} {
+      set linked([$net getName]) 1
+      net_links $net
+    }
+  }
+}
+
+proc spread_cells {rounds} {
+  set start {0.0 0.0}
+  set count 0
+  dict for {name entries} $::links {
+    foreach entry $entries {
+      foreach point [lindex $entry 1] {
+        set start [list [expr {[lindex $start 0] + [lindex $point 0]}] [expr {[lindex $start 1] + [lindex $point 1]}]]
+        incr count
+      }
+    }
+  }
+  set start [list [expr {[lindex $start 0] / $count}] [expr {[lindex $start 1] / $count}]]
+  dict for {name entries} $::links {
+    if {![dict exists $::position $name]} {
+      dict set ::position $name $start
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set next [dict create]
+    dict for {name entries} $::links {
+      set x 0.0
+      set y 0.0
+      set weight 0
+      foreach entry $entries {
+        lassign $entry others points
+        set px 0.0
+        set py 0.0
+        set n 0
+        foreach other $others {
+          lassign [dict get $::position $other] ox oy
+          set px [expr {$px + $ox}]
+          set py [expr {$py + $oy}]
+          incr n
+        }
+        foreach point $points {
+          set px [expr {$px + [lindex $point 0]}]
+          set py [expr {$py + [lindex $point 1]}]
+          incr n
+        }
+        if {$n > 0} {
+          set x [expr {$x + $px / $n}]
+          set y [expr {$y + $py / $n}]
+          incr weight
+        }
+      }
+      if {$weight > 0} {
+        dict set next $name [list [expr {$x / $weight}] [expr {$y / $weight}]]
+      } else {
+        dict set next $name [dict get $::position $name]
+      }
+    }
+    set ::position $next
+  }
+}
+set position [dict create]
+spread_cells 300
+
+# fe clock tree below the regional gate, with the mean arrival at each net's sinks
+set gates [lsort -unique [dict values $clocked]]
+if {[llength $gates] != 1} {
+  utl::error FLW 214 "new registers under several clock gates: $gates"
+}
+set gate [$block findInst [lindex $gates 0]]
+set tree_nets [list [[$gate findITerm GCLK] getNet]]
+set leaves [dict create]
+set branches [dict create]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  set net [lindex $tree_nets $index]
+  set sinks {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      lappend children $inst
+      lappend tree_nets [[$inst findITerm [expr {[string match sg13g2_buf* [[$inst getMaster] getName]] ? "X" : "Y"}]] getNet]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $sinks] > 0} {
+    set total 0.0
+    foreach pin $sinks {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    dict set leaves [$net getName] [list [expr {$total / [llength $sinks]}] [center [[driver $net] getInst]] [load_count $net]]
+  }
+  if {[llength $children] > 0 && [llength $sinks] == 0} {
+    dict set branches [$net getName] $children
+  }
+}
+set arrivals [lsort -real [lmap {name leaf} $leaves {lindex $leaf 0}]]
+set low [lindex $arrivals [expr {[llength $arrivals] / 4}]]
+set high [lindex $arrivals [expr {3 * [llength $arrivals] / 4}]]
+utl::info FLW 215 [format "%d leaves below %s, mean sink arrivals %.3f to %.3f ns, middle half %.3f to %.3f ns" \
+  [dict size $leaves] [$gate getName] [lindex $arrivals 0] [lindex $arrivals end] $low $high]
+
+# new flops on leaves of the middle half within the leaf reach; flops that
+# find none share new leaves on the branch nets above such leaves
+set fanout_limit 8
+set leaf_of [dict create]
+set leaf_load [dict create]
+dict for {name leaf} $leaves {
+  dict set leaf_load $name [lindex $leaf 2]
+}
+set unclocked {}
+foreach name $new_registers {
+  set best ""
+  set best_distance $::env(CTS_LEAF_REACH)
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf arrival location
+    if {$arrival < $low || $arrival > $high || [dict get $leaf_load $leaf_name] >= $fanout_limit} continue
+    set gap [distance $location [dict get $position $name]]
+    if {$gap < $best_distance} {
+      set best $leaf_name
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    lappend unclocked $name
+  } else {
+    dict set leaf_of $name $best
+    dict incr leaf_load $best
+  }
+}
+set new_leaves {}
+set leaf_cell [[ord::get_db] findMaster $::env(CTS_LEAF_CELL)]
+while {[llength $unclocked] > 0} {
+  # the farthest flop from the rest, with its nearest neighbours
+  set middle {0.0 0.0}
+  foreach name $unclocked {
+    set middle [list [expr {[lindex $middle 0] + [lindex [dict get $position $name] 0] / [llength $unclocked]}] \
+      [expr {[lindex $middle 1] + [lindex [dict get $position $name] 1] / [llength $unclocked]}]]
+  }
+  set seed [lindex [lsort -real -decreasing -index 1 [lmap name $unclocked {list $name [distance [dict get $position $name] $middle]}]] 0 0]
+  set group [lrange [lsort -real -index 1 [lmap name $unclocked {list $name [distance [dict get $position $name] [dict get $position $seed]]}]] 0 [expr {$fanout_limit - 1}]]
+  set group [lmap entry $group {lindex $entry 0}]
+  set rest {}
+  foreach name $unclocked {
+    if {$name ni $group} {
+      lappend rest $name
+    }
+  }
+  set unclocked $rest
+  set spot {0.0 0.0}
+  foreach name $group {
+    set spot [list [expr {[lindex $spot 0] + [lindex [dict get $position $name] 0] / [llength $group]}] \
+      [expr {[lindex $spot 1] + [lindex [dict get $position $name] 1] / [llength $group]}]]
+  }
+
+  # branch net with room whose leaves arrive in the middle half, nearest first
+  set best ""
+  set best_distance 1e9
+  dict for {branch children} $branches {
+    set net [$block findNet $branch]
+    if {[load_count $net] >= $fanout_limit} continue
+    set child_leaves {}
+    foreach child $children {
+      set child_net [[$child findITerm X] getNet]
+      if {$child_net ne "NULL" && [dict exists $leaves [$child_net getName]]} {
+        lappend child_leaves [dict get $leaves [$child_net getName]]
+      }
+    }
+    if {[llength $child_leaves] == 0 || [llength $child_leaves] != [llength $children]} continue
+    set arrival [expr {[tcl::mathop::+ {*}[lmap leaf $child_leaves {lindex $leaf 0}]] / [llength $child_leaves]}]
+    if {$arrival < $low || $arrival > $high} continue
+    set gap [distance [center [[driver $net] getInst]] $spot]
+    if {$gap < $best_distance} {
+      set best $branch
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 216 "no branch net of [$gate getName] with room for a new leaf"
+  }
+  set index [llength $new_leaves]
+  set buffer [odb::dbInst_create $block $leaf_cell eco1_clock_leaf_$index]
+  set branch_net [$block findNet $best]
+  [$buffer findITerm A] connect $branch_net
+  touch $branch_net clock
+  set leaf_net [odb::dbNet_create $block eco1_clock_leaf_${index}_clk]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm X] connect $leaf_net
+  dict set touched [$leaf_net getName] new
+  lappend added $buffer
+  dict set position [$buffer getName] $spot
+  lappend new_leaves [list [$buffer getName] $best $group [format %.1f $best_distance]]
+  dict set leaves [$leaf_net getName] [list 0.0 $spot 0]
+  foreach name $group {
+    dict set leaf_of $name [$leaf_net getName]
+  }
+}
+foreach name $new_registers {
+  set net [$block findNet [dict get $leaf_of $name]]
+  [[$block findInst $name] findITerm CLK] connect $net
+  touch $net clock
+  add_link $name {} [list [lindex [dict get $leaves [$net getName]] 1]]
+}
+foreach entry $new_leaves {
+  dict set links [lindex $entry 0] [list [list [lindex $entry 2] {}]]
+}
+spread_cells 100
+
+# scan: each new flop after the nearest clk_core flop whose successor in the
+# chain is a clk_core flop too, so that no lockup latch is needed. The chains
+# are vertical strips, and only two reach the front end's timing loop, so
+# no chain takes more than half of the new flops.
+set chain_file [open $::env(ECO_START_CHAINS)]
+set chains [dict create]
+set lockups [dict create]
+foreach line [split [read $chain_file] \n] {
+  if {$line eq ""} continue
+  set words [split $line " "]
+  if {[lindex $words 1] eq "lockup"} {
+    dict lappend chains [lindex $words 0] [list lockup [lindex $words 2]]
+  } else {
+    dict lappend chains [lindex $words 0] [list [lindex $words 3] [lindex $words 2]]
+  }
+}
+close $chain_file
+set lengths_before [dict create]
+set chain_centers [dict create]
+dict for {chain elements} $chains {
+  dict set lengths_before $chain [llength $elements]
+  foreach element $elements {
+    lassign $element domain name
+    if {$domain eq "lockup"} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 217 "chain $chain names $name, which the database lacks"
+    }
+    dict set chain_centers $name [center $inst]
+  }
+}
+set inserted {}
+set chain_share [expr {int(ceil([llength $new_registers] / 2.0))}]
+set chain_added [dict create]
+foreach name $new_registers {
+  set here [dict get $position $name]
+  set best ""
+  set best_distance 1e9
+  dict for {chain elements} $chains {
+    if {[dict exists $chain_added $chain] && [dict get $chain_added $chain] >= $chain_share} continue
+    for {set index 0} {$index < [llength $elements] - 1} {incr index} {
+      lassign [lindex $elements $index] domain element
+      if {$domain ne "clk_core" || [lindex $elements [expr {$index + 1}] 0] ne "clk_core"} continue
+      set gap [distance [dict get $chain_centers $element] $here]
+      if {$gap < $best_distance} {
+        set best [list $chain $index]
+        set best_distance $gap
+      }
+    }
+  }
+  lassign $best chain index
+  dict incr chain_added $chain
+  set elements [dict get $chains $chain]
+  set successor [$block findInst [lindex $elements [expr {$index + 1}] 1]]
+  set scan_in [$successor findITerm SCD]
+  set scan_net [$scan_in getNet]
+  set flop [$block findInst $name]
+  $scan_in disconnect
+  [$flop findITerm SCD] connect $scan_net
+  $scan_in connect [[$flop findITerm Q] getNet]
+  touch $scan_net scan
+  dict set chains $chain [linsert $elements [expr {$index + 1}] [list clk_core $name]]
+  dict set chain_centers $name $here
+  lappend inserted [list $name $chain [lindex $elements $index 1] [format %.1f $best_distance]]
+}
+
+# scan enable from the nearest flop whose enable net has room
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [lsearch -exact $new_registers [$inst getName]] < 0} {
+    lappend scan_flops [list $inst [center $inst]]
+  }
+}
+foreach name $new_registers {
+  set here [dict get $position $name]
+  set best ""
+  set best_distance 1e9
+  foreach entry $scan_flops {
+    lassign $entry inst location
+    if {abs([lindex $location 0] - [lindex $here 0]) > $best_distance || abs([lindex $location 1] - [lindex $here 1]) > $best_distance} continue
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL" || [load_count $net] >= $fanout_limit} continue
+    set gap [distance $location $here]
+    if {$gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 218 "no scan enable net with room near $name"
+  }
+  [[$block findInst $name] findITerm SCE] connect $best
+  touch $best scan_enable
+}
+dict for {name group} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [load_count $net] > $fanout_limit && $group ni {new boundary}} {
+    utl::error FLW 219 "$name has [load_count $net] loads after the change"
+  }
+}
+
+# placement: new cells start at their targets, and only they move
+remove_fillers
+set site [[lindex [$block getRows] 0] getSite]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  $inst setLocation [expr {int($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {int($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement -report_file_name $out/detailed_placement.rpt
+
+# The new cones load some boundary nets far past the fanout limit (29 new
+# loads on cfg_timing_gain[0]), so slew, capacitance and fanout are
+# repaired here on placement estimates, and the routing stage starts from
+# nets within the limits.
+set open_cells [dict create]
+foreach inst $added {
+  if {![regexp {^sg13g2_(sdfrbp|tie)} [[$inst getMaster] getName]] && ![string match eco1_clock_leaf_* [$inst getName]]} {
+    dict set open_cells [$inst getName] 1
+  }
+}
+set open_nets [dict create]
+dict for {name group} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $group in {new boundary old_cone scan} && [$net getSigType] ne "CLOCK" && ![string match eco1_tie_* $name]} {
+    dict set open_nets $name 1
+  }
+}
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+hold_for_repair $open_cells $open_nets
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set restored [release_after_repair]
+utl::info FLW 222 "$restored release 1.0 cells that repair resized took their size back"
+detailed_placement -report_file_name $out/detailed_placement_repair.rpt
+foreach inst [$block getInsts] {
+  if {[dict exists $names_before [$inst getName]]} continue
+  lappend added $inst
+  dict set position [$inst getName] [center $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      touch $net new
+    }
+  }
+}
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose -report_file_name $out/check_placement.rpt]
+if {$violations > 0} {
+  utl::error FLW 220 "$violations placement violations, see $out/check_placement.rpt"
+}
+
+# wires of the changed nets go; the routing stage lays them again
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -end_incremental -congestion_report_file $out/congestion.rpt {*}$congestion
+check_guides
+global_connect
+
+# records for the routing stage and the change report
+set file [open $out/nets.txt w]
+dict for {name group} $touched {
+  puts $file "$group $name"
+}
+close $file
+set file [open $out/cells.txt w]
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  lassign [center $inst] px py
+  puts $file [format "added %s %s %.1f" [$inst getName] [[$inst getMaster] getName] [expr {hypot($px - $x, $py - $y)}]]
+}
+foreach entry $removed_cells {
+  puts $file "removed $entry"
+}
+close $file
+set file [open $out/flops.txt w]
+foreach name $new_registers {
+  set leaf [[[$block findInst $name] findITerm CLK] getNet]
+  set entry [lsearch -exact -inline -index 0 $inserted $name]
+  puts $file "$name [$leaf getName] [[[driver $leaf] getInst] getName] [lindex $entry 1] [lindex $entry 2] [lindex $entry 3]"
+}
+close $file
+set file [open $out/clock_leaves.txt w]
+foreach entry $new_leaves {
+  lassign $entry buffer branch group gap
+  puts $file "$buffer $branch [llength $group] $gap"
+}
+close $file
+
+# new chain report, in the format of the stitch
+set file [open $out/scan_chains.rpt w]
+dict for {chain elements} $chains {
+  set position_in_chain 0
+  foreach element $elements {
+    lassign $element domain name
+    if {$domain eq "lockup"} {
+      puts $file "$chain lockup $name"
+    } else {
+      puts $file "$chain $position_in_chain $name $domain"
+      incr position_in_chain
+    }
+  }
+}
+close $file
+set file [open $out/chain_lengths.txt w]
+dict for {chain elements} $chains {
+  puts $file "$chain [dict get $lengths_before $chain] [llength $elements]"
+}
+close $file
+
+utl::info FLW 221 "[llength $added] cells added, [llength $removed_cells] removed, [dict size $touched] nets to route, [llength $new_leaves] new clock leaves"
+write_db $out/$::env(DESIGN).odb
