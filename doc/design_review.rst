@@ -12,8 +12,9 @@ as the plan was, by a pass that read only the specification and the changed
 plan and worked concrete cases through them (slip at each channel width,
 mode changes and resets during a slipped burst, the queue at its full depth,
 the regional gates while a burst runs to the end of its window). It found
-RV8 to RV12. The table keeps each finding, its fix, and the test or check
-that covers it.
+RV8 to RV12. The new bench stretches found RV13, and the kit's extra DRC
+rules, run once on release 1.0's GDS, found RV14. The table keeps each
+finding, its fix, and the test or check that covers it.
 
 Bench runs and model checks are given with their result on the RTL as it
 stands. For the checks on the routed design, the figures of the released
@@ -312,6 +313,22 @@ Findings
        decisions made before the reset ("Resets").
      - The long clk_adc reset stretch checks that the data word holds
        exactly the decisions made before the reset.
+   * - RV14
+     - low
+     - The kit's extra DRC rules, run once on release 1.0's GDS (R15's),
+       flag 31 shapes: 21 under M3.d and 10 under M4.d, the minimum metal
+       area of 0.144 um2. They are the pins of the 31 unread inputs
+       (s_axi_awprot, s_axi_arprot, the byte bits of the AXI addresses,
+       bits 23 to 31 of mac_grant_desc and mac_ts_value, and bits 61 to 63
+       of mac_grant_desc), whose 0.6 by 0.2 um pin shapes have no wire
+       joined to them. Sign-off's release bars leave these rules out above
+       10,000 cells, so release 1.0 never ran them.
+     - The ECO's layout stages add a metal stub, on the pin's own layer
+       and reaching inward from the die edge, to each pin whose merged
+       shape is under its layer's minimum area. The pin shapes themselves
+       stay as they are.
+     - The extra rules are run once on release 1.1's GDS (release 1.1
+       record).
 
 Recomputed budgets
 ==================
