@@ -44,3 +44,4 @@ signoff_1_0: $(FINAL_GDS)
 	exit $$status
 
 include flow/handoff.mk
+include tests/formal/formal.mk

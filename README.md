@@ -13,21 +13,35 @@ stops most of its clock tree.
 
 ![Routed slice, run R15](runs/routed_r15.png)
 
-The design is signed off. Release 1.0 is commit 3be849a, and run R15 on it,
-one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, gave
-SIGNOFF PASS with the release bars (30 checks passed, four not applicable)
-and passed every own check (runs/release_1_0.rst). `make views` on R15's
-final database wrote the hand-off views and read each back. signoff/pending
-is empty. What stays open is listed under Status below: the acceptance of
-the pin placement, and two design findings from the bench.
+Release 1.0 is signed off. It is commit 3be849a, and run R15 on it, one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, gave SIGNOFF
+PASS with the release bars (30 checks passed, four not applicable) and
+passed every own check (runs/release_1_0.rst). `make views` on R15's final
+database wrote the hand-off views and read each back.
+
+Release 1.1 is in progress and not signed off. It fixes two functional
+defects of 1.0 as an ECO on 1.0's routed database: behind a burst whose
+symbol instants slip late under an interferer, a fifth marked burst could be
+dropped without a word (design review RV6), and a burst that slipped past
+its scheduler window waited for an unrelated grant to send its end word
+(RV7). The timing step is now rounded and each burst's slip is held within
+16 samples, and a burst that the front end still holds keeps the bank
+clock running. The RTL and bench changes are patches in eco/, which make
+applies to a copy under build/eco1, so rtl/, tb/ and the 1.0 flow are
+unchanged and `make signoff_1_0` still rebuilds and signs off 1.0. The
+specification, the review, the model, the new bench stretches and the ECO's
+scripts are in, and the bench fails on 1.0's RTL and passes on 1.1's. The
+ECO's layout run and sign-off of its configuration are open (Status below).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the chip integration notes in doc/integration.rst and
-the review findings with their tests in doc/design_review.rst.
+the review findings with their tests in doc/design_review.rst. Both
+documents describe release 1.1, and say where 1.0 differed.
 
 ## Targets and results
 
-The figures come from run R15 (runs/release_1_0.rst), one `make signoff
+These are release 1.0's figures. Release 1.1 has none on the routed design
+yet. The figures come from run R15 (runs/release_1_0.rst), one `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 3be849a, and the MER
 from the reference model (R0). runs/README.rst lists every run with its
 commit.
@@ -60,22 +74,31 @@ commit.
 ## Building and testing
 
 The tools are the ones on the machine: Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the `signoff`
-command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff
-run signoff/brx_slice.toml` counts as signed off.
+Verilator, Icarus Verilog, KLayout, SymbiYosys, Python 3 with numpy, and the
+`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from
+`signoff run signoff/brx_slice.toml` (release 1.0) or `signoff run
+signoff/brx_slice_eco.toml` (release 1.1) counts as signed off.
 
 The test command is
 
     make ci
 
 which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement, the placed-design check
-(scripts/check_placed.tcl) and `signoff run --early` on the placed database.
-`.ci/run` installs what a fresh machine lacks and calls it. On a clean clone
-with an empty HOME it exited 0 in 1,269 s (21 minutes) on commit f30875f,
-and in 1,765 s on commit 3be849a while R15's placement ran beside it.
+then `make eco_src` and `signoff run signoff/brx_slice_eco.toml --only
+design,bench` on release 1.1's patched copy, the flow through global
+placement, the placed-design check (scripts/check_placed.tcl) and `signoff
+run --early` on the placed database. `.ci/run` installs what a fresh machine
+lacks and calls it. On a clean clone with an empty HOME it exited 0 in
+1,549 s on commit CI_COMMIT, with the ECO's ECO_CI_FIGURES.
 
-`make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
+`make signoff` builds release 1.1: release 1.0's stages to its final
+database and GDS, then the ECO's stages on it (eco/physical.mk: the change
+list from the patched synthesis, placement of the changed cells with every
+1.0 cell fixed, routing of the changed nets, repair confined to them,
+antennas, pin stubs, final database and GDS), then the whole sign-off of
+signoff/brx_slice_eco.toml beside the own checks on the ECO's database
+(`make eco_checks`). `make signoff_1_0` is release 1.0's sign-off, which
+builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees, global route, detailed
 route, an ECO stage on the routed database (shift-mode balance and hold
 repair, then repair on extracted wires, a new detailed route and antenna
@@ -94,6 +117,8 @@ it on a 48 GB machine. The own checks:
 | `make power_ratio` | idle against full-load standard-cell power on the bench's idle stretch, typical corner, by region and by clock tree, registers and logic |
 | `make clock_report` | trunk, regional insertion and skew, clk_axi and clk_adc on the routed design |
 | `make check_bad_inputs` | each of the above on a bad input, where it must fail |
+| `make eco_checks` | the five checks above on the ECO's final database (release 1.1) |
+| `make prove_mutants` | formal equivalence runs of the surviving control mutants against their units |
 
 Stages save a database under build/ and are redone when the content of their
 inputs changes. `make views` writes the hand-off views from the final
