@@ -165,7 +165,11 @@ after the release catches 107 and gives the case for the other two
 The figures that sign-off records in runs/signoff.csv were written by R13's
 record run, and R15's lie within the record check's bounds (setup 0.210
 against 0.144 recorded, hold 0.018 against 0.026, power 252.93 against
-252.88 mW).
+252.88 mW). A later ``signoff run signoff/brx_slice.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` on R15's
+build, from a checkout of beea17c, passed those eight checks and wrote
+R15's 18 figures there (setup 0.2097 ns, hold 0.0179 ns, 252.926 mW, wire
+length 8,045,510 um, cell area 2,760,260 um2).
 
 Views
 =====
