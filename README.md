@@ -89,7 +89,9 @@ design,bench` on release 1.1's patched copy, the flow through global
 placement, the placed-design check (scripts/check_placed.tcl) and `signoff
 run --early` on the placed database. `.ci/run` installs what a fresh machine
 lacks and calls it. On a clean clone with an empty HOME it exited 0 in
-1,549 s on commit CI_COMMIT, with the ECO's ECO_CI_FIGURES.
+1,549 s on commit 3b8899d, with every function check of both
+configurations passed (1.0: bench 18 of 18 items, coverage, mutants; 1.1:
+design with 12 runs, bench 18 of 18 items).
 
 `make signoff` builds release 1.1: release 1.0's stages to its final
 database and GDS, then the ECO's stages on it (eco/physical.mk: the change
@@ -132,32 +134,56 @@ tests/cases/), and the unit checks `tests/unit/run_*.sh`.
 
 ## Status
 
-Closed and signed off on R15: the specification, the reference model and its
-cases, the RTL of every unit, the bench (12 runs, including grants at the
-interface's minimum spacing), coverage and mutants, the constraints of both
-modes, the floorplan on the fixed outline and the power grid, scan insertion
-with eight balanced chains, placement, the planned clock tree with every
-clock target met, global and detailed routing, setup and hold in both modes
-at every corner, slew and capacitance, antennas, DRC, LVS, IR drop, power and
-the idle ratio, crossings, equivalence with the synthesized netlist,
-gate-level simulation, and the hand-off views with their read-backs
-(doc/integration.rst).
+Release 1.0 is closed and signed off on R15: the specification, the
+reference model and its cases, the RTL of every unit, the bench (12 runs,
+including grants at the interface's minimum spacing), coverage and mutants,
+the constraints of both modes, the floorplan on the fixed outline and the
+power grid, scan insertion with eight balanced chains, placement, the
+planned clock tree with every clock target met, global and detailed
+routing, setup and hold in both modes at every corner, slew and
+capacitance, antennas, DRC, LVS, IR drop, power and the idle ratio,
+crossings, equivalence with the synthesized netlist, gate-level simulation,
+and the hand-off views with their read-backs (doc/integration.rst).
+
+Release 1.1 (runs/release_1_1.rst) has, on this commit:
+
+- the specification of the slip limit, the held-burst term of the gate
+  enables and the end word's deadline, reviewed once against the
+  specification (findings RV8 to RV12, each with its fix and test);
+- the model with the slip limit, and the cases slip_queue, slip_window and
+  levels_edge with the model's expected words;
+- the bench changes as patches in eco/. On 1.0's RTL four runs fail
+  (grants with slip_queue, back_to_back with slip_window, silent_grant's
+  slip stretches and reset_adc's long clk_adc reset); on 1.1 all twelve
+  pass;
+- the RTL change as eco/rtl.patch, its synthesis, and the ECO's layout
+  stages (eco/physical.mk);
+- formal runs of mutants 93 and 110 (`make prove_mutants`).
 
 Open:
 
+- Release 1.1 is not signed off. The ECO's layout stages have not yet run
+  through to a final database and GDS (runs/release_1_1.rst, "ECO layout"),
+  so sign-off of signoff/brx_slice_eco.toml, the own checks on the ECO's
+  database, the frozen check with its except list and its goals, the
+  release run of `make signoff` from a clean checkout, and `signoff run
+  --record` on its build are still to come. The hand-off views of 1.1 have
+  not been written, so doc/integration.rst describes release 1.0's.
 - The pin placement is offered to the MAC and chip-top owners
   (doc/integration.rst), and neither has accepted it.
-- Findings RV6 and RV7 (doc/design_review.rst). The timing loop can move a
-  burst's symbol instants far behind its grant, under an interferer on the
-  bin. Behind such a burst the front-end queue of four can drop a fifth
-  marked burst, and a burst that slips past its scheduler window waits for
-  samples after the bank clock has stopped. No run tests either, because
-  each would fail on the RTL.
-- Control mutants 93 and 110 survive. The bench record argues both
-  equivalent (110 under the plan's lead-time rule) but has no proof. The
-  slip stretches that catch mutant 107 came after the release commit, so R15
-  still counts 107 as a survivor. CI on f30875f, with the stretches, caught
-  18 of 20 control mutants (90%). The stretches have not been run on the
-  netlists.
-- runs/signoff.csv holds R13's figures. R15's lie within the record check's
-  bounds, and `signoff run --record` has not been run on R15's build.
+- Mutant 110 is proved equivalent at its unit only while frames start at
+  least 21 cycles apart, so at the slice it rests on the lead-time rule,
+  which the bench asserts at the MAC port but nothing proves. Mutant 107
+  survives 1.1's bench, since no burst can slip past its guard any more;
+  it has no proof.
+- The bench can see a burst's slip only to within about 72 samples, so the
+  16-sample limit itself is checked by the queue and window cases, not
+  directly. The long clk_adc reset stretch's bound is eleven times the
+  measured delay. No run checks the end word's deadline while
+  mac_dec_ready is low.
+- The kit's extra DRC rules flag the 31 unread input pins of R15's GDS
+  (RV14). The fix is in the ECO's layout stages and has not been run on a
+  1.1 GDS.
+- runs/signoff.csv holds release 1.0's figures from R15's build (`signoff
+  run --record` with the eight checks that make them). Release 1.1's
+  configuration has no recorded figures yet.
