@@ -12,7 +12,15 @@ behaviour is in the interface specification and the design in the plan.
 The figures below come from run R15, the release run of release 1.0: one
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 3be849a (runs/release_1_0.rst), and ``make views`` on its final database.
-What R15 leaves open stands in the release record. The die is 2850.36 by
+What R15 leaves open stands in the release record.
+
+Release 1.1, an ECO on release 1.0's routed database, is not released yet
+and has no views, so every figure here is release 1.0's. The ECO keeps the
+ports, pins, pin order and outline, and adds metal stubs inside the die at
+the 31 unread input pins (design review, RV14). Which views change will be
+known once ``make views`` has run on its final database.
+
+The die is 2850.36 by
 2196.18 um, a core of 2827.20 by 2173.50 um with a margin of 11.34 to 11.64
 um on each side.
 

@@ -31,7 +31,8 @@ applies to a copy under build/eco1, so rtl/, tb/ and the 1.0 flow are
 unchanged and `make signoff_1_0` still rebuilds and signs off 1.0. The
 specification, the review, the model, the new bench stretches and the ECO's
 scripts are in, and the bench fails on 1.0's RTL and passes on 1.1's. The
-ECO's layout run and sign-off of its configuration are open (Status below).
+ECO's layout run and sign-off of its configuration are open (Status below,
+and runs/release_1_1.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the chip integration notes in doc/integration.rst and
