@@ -20,13 +20,16 @@ ECO_CHECKS := $(ECO_BUILD)/checks
 # Extraction and repair rounds of the routing stage. Setup repair only sizes
 # and buffers: pin swaps and buffer removal would rewire release 1.0's cells
 # under their kept wires.
-ECO_ROUTE_ROUNDS := 3
+ECO_ROUTE_ROUNDS := 2
 ECO_SETUP_MOVES := sizeup,buffer
-export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES
+# Layer room of the ECO's incremental global routes, which see release 1.0's
+# wires as obstructions already
+ECO_GRT_ADJUST := 0.15
+export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_GRT_ADJUST
 
-ECO_PLACE_VARS := $(VIEW_VARS) CTS_LEAF_CELL CTS_LEAF_REACH GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION \
+ECO_PLACE_VARS := $(VIEW_VARS) CTS_LEAF_CELL CTS_LEAF_REACH ECO_GRT_ADJUST GRT_ALLOW_CONGESTION \
   ECO_SLEW_MARGIN ECO_CAP_MARGIN
-ECO_ROUTE_VARS := $(VIEW_VARS) SHIFT_SDC GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION DRT_END_ITER FILL_CELLS \
+ECO_ROUTE_VARS := $(VIEW_VARS) SHIFT_SDC ECO_GRT_ADJUST GRT_ALLOW_CONGESTION DRT_END_ITER FILL_CELLS \
   EXTRACTION_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_ITERATIONS ECO_ROUTE_ROUNDS ECO_SETUP_MOVES REPAIR_TNS HOLD_MARGIN \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN WORST_PATHS
 ECO_FINAL_VARS := $(FINAL_VARS) SHIFT_SDC
@@ -60,11 +63,12 @@ $(ECO_PLACE_DB) $(ECO_CHAINS) &: $(ECO_BUILD)/place/inputs.sha
 # detailed route, repair and antennas in func, then shift hold
 $(ECO_BUILD)/eco/inputs.sha: $(ECO_PLACE_DB) FORCE
 	$(call stamp,$(ECO_PLACE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/antenna_repair.tcl \
-	  eco/route.tcl eco/shift.tcl eco/route_procs.tcl,$(ECO_ROUTE_VARS))
+	  eco/route.tcl eco/shift.tcl eco/route_procs.tcl eco/pin_area.tcl,$(ECO_ROUTE_VARS))
 
 $(ECO_ROUTE_DB): $(ECO_BUILD)/eco/inputs.sha
 	BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/eco/route.log
 	BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/shift.tcl 2>&1 | tee $(ECO_BUILD)/eco/shift.log
+	ECO_PIN_DB=$(ECO_ROUTE_DB) $(OPENROAD) eco/pin_area.tcl 2>&1 | tee $(ECO_BUILD)/eco/pin_area.log
 	@cat $(ECO_BUILD)/eco/route.rpt $(ECO_BUILD)/eco/shift.rpt
 
 # final database, netlist, SPEF and reports by the 1.0 script, then timing

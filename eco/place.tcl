@@ -20,9 +20,13 @@ sta::set_cmd_scene [sta::find_scene slow]
 # The incremental global router learns of changes only from its own
 # session's callbacks, so the global routes of every net that the change
 # makes or touches are made here, and the routing stage lays the wires.
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+# Release 1.0's wires count as obstructions in the incremental global route,
+# so only part of the layer room of the full global route is kept. At the
+# flow's 0.35 and 0.3 the changed nets in the front end got guides ten times
+# their pins' extent (eco1__090054_: pins within 31 x 45 um, guides over
+# 482 x 202 um) and up to 0.3 pF on one-unit outputs; at none, the router
+# still had 2,576 violations after six passes.
+set_global_routing_layer_adjustment Metal2-Metal5 $::env(ECO_GRT_ADJUST)
 global_route -start_incremental
 
 proc center {inst} {

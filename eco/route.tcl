@@ -46,9 +46,7 @@ foreach name $slanted {
 
 # The placement stage made the global routes of the changed nets; the
 # repair rounds make their own, with the same layer room.
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal2-Metal5 $::env(ECO_GRT_ADJUST)
 set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 check_guides
 
@@ -56,6 +54,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 route_changes $out/drc.rpt
 puts $record "routing violations after the first route: [detailed_route_num_drvs]"
+write_db $out/$::env(DESIGN)_routed.odb
 
 # Repair works on the new logic and on the nets that the change made or
 # touched. Pin swaps and buffer removal are left out, because they would
@@ -156,6 +155,7 @@ for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   route_changes $out/drc_round$round.rpt
+  write_db $out/$::env(DESIGN)_round$round.odb
 }
 puts $record "nets routed again after repair: [llength $repaired_nets]"
 foreach name $repaired_nets {

@@ -127,7 +127,8 @@ RV14). eco/pin_area.tcl adds a stub on the pin's layer to each such pin,
 reaching 0.725 um in from the die edge, which makes each merged shape
 0.145 um2 and leaves the pin shapes as they are. On a copy of R15's final
 database it added 31 stubs, and the DEF written from it carries each in its
-special wiring.
+special wiring. The routing stage runs it last, so no development run has
+used it yet.
 
 ECO layout
 ==========
@@ -156,7 +157,8 @@ its database under build/eco1 and starting from the one before:
      - eco/route.tcl, eco/shift.tcl
      - routes the changed nets on release 1.0's kept wires, repairs only
        the new logic and the nets that the change touched on extracted
-       wires, then shift-mode hold, antennas and fill
+       wires, then shift-mode hold, antennas, fill, and the metal stubs of
+       eco/pin_area.tcl at the unread input pins
    * - Final
      - flow/final.tcl, eco/reports.tcl, flow/gds.sh,
        eco/change_report.tcl
