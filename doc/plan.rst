@@ -344,8 +344,8 @@ Without the limit, a carrier on the channel's bin amplitude-modulated at
 1.2 MHz pulls the loop about 2.7 samples a symbol, and a 127-symbol burst
 ended about 350 samples late (design review, RV6 and RV7). The slip costs
 56 flops at four channels, and the step and slip logic sit between the
-product and step registers of the timing detector, which release 1.1 changed
-as an ECO on the routed block.
+product and step registers of the timing detector, which release 1.1
+changes as an ECO on the routed block.
 
 If a sample carrying ``sel_broken`` reaches a channel with a burst in
 progress, that burst ends at once with one more symbol, flagged broken and
