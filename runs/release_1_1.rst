@@ -189,10 +189,14 @@ read-back fault on the SRAM pins (DRT-1010). Its first extraction then gave
 a worst setup slack of -44.663 ns and a worst hold slack of -0.004 ns, far
 from any real path of a 7.299 ns clock, and the stage stopped on a script
 error before its repair. The cause of that slack was not found before this
-record. Two later runs, with the placement stage changed, were still in
-their detailed route when this record was written. No ECO database has yet
-reached the final stage, so there is no GDS, no change report and no
-figure of the routed ECO.
+record. A later run, with the placement and routing stages as committed in
+3f9e4a2 but before the pin stubs, again routed the changed nets to no
+violation (9,181 violations after the first pass, 0 after about 50
+minutes) and again gave a worst setup slack of -50.531 ns and a worst hold
+slack of -0.004 ns at its first extraction. So the fault is in the stage,
+and finding it is the next step. No ECO database has yet reached the final
+stage, so there is no GDS, no change report and no figure of the routed
+ECO.
 
 Sign-off and own checks
 =======================
@@ -209,8 +213,9 @@ RTL, where it passed. The extra DRC rules have not run on a 1.1 GDS.
 CI
 ==
 
-``.ci/run`` on a clean clone of 3b8899d with an empty HOME exited 0 in
-1,549 s. It ran both configurations' function checks (1.0: lock not
+``.ci/run`` on a clean clone with an empty HOME exited 0 in 1,549 s on
+3b8899d and in 1,564 s on 3f9e4a2, the last commit before this record's
+that changed anything but documents. It ran both configurations' function checks (1.0: lock not
 applicable outside the project, design, bench 18 of 18 items, coverage,
 mutants; 1.1: design with 12 runs, bench 18 of 18 items), the flow through
 global placement, the placed-design check and the early sign-off.

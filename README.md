@@ -90,7 +90,7 @@ design,bench` on release 1.1's patched copy, the flow through global
 placement, the placed-design check (scripts/check_placed.tcl) and `signoff
 run --early` on the placed database. `.ci/run` installs what a fresh machine
 lacks and calls it. On a clean clone with an empty HOME it exited 0 in
-1,549 s on commit 3b8899d, with every function check of both
+1,564 s on commit 3f9e4a2, with every function check of both
 configurations passed (1.0: bench 18 of 18 items, coverage, mutants; 1.1:
 design with 12 runs, bench 18 of 18 items).
 
