@@ -46,6 +46,13 @@ foreach inst [$final getInsts] {
     continue
   }
   lassign [dict get $start_cells $name] start_master location orient
+  if {[kind $name $master] eq "fill"} {
+    if {$start_master ne $master || $location ne [$inst getLocation]} {
+      dict incr added fill
+      dict incr removed fill
+    }
+    continue
+  }
   if {$start_master ne $master} {
     lappend resized "$name $start_master $master"
   }

@@ -608,7 +608,6 @@ dict for {name group} $touched {
 
 # placement: new cells start at their targets, and only they move
 remove_fillers
-set site [[lindex [$block getRows] 0] getSite]
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -193,8 +193,28 @@ record. A later run, with the placement and routing stages as committed in
 3f9e4a2 but before the pin stubs, again routed the changed nets to no
 violation (9,181 violations after the first pass, 0 after about 50
 minutes) and again gave a worst setup slack of -50.531 ns and a worst hold
-slack of -0.004 ns at its first extraction. So the fault is in the stage,
-and finding it is the next step. No ECO database has yet reached the final
+slack of -0.004 ns at its first extraction. The causes, found after
+that run:
+
+- The patched step path does not fit the clock. At synthesis, with no
+  wires, the step register's input arrives at 12.2 ns against 6.4 ns in
+  release 1.0 and a period of 7.299 ns, because the rounding, the step
+  limit, the slip sum and its limit and the final difference all sit in one
+  cycle. Layout repair cannot close that, and fe_timing needs a pipeline
+  stage, which changes the RTL patch and the plan's stage delays.
+- Around the new cone the changed nets detour, reaching 0.2 to 0.3 pF and
+  slews of 3 to 6 ns. The cone needs placing where there is routing room.
+- The detailed route also routed 874 of release 1.0's nets again, 142 of
+  them clock nets, which left 34 opens and 60 Metal4 and Metal5 minimum-area
+  violations on them and raised the clk_core skew to 0.605 ns against 0.6.
+  Release 1.0's clock nets must be held while the changed nets are routed.
+- 35 nets were over the antenna ratio before repair, and fast-corner hold
+  was -0.004 ns at u_bank.pending_time[3]_reg/SCD.
+
+On the stage-2 netlist and on a trial of the final stages, equiv passed 6 of
+6 items, and structure, placement, scan_shift (20,049 flops, 8 chains) and
+utilization (57.6%) passed. The 56 new flops went into chains 2 and 3
+because only those pass the front end, a spread of 1.4% between chains. No ECO database has yet reached the final
 stage, so there is no GDS, no change report and no figure of the routed
 ECO.
 

@@ -164,7 +164,10 @@ Release 1.1 (runs/release_1_1.rst) has, on this commit:
 Open:
 
 - Release 1.1 is not signed off. The ECO's layout stages have not yet run
-  through to a final database and GDS (runs/release_1_1.rst, "ECO layout"),
+  through to a final database and GDS (runs/release_1_1.rst, "ECO layout").
+  The patched step path arrives at 12.2 ns at synthesis against a 7.299 ns
+  period, so fe_timing needs a pipeline stage, and the ECO route must hold
+  release 1.0's clock nets. Then
   so sign-off of signoff/brx_slice_eco.toml, the own checks on the ECO's
   database, the frozen check with its except list and its goals, the
   release run of `make signoff` from a clean checkout, and `signoff run
