@@ -296,7 +296,7 @@ The pipeline has these delays, counted from the cycle in which
    * - Interpolant
      - 11
    * - Timing step written back
-     - 15
+     - 16 (15 up to release 1.0)
    * - Symbol (``sym_valid``)
      - 15
 
@@ -342,10 +342,20 @@ sample). A loop that has moved further has lost the burst, whose decisions
 then mean nothing, but the burst still ends on time with its end word.
 Without the limit, a carrier on the channel's bin amplitude-modulated at
 1.2 MHz pulls the loop about 2.7 samples a symbol, and a 127-symbol burst
-ended about 350 samples late (design review, RV6 and RV7). The slip costs
-56 flops at four channels, and the step and slip logic sit between the
-product and step registers of the timing detector, which release 1.1
-changes as an ECO on the routed block.
+ended about 350 samples late (design review, RV6 and RV7).
+
+The rounding and the slip lengthen the step's logic, so release 1.1 gives
+it one more cycle. In the cycle after the products the detector forms
+``2^(9 + timing_gain) - 1 - e``, whose floor after the shift by ``10 +
+timing_gain`` is the rounded step with its sign already turned. The same
+cycle works out the room between the channel's slip and the limit on each
+side, capped at 1023, and the next cycle only shifts the step and holds it
+within that room. The step then reaches the schedule 16 cycles after
+``sel_valid``, one cycle later than in release 1.0. A channel's samples come
+at least 17 cycles apart, one a frame, so the step is still in place before
+the channel's next sample. The slip is added up in the cycle after the step
+goes back. The change costs 103 flops at four channels (56 of slip, 47 of
+the extra cycle), and release 1.1 makes it as an ECO on the routed block.
 
 If a sample carrying ``sel_broken`` reaches a channel with a burst in
 progress, that burst ends at once with one more symbol, flagged broken and

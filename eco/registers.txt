@@ -1,6 +1,14 @@
 # Registers whose next state the ECO changes, by their names in the patched
 # synthesis (* stands for any index), each with its reason.
-u_fe.step_value[*]_reg  the step is now the slip-limited one, slip_next - slip_now, with the rounded Gardner error behind it
+u_fe.step_value[*]_reg  the step is now rounded and cut to the slip's room, one cycle later
+u_fe.step_valid_reg  the step goes back one cycle later
+u_fe.step_channel[*]_reg  the step goes back one cycle later
+u_fe.u_timing.stage[3]_reg  new: the extra cycle of the step
+u_fe.u_timing.turned[*]_reg  new: the error turned and rounded, h - 1 - e, in the extra cycle
+u_fe.u_timing.turned_gain[*]_reg  new: the loop gain that goes with it
+u_fe.u_timing.turned_channel[*]_reg  new: the channel that goes with it
+u_fe.u_timing.upper[*]_reg  new: the largest step that the channel's slip leaves room for
+u_fe.u_timing.lower[*]_reg  new: the smallest step that the channel's slip leaves room for
 u_fe.u_timing.slip[*][*]_reg  new: each channel's sum of steps in its burst, cleared at the burst's first on-time interpolant and held within 16 samples
 bank_hold_reg  a burst that the front end still holds now counts as near, so the bank is not held while it waits for its last sample
 en_bank_reg  the same nearness, for the bank region's clock gate

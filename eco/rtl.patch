@@ -77,7 +77,7 @@
 -// taken before derotation, since the error does not depend on a phase common
 -// to all three.
 +// product over two cycles, and the step -(error >> (10 + timing_gain)),
-+// rounded, goes back to the schedule four cycles after the interpolant.
++// rounded, goes back to the schedule five cycles after the interpolant.
 +// Interpolants are taken before derotation, since the error does not depend
 +// on a phase common to all three.
 +//
@@ -98,81 +98,122 @@
  
    logic signed [IN_W-1:0] last_re [CHANNELS];
    logic signed [IN_W-1:0] last_im [CHANNELS];
-@@ -110,12 +118,60 @@
+@@ -41,7 +49,7 @@
+ 
+   logic [CH_W-1:0] channel;
+   logic            start;
+-  logic [2:0]      stage;
++  logic [3:0]      stage;
+ 
+   assign channel = CH_W'(in_event.channel);
+   assign start = in_valid && in_event.kind == EVENT_ON && in_event.timing;
+@@ -50,7 +58,7 @@
+     if (rst) begin
+       stage <= '0;
+     end else begin
+-      stage <= {stage[1:0], start};
++      stage <= {stage[2:0], start};
+     end
+   end
+ 
+@@ -110,30 +118,86 @@
      end
    end
  
 -  // step, limited to less than four samples so that events stay in order
+-  logic signed [ERROR_W-1:0] error;
+-  logic signed [ERROR_W-1:0] shifted;
 +  // step, rounded and limited to less than four samples so that events stay
-+  // in order: the error is shifted by one bit less, and the rounding half is
-+  // added before the last bit goes
-   logic signed [ERROR_W-1:0] error;
-+  logic signed [ERROR_W-1:0] halves;
-   logic signed [ERROR_W-1:0] shifted;
-+  logic signed [STEP_W-1:0]  limited;
- 
-   assign error = ERROR_W'(product_re) + ERROR_W'(product_im);
--  assign shifted = error >>> (5'(timing_gain) + 5'd10);
-+  assign halves = error >>> (5'(timing_gain) + 5'd9);
-+  assign shifted = (halves + ERROR_W'(1)) >>> 1;
-+
-+  always_comb begin
-+    if (shifted > ERROR_W'(STEP_MAX)) begin
-+      limited = STEP_W'(-STEP_MAX);
-+    end else if (shifted < -ERROR_W'(STEP_MAX)) begin
-+      limited = STEP_W'(STEP_MAX);
-+    end else begin
-+      limited = STEP_W'(-shifted);
-+    end
-+  end
-+
-+  // the channel's slip with this step, held within the limit
++  // in order, and to the room left between the channel's slip and the slip
++  // limit on its side
++  //
++  // The step is -floor((e + h) / 2^k) with k = 10 + timing_gain and the
++  // rounding half h = 2^(k-1), which equals floor((h - 1 - e) / 2^k). The
++  // cycle after the products forms h - 1 - e and both limits, so that the
++  // next cycle only shifts and compares.
 +  logic signed [SLIP_W-1:0] slip [CHANNELS];
 +  logic signed [SLIP_W-1:0] slip_now;
-+  logic signed [SLIP_W-1:0] slip_sum;
-+  logic signed [SLIP_W-1:0] slip_next;
++  logic signed [SLIP_W:0]   room_up;
++  logic signed [SLIP_W:0]   room_down;
 +
 +  assign slip_now = slip[CH_W'(in_event.channel)];
-+  assign slip_sum = slip_now + SLIP_W'(limited);
++  assign room_up = (SLIP_W+1)'(SLIP_LIMIT) - (SLIP_W+1)'(slip_now);
++  assign room_down = -(SLIP_W+1)'(SLIP_LIMIT) - (SLIP_W+1)'(slip_now);
 +
-+  always_comb begin
-+    if (slip_sum > SLIP_W'(SLIP_LIMIT)) begin
-+      slip_next = SLIP_W'(SLIP_LIMIT);
-+    end else if (slip_sum < -SLIP_W'(SLIP_LIMIT)) begin
-+      slip_next = -SLIP_W'(SLIP_LIMIT);
-+    end else begin
-+      slip_next = slip_sum;
++  logic signed [ERROR_W-1:0]  half;
++  logic signed [ERROR_W-1:0]  turned;
++  logic [3:0]                 turned_gain;
++  logic [CHANNEL_BITS-1:0]    turned_channel;
++  logic signed [STEP_W-1:0]   upper;
++  logic signed [STEP_W-1:0]   lower;
+ 
+-  assign error = ERROR_W'(product_re) + ERROR_W'(product_im);
+-  assign shifted = error >>> (5'(timing_gain) + 5'd10);
++  assign half = ERROR_W'(1) <<< (5'(timing_gain) + 5'd9);
++
++  always_ff @(posedge clk) begin
++    if (stage[2]) begin
++      turned <= half - ERROR_W'(1) - ERROR_W'(product_re) - ERROR_W'(product_im);
++      turned_gain <= timing_gain;
++      turned_channel <= in_event.channel;
++      upper <= (room_up < (SLIP_W+1)'(STEP_MAX)) ? STEP_W'(room_up) : STEP_W'(STEP_MAX);
++      lower <= (room_down > -(SLIP_W+1)'(STEP_MAX)) ? STEP_W'(room_down) : STEP_W'(-STEP_MAX);
 +    end
 +  end
 +
-+  // A burst's first on-time interpolant clears its channel's slip. No step of
-+  // the channel is in flight then, because a burst's last symbol takes none.
-+  always_ff @(posedge clk) begin
-+    for (int c = 0; c < CHANNELS; c++) begin
-+      if (rst) begin
-+        slip[c] <= '0;
-+      end else if (in_valid && channel == CH_W'(c) && in_event.kind == EVENT_ON && in_event.first) begin
-+        slip[c] <= '0;
-+      end else if (stage[2] && CH_W'(in_event.channel) == CH_W'(c)) begin
-+        slip[c] <= slip_next;
-+      end
++  logic signed [ERROR_W-11:0] coarse;
++  logic signed [ERROR_W-11:0] raw;
++  logic signed [STEP_W-1:0]   step_next;
++
++  assign coarse = turned[ERROR_W-1:10];
++  assign raw = coarse >>> turned_gain;
++
++  always_comb begin
++    if (raw > (ERROR_W-10)'(upper)) begin
++      step_next = upper;
++    end else if (raw < (ERROR_W-10)'(lower)) begin
++      step_next = lower;
++    end else begin
++      step_next = STEP_W'(raw);
 +    end
 +  end
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -128,13 +184,7 @@
+       step_valid <= 1'b0;
+     end else begin
+-      step_valid <= stage[2];
++      step_valid <= stage[3];
+     end
+   end
+ 
    always_ff @(posedge clk) begin
-     if (stage[2]) begin
-       step_channel <= in_event.channel;
+-    if (stage[2]) begin
+-      step_channel <= in_event.channel;
 -      if (shifted > ERROR_W'(STEP_MAX)) begin
 -        step_value <= STEP_W'(-STEP_MAX);
 -      end else if (shifted < -ERROR_W'(STEP_MAX)) begin
 -        step_value <= STEP_W'(STEP_MAX);
 -      end else begin
 -        step_value <= STEP_W'(-shifted);
--      end
-+      step_value <= STEP_W'(slip_next - slip_now);
++    if (stage[3]) begin
++      step_channel <= turned_channel;
++      step_value <= step_next;
++    end
++  end
++
++  // A burst's first on-time interpolant clears its channel's slip, and each
++  // step is added to it in the cycle after it goes back. No step of the
++  // channel is in flight at the clear, because a burst's last symbol takes
++  // none.
++  always_ff @(posedge clk) begin
++    for (int c = 0; c < CHANNELS; c++) begin
++      if (rst) begin
++        slip[c] <= '0;
++      end else if (in_valid && channel == CH_W'(c) && in_event.kind == EVENT_ON && in_event.first) begin
++        slip[c] <= '0;
++      end else if (step_valid && CH_W'(step_channel) == CH_W'(c)) begin
++        slip[c] <= slip[c] + SLIP_W'(step_value);
+       end
      end
    end
- 
