@@ -1,12 +1,13 @@
 # Muchalat-BRX slice
 include flow/Makefile
 include eco/eco.mk
+include tests/unit/unit.mk
 
 .PHONY: ci signoff signoff_1_0
 
 ci:
 	signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
-	$(MAKE) eco_src
+	$(MAKE) eco_src unit_timing
 	signoff run signoff/brx_slice_eco.toml --only design,bench --out $(BUILD)/ci/eco_function
 	$(MAKE) global_place check_placed
 	signoff run signoff/brx_slice.toml --early $(GLOBAL_DB) --out $(BUILD)/ci/early
