@@ -13,8 +13,10 @@ plan and worked concrete cases through them (slip at each channel width,
 mode changes and resets during a slipped burst, the queue at its full depth,
 the regional gates while a burst runs to the end of its window). It found
 RV8 to RV12. The new bench stretches found RV13, and the kit's extra DRC
-rules, run once on release 1.0's GDS, found RV14. The table keeps each
-finding, its fix, and the test or check that covers it.
+rules, run once on release 1.0's GDS, found RV14. After that review the
+step's logic got one more cycle to meet the clock, and a second pass of the
+same kind on that change found RV15. The table keeps each finding, its fix,
+and the test or check that covers it.
 
 Bench runs and model checks are given with their result on the RTL as it
 stands. For the checks on the routed design, the figures of the released
@@ -329,6 +331,27 @@ Findings
        stay as they are.
      - The extra rules are run once on release 1.1's GDS (release 1.1
        record).
+   * - RV15
+     - low
+     - A channel's samples are not always a frame apart. With four
+       channels on bin 0 and only channel 3 in a burst, the MAC may switch
+       channels 0 to 2 off between two frames (they have no grant), and
+       channel 3's next sample then comes 9 cycles after the last one
+       instead of 21. A Gardner step, written back 16 cycles after its
+       sample (15 in release 1.0), then arrives after that next sample. The
+       schedule only adds it once the countdown has turned toward the next
+       on-time instant, which is at least 22 cycles away, so an ordinary
+       burst loses nothing. If that short-gap sample also carries
+       ``sel_broken`` from a clk_adc flush and a new mark on the channel,
+       the broken burst's late step is taken by the new burst and moves
+       its first instant by up to 4 samples.
+     - Not fixed in release 1.1. It needs a channel switched off beside a
+       running burst on the same bin, a flush and a new mark in one
+       sample, and it was present in release 1.0 too. A fix would have
+       fe_timing drop a step whose burst has ended, or the schedule clear
+       a step that arrives after its channel's burst has ended.
+     - None yet. The fe_timing unit check (``make unit_timing``) checks
+       each step's cycle, but not the schedule's use of a late step.
 
 Recomputed budgets
 ==================

@@ -351,10 +351,14 @@ timing_gain`` is the rounded step with its sign already turned. The same
 cycle works out the room between the channel's slip and the limit on each
 side, capped at 1023, and the next cycle only shifts the step and holds it
 within that room. The step then reaches the schedule 16 cycles after
-``sel_valid``, one cycle later than in release 1.0. A channel's samples come
-at least 17 cycles apart, one a frame, so the step is still in place before
-the channel's next sample. The slip is added up in the cycle after the step
-goes back. The change costs 103 flops at four channels (56 of slip, 47 of
+``sel_valid``, one cycle later than in release 1.0. The schedule adds a
+step only once the channel's countdown has turned toward the next on-time
+instant, after the mid-symbol instant, and that is at least two of the
+channel's samples after the on-time instant. Frames start at least 17
+cycles apart and a channel's place in a frame can move up by at most 12
+cycles when other channels on its bin are switched off, so those two
+samples are at least 22 cycles apart and the extra cycle changes no
+instant. The slip is added up in the cycle after the step goes back. The change costs 103 flops at four channels (56 of slip, 47 of
 the extra cycle), and release 1.1 makes it as an ECO on the routed block.
 
 If a sample carrying ``sel_broken`` reaches a channel with a burst in
