@@ -152,7 +152,7 @@ foreach net [$final getNets] {
 set why [dict create \
   boundary "release 1.0 nets that new logic reads" \
   old_cone "release 1.0 nets that lost loads with the old cones" \
-  scan "scan nets of the new flops' neighbours" \
+  scan "scan nets of the new flops and of the runs moved between chains" \
   scan_enable "scan enable nets that gained new flops" \
   clock "clock branch and leaf nets that gained sinks" \
   slanted "wires the router cannot read back (DRT-1010)" \
@@ -197,7 +197,7 @@ foreach line [read_lines $build/place/clock_leaves.txt] {
   puts $report "  $buffer on $branch, $sinks flops"
 }
 puts $report ""
-puts $report "Chain lengths (flops and lockup latches)"
+puts $report "Chain lengths (flops)"
 puts $report "  chain  before  after"
 foreach line [read_lines $build/place/chain_lengths.txt] {
   lassign [split $line " "] chain before after

@@ -505,72 +505,6 @@ foreach entry $new_leaves {
 }
 spread_cells 100
 
-# scan: each new flop after the nearest clk_core flop whose successor in the
-# chain is a clk_core flop too, so that no lockup latch is needed. The chains
-# are vertical strips, and only two reach the front end's timing loop, so
-# no chain takes more than half of the new flops.
-set chain_file [open $::env(ECO_START_CHAINS)]
-set chains [dict create]
-set lockups [dict create]
-foreach line [split [read $chain_file] \n] {
-  if {$line eq ""} continue
-  set words [split $line " "]
-  if {[lindex $words 1] eq "lockup"} {
-    dict lappend chains [lindex $words 0] [list lockup [lindex $words 2]]
-  } else {
-    dict lappend chains [lindex $words 0] [list [lindex $words 3] [lindex $words 2]]
-  }
-}
-close $chain_file
-set lengths_before [dict create]
-set chain_centers [dict create]
-dict for {chain elements} $chains {
-  dict set lengths_before $chain [llength $elements]
-  foreach element $elements {
-    lassign $element domain name
-    if {$domain eq "lockup"} continue
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 217 "chain $chain names $name, which the database lacks"
-    }
-    dict set chain_centers $name [center $inst]
-  }
-}
-set inserted {}
-set chain_share [expr {int(ceil([llength $new_registers] / 2.0))}]
-set chain_added [dict create]
-foreach name $new_registers {
-  set here [dict get $position $name]
-  set best ""
-  set best_distance 1e9
-  dict for {chain elements} $chains {
-    if {[dict exists $chain_added $chain] && [dict get $chain_added $chain] >= $chain_share} continue
-    for {set index 0} {$index < [llength $elements] - 1} {incr index} {
-      lassign [lindex $elements $index] domain element
-      if {$domain ne "clk_core" || [lindex $elements [expr {$index + 1}] 0] ne "clk_core"} continue
-      set gap [distance [dict get $chain_centers $element] $here]
-      if {$gap < $best_distance} {
-        set best [list $chain $index]
-        set best_distance $gap
-      }
-    }
-  }
-  lassign $best chain index
-  dict incr chain_added $chain
-  set elements [dict get $chains $chain]
-  set successor [$block findInst [lindex $elements [expr {$index + 1}] 1]]
-  set scan_in [$successor findITerm SCD]
-  set scan_net [$scan_in getNet]
-  set flop [$block findInst $name]
-  $scan_in disconnect
-  [$flop findITerm SCD] connect $scan_net
-  $scan_in connect [[$flop findITerm Q] getNet]
-  touch $scan_net scan
-  dict set chains $chain [linsert $elements [expr {$index + 1}] [list clk_core $name]]
-  dict set chain_centers $name $here
-  lappend inserted [list $name $chain [lindex $elements $index 1] [format %.1f $best_distance]]
-}
-
 # scan enable from the nearest flop whose enable net has room
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -621,6 +555,282 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 detailed_placement -report_file_name $out/detailed_placement.rpt
+
+# scan: the new flops into the chains beside them, then the chains
+# balanced again by handing runs of clk_core flops across strip boundaries
+set chain_file [open $::env(ECO_START_CHAINS)]
+set chains [dict create]
+foreach line [split [read $chain_file] \n] {
+  if {$line eq ""} continue
+  set words [split $line " "]
+  if {[lindex $words 1] eq "lockup"} {
+    dict lappend chains [lindex $words 0] [list lockup [lindex $words 2]]
+  } else {
+    dict lappend chains [lindex $words 0] [list [lindex $words 3] [lindex $words 2]]
+  }
+}
+close $chain_file
+
+# Each flop keeps the net that fed its old successor's SCD as its scan
+# output, so that a hold buffer on a release 1.0 hop stays in use.
+set lengths_before [dict create]
+set strip_west [dict create]
+set strip_east [dict create]
+set location [dict create]
+set old_source [dict create]
+set scan_output [dict create]
+dict for {chain elements} $chains {
+  dict set lengths_before $chain 0
+  dict set strip_west $chain 1e9
+  dict set strip_east $chain -1e9
+  set previous ""
+  foreach element $elements {
+    lassign $element domain name
+    if {$domain eq "lockup"} {
+      set previous ""
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 217 "chain $chain names $name, which the database lacks"
+    }
+    dict incr lengths_before $chain
+    set here [center $inst]
+    dict set location $name $here
+    dict set strip_west $chain [expr {min([dict get $strip_west $chain], [lindex $here 0])}]
+    dict set strip_east $chain [expr {max([dict get $strip_east $chain], [lindex $here 0])}]
+    set net [[$inst findITerm SCD] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 223 "$name on chain $chain has no scan input"
+    }
+    dict set old_source $name $previous
+    if {$previous ne ""} {
+      dict set scan_output $previous [$net getName]
+    }
+    set previous $name
+  }
+}
+foreach name $new_registers {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block ${name}_scan_q]
+    [$inst findITerm Q] connect $net
+    dict set touched [$net getName] new
+  }
+  dict set scan_output $name [$net getName]
+  dict set location $name [center $inst]
+}
+
+proc span {a b} {
+  lassign [dict get $::location $a] ax ay
+  lassign [dict get $::location $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# first index of a chain's clk_core part
+proc core_start {elements} {
+  for {set index [expr {[llength $elements] - 1}]} {$index >= 0} {incr index -1} {
+    if {[lindex $elements $index 0] ne "clk_core"} {
+      return [expr {$index + 1}]
+    }
+  }
+  return 0
+}
+
+# New flops go in one by one at the cheapest place between two clk_core
+# flops, never after a chain's last flop, with both new hops within 60 um
+# (99% of release 1.0's hops are shorter than 104 um). Breaking a release
+# 1.0 hop costs 80 um more than breaking a hop of the new flops, so that
+# neighbouring new flops join each other and few release 1.0 hops change.
+set hop_limit 60.0
+set hop_penalty 80.0
+foreach name $new_registers {
+  set best ""
+  set best_cost 1e9
+  lassign [dict get $location $name] x y
+  dict for {chain elements} $chains {
+    set last [expr {[llength $elements] - 1}]
+    for {set index [core_start $elements]} {$index < $last} {incr index} {
+      set before [lindex $elements $index 1]
+      lassign [dict get $location $before] bx by
+      set entry [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$entry > $hop_limit} continue
+      set after [lindex $elements [expr {$index + 1}] 1]
+      set exit [span $name $after]
+      if {$exit > $hop_limit} continue
+      set cost [expr {$entry + $exit - [span $before $after]}]
+      if {[dict exists $old_source $after] && [dict get $old_source $after] eq $before} {
+        set cost [expr {$cost + $hop_penalty}]
+      }
+      if {$cost < $best_cost} {
+        set best [list $chain [expr {$index + 1}]]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 227 "no clk_core hop within $hop_limit um of $name"
+  }
+  lassign $best chain index
+  dict set chains $chain [linsert [dict get $chains $chain] $index [list clk_core $name]]
+}
+
+# Target lengths by the stitch's rule, ceil(total / chains) with the last
+# chain taking the rest. Each strip boundary passes on the surplus of the
+# chains west of it.
+set total 0
+dict for {chain elements} $chains {
+  incr total [llength [lsearch -all -not -index 0 $elements lockup]]
+}
+set chain_count [dict size $chains]
+set length [expr {int(ceil($total / double($chain_count)))}]
+set boundaries {}
+set surplus 0
+for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+  incr surplus [expr {[llength [lsearch -all -not -index 0 [dict get $chains $chain] lockup]] - $length}]
+  set edge [expr {([dict get $strip_east $chain] + [dict get $strip_west [expr {$chain + 1}]]) / 2.0}]
+  lappend boundaries [list $chain $surplus $edge]
+}
+
+# A run of clk_core flops within 120 um of the boundary moves whole, so
+# that it changes three hops whatever its size: the two at its ends and the
+# receiver's hop that it splits. A run is shortened until all three new
+# hops are within the hop limit.
+set reach 120.0
+set handed {}
+foreach boundary $boundaries {
+  lassign $boundary west count edge
+  set east [expr {$west + 1}]
+  lassign [expr {$count > 0 ? [list $west $east] : [list $east $west]}] donor receiver
+  set remaining [expr {abs($count)}]
+  set size $remaining
+  while {$remaining > 0} {
+    set from [dict get $chains $donor]
+    set to [dict get $chains $receiver]
+    set first [expr {[core_start $from] + 1}]
+    set near {}
+    for {set index $first} {$index < [llength $from] - 1} {incr index} {
+      lappend near [expr {abs([lindex [dict get $location [lindex $from $index 1]] 0] - $edge) <= $reach}]
+    }
+    set gaps {}
+    set last [expr {[llength $to] - 1}]
+    for {set index [core_start $to]} {$index < $last} {incr index} {
+      set before [lindex $to $index 1]
+      if {abs([lindex [dict get $location $before] 0] - $edge) <= $reach} {
+        lappend gaps [list $index $before [lindex $to [expr {$index + 1}] 1] {*}[dict get $location $before]]
+      }
+    }
+    set best ""
+    set best_cost {1e9 1e9}
+    for {set head $first} {$head + $size < [llength $from]} {incr head} {
+      set tail [expr {$head + $size - 1}]
+      if {![lindex $near [expr {$head - $first}]] || ![lindex $near [expr {$tail - $first}]]} continue
+      set tail_name [lindex $from $tail 1]
+      set bypass [span [lindex $from [expr {$head - 1}] 1] [lindex $from [expr {$tail + 1}] 1]]
+      if {$bypass > [lindex $best_cost 0]} continue
+      lassign [dict get $location [lindex $from $head 1]] hx hy
+      foreach gap $gaps {
+        lassign $gap index before after bx by
+        set entry [expr {abs($bx - $hx) + abs($by - $hy)}]
+        if {$entry > [lindex $best_cost 0]} continue
+        set exit [span $tail_name $after]
+        set cost [list [expr {max($bypass, $entry, $exit)}] [expr {$bypass + $entry + $exit}]]
+        if {[lindex $cost 0] < [lindex $best_cost 0] || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+          set best [list $head $index]
+          set best_cost $cost
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 224 "no run of $size clk_core flops from chain $donor to chain $receiver"
+    }
+    if {[lindex $best_cost 0] > $hop_limit && $size > 1} {
+      set size [expr {$size - max(1, $size / 8)}]
+      continue
+    }
+    lassign $best head index
+    set run [lrange $from $head [expr {$head + $size - 1}]]
+    dict set chains $donor [lreplace $from $head [expr {$head + $size - 1}]]
+    dict set chains $receiver [linsert $to [expr {$index + 1}] {*}$run]
+    lappend handed [list $donor $receiver $size [format %.1f [lindex $best_cost 0]]]
+    incr remaining -$size
+    set size $remaining
+  }
+}
+
+# Each domain's part of a chain must still end on a flop that feeds logic,
+# as the stitch left it. Scan inputs, lockup latches and the scan_out gates
+# are not logic, and a buffer counts by what it drives.
+proc drives_logic {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_diode $iterm]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbp* $master] || [string match scan_lockup_* [$inst getName]] || [string match u_scan_gate.* [$inst getName]]} continue
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      return 1
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [drives_logic $output]} {
+      return 1
+    }
+  }
+  return 0
+}
+dict for {chain elements} $chains {
+  foreach element $elements next [lrange $elements 1 end] {
+    if {[lindex $element 0] ne "lockup" && ($next eq "" || [lindex $next 0] ne [lindex $element 0])} {
+      set net [[[$block findInst [lindex $element 1]] findITerm Q] getNet]
+      if {$net eq "NULL" || ![drives_logic $net]} {
+        utl::error FLW 228 "chain $chain: its [lindex $element 0] part ends on [lindex $element 1], which feeds no logic"
+      }
+    }
+  }
+}
+
+# connections: each flop whose predecessor changed takes the predecessor's
+# scan output on SCD
+set inserted {}
+set reconnected 0
+set added_hops {}
+dict for {chain elements} $chains {
+  set previous ""
+  foreach element $elements {
+    lassign $element domain name
+    if {$domain eq "lockup"} {
+      set previous ""
+      continue
+    }
+    set new [expr {$name in $new_registers}]
+    if {$previous eq "" || (!$new && [dict get $old_source $name] eq $previous)} {
+      set previous $name
+      continue
+    }
+    set scan_input [[$block findInst $name] findITerm SCD]
+    if {[$scan_input getNet] ne "NULL"} {
+      touch [$scan_input getNet] scan
+      $scan_input disconnect
+    }
+    set net [$block findNet [dict get $scan_output $previous]]
+    $scan_input connect $net
+    touch $net scan
+    lappend added_hops [list $previous $name [span $previous $name]]
+    if {$new} {
+      lappend inserted [list $name $chain $previous [format %.1f [span $previous $name]]]
+    } else {
+      incr reconnected
+    }
+    set previous $name
+  }
+}
+set longest [lindex [lsort -real -decreasing -index 2 $added_hops] 0]
+utl::info FLW 225 [format "scan: %d release 1.0 hops changed, %d new hops, longest %.1f um (%s to %s)" \
+  $reconnected [llength $added_hops] [lindex $longest 2] [lindex $longest 0] [lindex $longest 1]]
+foreach entry $handed {
+  lassign $entry donor receiver size hop
+  utl::info FLW 226 "scan: $size flops from chain $donor to chain $receiver, longest new hop $hop um"
+}
 
 # The new cones load some boundary nets far past the fanout limit (29 new
 # loads on cfg_timing_gain[0]), so slew, capacitance and fanout are
@@ -732,7 +942,7 @@ dict for {chain elements} $chains {
 close $file
 set file [open $out/chain_lengths.txt w]
 dict for {chain elements} $chains {
-  puts $file "$chain [dict get $lengths_before $chain] [llength $elements]"
+  puts $file "$chain [dict get $lengths_before $chain] [llength [lsearch -all -not -index 0 $elements lockup]]"
 }
 close $file
 

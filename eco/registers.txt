@@ -4,7 +4,7 @@ u_fe.step_value[*]_reg  the step is now rounded and cut to the slip's room, one 
 u_fe.step_valid_reg  the step goes back one cycle later
 u_fe.step_channel[*]_reg  the step goes back one cycle later
 u_fe.u_timing.stage[3]_reg  new: the extra cycle of the step
-u_fe.u_timing.turned[*]_reg  new: the error turned and rounded, h - 1 - e, in the extra cycle
+u_fe.u_timing.coarse[*]_reg  new: the error turned and rounded, h - 1 - e, in the extra cycle (turned's upper 18 bits, which synthesis names after the wire that reads them)
 u_fe.u_timing.turned_gain[*]_reg  new: the loop gain that goes with it
 u_fe.u_timing.turned_channel[*]_reg  new: the channel that goes with it
 u_fe.u_timing.upper[*]_reg  new: the largest step that the channel's slip leaves room for
