@@ -25,11 +25,16 @@ ECO_SETUP_MOVES := sizeup,buffer
 # Layer room of the ECO's incremental global routes, which see release 1.0's
 # wires as obstructions already
 ECO_GRT_ADJUST := 0.15
-export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_GRT_ADJUST
+# Nets held while the changed nets are routed: all of release 1.0's, or only
+# its clock nets and nets with a rule. With every net held, 2,260 changed
+# nets still had 13,794 violations after three passes, most of them shorts
+# on Metal2 at new cells under release 1.0's wires.
+ECO_HELD_SCOPE := clock
+export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_GRT_ADJUST ECO_HELD_SCOPE
 
 ECO_PLACE_VARS := $(VIEW_VARS) CTS_LEAF_CELL CTS_LEAF_REACH ECO_GRT_ADJUST GRT_ALLOW_CONGESTION \
   ECO_SLEW_MARGIN ECO_CAP_MARGIN
-ECO_ROUTE_VARS := $(VIEW_VARS) SHIFT_SDC ECO_GRT_ADJUST GRT_ALLOW_CONGESTION DRT_END_ITER FILL_CELLS \
+ECO_ROUTE_VARS := $(VIEW_VARS) SHIFT_SDC ECO_GRT_ADJUST ECO_HELD_SCOPE GRT_ALLOW_CONGESTION DRT_END_ITER FILL_CELLS \
   EXTRACTION_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_ITERATIONS ECO_ROUTE_ROUNDS ECO_SETUP_MOVES REPAIR_TNS HOLD_MARGIN \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN WORST_PATHS
 ECO_FINAL_VARS := $(FINAL_VARS) SHIFT_SDC
@@ -62,8 +67,9 @@ $(ECO_PLACE_DB) $(ECO_CHAINS) &: $(ECO_BUILD)/place/inputs.sha
 
 # detailed route, repair and antennas in func, then shift hold
 $(ECO_BUILD)/eco/inputs.sha: $(ECO_PLACE_DB) FORCE
-	$(call stamp,$(ECO_PLACE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/antenna_repair.tcl \
-	  eco/route.tcl eco/shift.tcl eco/route_procs.tcl eco/pin_area.tcl,$(ECO_ROUTE_VARS))
+	$(call stamp,$(ECO_PLACE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/report.tcl \
+	  eco/route.tcl eco/shift.tcl eco/route_procs.tcl eco/route_held_procs.tcl eco/route_held.tcl eco/splice_def.py \
+	  eco/load_def.tcl eco/antenna_held.tcl eco/pin_area.tcl,$(ECO_ROUTE_VARS))
 
 $(ECO_ROUTE_DB): $(ECO_BUILD)/eco/inputs.sha
 	BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/eco/route.log
@@ -88,6 +94,17 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DB) $(FLOW_DIR)/gds.sh
 
 $(ECO_REPORT): $(ECO_FINAL_GDS) eco/change_report.tcl
 	BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) $(OPENROAD) eco/change_report.tcl 2>&1 | tee $(ECO_BUILD)/final/change_report.log
+
+# The [frozen] table of the ECO's sign-off configuration, from the placement
+# stage's cell record: the removed release 1.0 cells by name, and the new
+# flops and clock leaves that join the fe region's tree. The table is
+# committed, so that a change of the ECO shows as a failing frozen check.
+ECO_CLOCK_CHANGES := 'eco1_clock_leaf_*' 'u_fe.u_timing.coarse*' 'u_fe.u_timing.lower*' 'u_fe.u_timing.upper*' \
+  'u_fe.u_timing.slip*' 'u_fe.u_timing.turned_*' 'u_fe.u_timing.stage*3*_reg'
+
+.PHONY: eco_frozen
+eco_frozen: $(ECO_PLACE_DB)
+	python3 eco/frozen.py --cells $(ECO_BUILD)/place/cells.txt --clock $(ECO_CLOCK_CHANGES) --out signoff/brx_slice_eco.frozen.toml
 
 # Own checks on the ECO's final database, by the 1.0 scripts. reset_x
 # simulates the RTL beside the scripts, so it runs from a tree whose rtl/

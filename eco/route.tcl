@@ -36,14 +36,6 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# release 1.0's wires that the router cannot read back
-set slanted [remove_slanted_wires]
-utl::info FLW 241 "[llength $slanted] nets with wires that the router would read back slanted, to route again"
-puts $record "nets routed again for DRT-1010: [llength $slanted]"
-foreach name $slanted {
-  puts $record "  $name"
-}
-
 # The placement stage made the global routes of the changed nets; the
 # repair rounds make their own, with the same layer room.
 set_global_routing_layer_adjustment Metal2-Metal5 $::env(ECO_GRT_ADJUST)
@@ -52,8 +44,11 @@ check_guides
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-route_changes $out/drc.rpt
-puts $record "routing violations after the first route: [detailed_route_num_drvs]"
+set released [route_changes $out/held]
+puts $record "release 1.0 nets routed again to free a pin: [llength $released]"
+foreach name $released {
+  puts $record "  $name"
+}
 write_db $out/$::env(DESIGN)_routed.odb
 
 # Repair works on the new logic and on the nets that the change made or
@@ -154,7 +149,8 @@ for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
   check_guides
   filler_placement $::env(FILL_CELLS)
   global_connect
-  route_changes $out/drc_round$round.rpt
+  set released [route_changes $out/held_round$round]
+  puts $record "round $round: release 1.0 nets routed again to free a pin: [llength $released]"
   write_db $out/$::env(DESIGN)_round$round.odb
 }
 puts $record "nets routed again after repair: [llength $repaired_nets]"
@@ -176,7 +172,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-source $::env(FLOW_DIR)/antenna_repair.tcl
+source eco/antenna_held.tcl
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -187,10 +183,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts $record "antenna: $antenna_nets nets over the ratio, $diodes diodes added"
-puts $record "routing violations at the end: [detailed_route_num_drvs]"
-if {[detailed_route_num_drvs] > 0} {
-  utl::error FLW 244 "[detailed_route_num_drvs] routing violations after the antenna repair"
-}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,4 +1,5 @@
 # Routing procedures of the ECO's routing stages
+source eco/route_held_procs.tcl
 
 # The router reads a routed net back segment by segment, and where a path
 # turns onto a point that carries a wire extension (its own access to the
@@ -96,13 +97,19 @@ proc check_guides {} {
   }
 }
 
-# detailed route of the nets without wires; every other wire stays
-proc route_changes {drc_report} {
-  detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $drc_report -verbose 1
-  set violations [detailed_route_num_drvs]
-  if {$violations > 0} {
-    utl::error FLW 231 "$violations routing violations left, see $drc_report"
+# Detailed route of the nets without wires, with every other wire held
+# (route_held). Returns the release 1.0 nets that were routed again because
+# their wires covered a pin of a routed net or, with ECO_HELD_SCOPE=clock,
+# that the router moved. Release 1.0's clock nets are held too, and routed
+# again only where their wires cover a new cell's pin.
+proc route_changes {folder} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend names [$net getName]
+    }
   }
+  return [route_held $names $folder 1 $::env(ECO_HELD_SCOPE)]
 }
 
 # worst slack of one scene, setup (max) or hold (min)

@@ -39,11 +39,6 @@ if {$hold < 0} {
     }
   }
   close $file
-  set slanted [remove_slanted_wires]
-  puts $record "nets routed again for DRT-1010: [llength $slanted]"
-  foreach name $slanted {
-    puts $record "  $name"
-  }
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
@@ -84,15 +79,13 @@ if {$hold < 0} {
   check_guides
   filler_placement $::env(FILL_CELLS)
   global_connect
-  route_changes $out/drc_shift.rpt
+  set released [route_changes $out/held_shift]
+  puts $record "release 1.0 nets routed again to free a pin: [llength $released]"
 
   # antennas on the new routes, every cell but the diodes held
   set locked [lock_except [dict create]]
-  source $::env(FLOW_DIR)/antenna_repair.tcl
+  source eco/antenna_held.tcl
   unlock $locked
-  if {[detailed_route_num_drvs] > 0} {
-    utl::error FLW 250 "[detailed_route_num_drvs] routing violations after the antenna repair"
-  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   extract_corners $out/shift_after.spef

@@ -1,6 +1,6 @@
 # Muchalat-BRX slice: sign-off configuration of release 1.1, the functional
 # ECO on release 1.0's final database
-include = ["signoff/brx_slice.limits.toml", "signoff/brx_slice.common.toml"]
+include = ["signoff/brx_slice.limits.toml", "signoff/brx_slice.common.toml", "signoff/brx_slice_eco.frozen.toml"]
 design = "build/eco1/${copy}/design.json"
 
 # copy = "before" runs the function checks on release 1.0's RTL with the
