@@ -554,6 +554,50 @@ foreach inst $added {
   $inst setLocation [expr {int($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {int($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+
+# The routing stage holds release 1.0's clock wires, so a new cell under one
+# on Metal1 or Metal2 would have pins that the router cannot reach (122 of
+# 1,786 new cells in the first trial). Placement blockages over those wires,
+# near the new cells, keep them out until the cells are legal.
+set reach [expr {100 * $dbu}]
+lassign {1e12 1e12 -1e12 -1e12} area_x1 area_y1 area_x2 area_y2
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  set area_x1 [expr {min($area_x1, $x * $dbu - $reach)}]
+  set area_y1 [expr {min($area_y1, $y * $dbu - $reach)}]
+  set area_x2 [expr {max($area_x2, $x * $dbu + $reach)}]
+  set area_y2 [expr {max($area_y2, $y * $dbu + $reach)}]
+}
+set keepouts {}
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set paths [odb::new_dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} continue
+  odb::dbWirePathItr_begin $paths [$net getWire]
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {$layer eq "NULL" || [$layer getName] ni {Metal1 Metal2}} continue
+      if {[$shape xMax] < $area_x1 || [$shape xMin] > $area_x2 || [$shape yMax] < $area_y1 || [$shape yMin] > $area_y2} continue
+      lappend keepouts [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+odb::delete_dbWirePathItr $paths
+odb::delete_dbWirePathShape $path_shape
+odb::delete_dbWirePath $path
+utl::info FLW 229 "[llength $keepouts] placement blockages over release 1.0's clock wires"
 detailed_placement -report_file_name $out/detailed_placement.rpt
 
 # scan: the new flops into the chains beside them, then the chains
@@ -861,6 +905,9 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set restored [release_after_repair]
 utl::info FLW 222 "$restored release 1.0 cells that repair resized took their size back"
 detailed_placement -report_file_name $out/detailed_placement_repair.rpt
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
+}
 foreach inst [$block getInsts] {
   if {[dict exists $names_before [$inst getName]]} continue
   lappend added $inst
