@@ -25,10 +25,11 @@ ECO_SETUP_MOVES := sizeup,buffer
 # Layer room of the ECO's incremental global routes, which see release 1.0's
 # wires as obstructions already
 ECO_GRT_ADJUST := 0.15
-# Nets held while the changed nets are routed: all of release 1.0's, or only
-# its clock nets and nets with a rule. With every net held, 2,260 changed
-# nets still had 13,794 violations after three passes, most of them shorts
-# on Metal2 at new cells under release 1.0's wires.
+# Nets held while the changed nets are routed: all of release 1.0's (all),
+# its clock nets and nets with a rule (clock), or only nets with a rule
+# (rule). With every net held, 2,260 changed nets still had 13,794
+# violations after three passes, most of them shorts on Metal2 at new cells
+# under release 1.0's wires.
 ECO_HELD_SCOPE := clock
 export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_GRT_ADJUST ECO_HELD_SCOPE
 

@@ -65,14 +65,15 @@ set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
 set paths [odb::new_dbWirePathItr]
 # With HELD_SCOPE=clock only clock nets and nets with a rule are held, and
-# the router may move release 1.0's other nets beside the listed ones.
+# with HELD_SCOPE=rule only nets with a rule. The router may then move
+# release 1.0's other nets beside the listed ones.
 set scope [expr {[info exists ::env(HELD_SCOPE)] ? $::env(HELD_SCOPE) : "all"}]
-if {$scope ni {all clock}} {
-  utl::error FLW 297 "HELD_SCOPE is $scope, not all or clock"
+if {$scope ni {all clock rule}} {
+  utl::error FLW 297 "HELD_SCOPE is $scope, not all, clock or rule"
 }
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $listed [$net getName]]} continue
-  if {$scope eq "clock" && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} continue
+  if {$scope ne "all" && [$net getNonDefaultRule] eq "NULL" && ($scope eq "rule" || [$net getSigType] ne "CLOCK")} continue
   set wire [$net getWire]
   $net setSpecial
   incr held
@@ -112,7 +113,7 @@ utl::info FLW 274 "[dict size $listed] nets to route, $held nets held with $boxe
 # Wires that the router would read back slanted (DRT-1010) go, and those
 # nets are routed again with the others.
 set slanted {}
-if {$scope eq "clock"} {
+if {$scope ne "all"} {
   set slanted [remove_slanted_wires]
   utl::info FLW 298 "[llength $slanted] nets with wires that the router would read back slanted, to route again"
 }
@@ -132,7 +133,7 @@ dict for {name -} $listed {
     utl::error FLW 276 "net $name has no global route"
   }
 }
-detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $out/drc.rpt -verbose 1
+detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $out/drc.rpt -drc_report_iter_step 4 -verbose 1
 set violations [detailed_route_num_drvs]
 set routed_time [clock milliseconds]
 

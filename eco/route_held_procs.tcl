@@ -167,8 +167,9 @@ proc write_lines {path lines} {
 # and their wires copied back into this session. Held nets in violations
 # with them are routed too, in a later round, except nets with a
 # non-default rule and, unless release_clocks is 1, clock nets. With scope
-# clock only clock nets and nets with a rule are held, and the other nets
-# that the router moves come back too. Returns the held nets so routed.
+# clock only clock nets and nets with a rule are held, with scope rule only
+# nets with a rule, and the other nets that the router moves come back too.
+# Returns the held nets so routed.
 proc route_held {names out {release_clocks 0} {scope all}} {
   set block [ord::get_db_block]
   file mkdir $out
@@ -237,10 +238,10 @@ proc route_held {names out {release_clocks 0} {scope all}} {
   }
 
   run_logged $out/splice.log python3 eco/splice_def.py --main $out/start.def --routed $out/round$last/routed.def \
-    --nets $out/nets.txt --release $out/release.txt {*}[expr {$scope eq "clock" ? "--changed-out $out/moved.txt" : ""}] \
+    --nets $out/nets.txt --release $out/release.txt {*}[expr {$scope ne "all" ? "--changed-out $out/moved.txt" : ""}] \
     --out $out/spliced.def
   set moved {}
-  if {$scope eq "clock"} {
+  if {$scope ne "all"} {
     set moved [read_lines $out/moved.txt]
   }
   write_lines $out/moved.txt $moved

@@ -210,3 +210,33 @@ tool lines and the diagnosis are beside this file.
      - no router violation; drc, lvs, antenna, electrical (19 of 19) pass; antenna 68 nets to 0 in three rounds
      - 52.9% at floorplan, 57.4% final
      - release_1_0.rst
+   * - E1
+     - ae1e755 ECO stages on release 1.0's final database (rebuilt by make from e3fb316, R15's figures)
+     - ECO change list and placement (1,786 cells added, 653 removed, chains 8 x 2,512), routing of the changed nets with every release 1.0 net held; stopped after three passes
+     - 6.23 ns on the step path at synthesis (+0.66 ideal)
+     -
+     - not run
+     -
+     - 13,794 router violations after three passes, mostly Metal2 shorts at new cells under release 1.0's wires
+     -
+     - release_1_1.rst
+   * - E2
+     - 0829966 as E1, routing with release 1.0's clock nets and nets with a rule held
+     - routing of the changed nets; stopped after six passes
+     -
+     -
+     - not run
+     -
+     - 3,062 router violations after six passes; 122 new cells under clock wires on Metal1 or Metal2
+     -
+     - release_1_1.rst
+   * - E3
+     - 2db5086 as E2, new cells placed clear of release 1.0's clock wires
+     - ECO change list and placement as E1 with the new cells clear of release 1.0's clock wires (0 under them), routing of the changed nets; still running at the record
+     -
+     -
+     - not run
+     -
+     - 2,800 router violations after eight passes (10,551 after the first)
+     -
+     - release_1_1.rst

@@ -5,9 +5,9 @@ Release 1.1: functional ECO for slipping bursts (not yet released)
 Release 1.1 fixes the two functional defects that release 1.0 shipped with
 (design review findings RV6 and RV7), and three more that the review of the
 change found, as an ECO on release 1.0's routed database. This record gives
-what is done and what each part's runs showed. The ECO's layout run has not
-finished and its configuration has not been signed off, so release 1.1 is
-not released.
+what is done and what each part's runs showed. The ECO's layout has not yet
+reached a routed database and its configuration has not been signed off, so
+release 1.1 is not released.
 
 The change
 ==========
@@ -17,12 +17,44 @@ The RTL change is eco/rtl.patch, four files against release 1.0's RTL:
 - fe_timing: the Gardner step is rounded, as the reference model rounds it,
   and each channel keeps its slip, the sum of its burst's steps, cleared at
   the burst's first on-time interpolant and held within 16 samples either
-  way. That is four new 14-bit registers, and new next-state logic for the
-  step register.
+  way. The rounding and the slip's cut take one more pipeline cycle, so
+  the step reaches the schedule 16 cycles after ``sel_valid`` instead of
+  15 (plan, "Front end").
 - chan_frontend, brx_slice, burst_scheduler: a burst that the front end
   still holds counts as near, so the bank clock runs until the burst has
   ended. That changes the next state of bank_hold and the four regional
   enables.
+
+In the first version of the patch the rounding, the step limit, the slip
+sum, its limit and the final difference sat in one cycle, and the step
+register's input arrived at 12.2 ns at synthesis against the 7.299 ns
+period (6.4 ns in release 1.0). The extra cycle forms ``2^(9 +
+timing_gain) - 1 - e``, whose floor after the shift is the rounded step
+with its sign already turned, together with the room between the slip and
+the limit on each side, capped at 1023. The next cycle only shifts the step
+and holds it within that room. An STA run of the synthesized netlist (ideal
+clocks, slow corner, 0.22 ns uncertainty, ABC's buffers still in) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Arrival (ns)
+     - Slack (ns)
+   * - u_fe.step_value
+     - 6.23
+     - +0.66
+   * - u_fe.u_timing.slip
+     - 5.99
+     - +0.89
+   * - u_fe.u_timing.turned_channel, turned_gain and the rest of the
+       extra cycle
+     - 3.53 at most
+     - +3.35 at least
+
+The patched synthesis has 132,474 cells and 20,096 flops (130,784 and
+19,993 in release 1.0). The 103 new flops are the slip (56) and the extra
+cycle (47).
 
 The bench changes are eco/tb_slip.patch, eco/tb_reset_long.patch and
 eco/tb_lead_rule.patch. ``make eco_src`` applies every patch to a copy of
@@ -55,16 +87,25 @@ fixed in the interface specification. The long clk_adc reset stretch then
 found RV13, a promise of the interface that the RTL never kept, and the
 kit's extra DRC rules found RV14 on release 1.0's GDS.
 
+The extra cycle came after that review, and a second pass of the same kind
+worked it through: the step against the countdown of the next on-time
+instant at each width, the slip's clear against a step still in flight,
+the rounding formula for every error and gain, and the held room. It found
+RV15, a pre-existing case in which a channel's samples come closer than a
+frame apart (other channels on its bin switched off between frames) and a
+flush in that short gap lets the broken burst's last step act on the next
+burst's first instant. RV15 is left open (design review findings). The
+plan's text on when the step is used was corrected after that pass.
+
 Bench before and after
 ======================
 
 ``signoff run signoff/brx_slice_eco.toml --only design,bench`` on 1.1's copy
-and ``-D copy=before --only bench`` on 1.0's RTL with the same bench, on
-commit e7031e1 with the three bench patches then in eco/ (build/bench_v3),
-and again on 1.1 with eco/tb_lead_rule.patch added (build/bench_v4). The
-twelve runs of release 1.0 stay twelve: grants, back_to_back and
-modulations play the new cases slip_queue, slip_window and levels_edge after
-their own (Release 1.1 bench: slip limit and windows).
+(build/eco1/bench_v8) and ``-D copy=before --only bench`` on 1.0's RTL with
+the same bench (build/eco1/before_v8), both with the RTL patch of commit
+0e6e15f. The twelve runs of release 1.0 stay twelve: grants, back_to_back
+and modulations play the new cases slip_queue, slip_window and levels_edge
+after their own (Release 1.1 bench: slip limit and windows).
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +129,7 @@ their own (Release 1.1 bench: slip limit and windows).
    * - reset_adc (long clk_adc reset, RV8)
      - fail: ``long clk_adc reset: no end word on channel 2 within 10930 ns
        of the release``
-     - pass, end word 979 ns after the release
+     - pass
    * - modulations (levels_edge, -3 and +3 dB, 64QAM, both widths)
      - pass
      - pass
@@ -96,24 +137,40 @@ their own (Release 1.1 bench: slip limit and windows).
      - pass
      - pass
 
-On 1.1 design passed 14 of 14 items (12 runs) and bench 18 of 18. CI's run
-of both configurations' function checks is under "CI" below.
+On 1.1 design passed 14 of 14 items (12 runs) and bench 18 of 18.
 
-Surviving mutants
-=================
+Unit check and surviving mutants
+================================
 
-Control mutants 93 and 110 survive the bench of release 1.0. ``make
-prove_mutants`` (Equivalence proofs of mutants 93, 110) proves 93
-equivalent at lms_equalizer, with no input assumption. 110 is proved
-equivalent at fft32_real only while the bank's frames start at least 21
-cycles apart, and it is not equivalent at its unit otherwise. After every
-wake the bank sends frames 17 or 18 cycles apart, so 110 rests on the
-lead-time rule at the slice, which the bench now asserts at the MAC port
-(eco/tb_lead_rule.patch). The target fails with a counterexample on a
-mutant that the bench kills, for each unit. Mutant 107, which release 1.0's
-slip stretches caught, passes every run on 1.1, since no burst can slip past
-its guard any more. The mutant and coverage checks of the ECO's
-configuration have not been run.
+``signoff run signoff/brx_slice_eco.toml --only
+design,bench,coverage,mutants`` on the same copy (build/eco1/function_v8)
+passed every item: lines 99.5%, branches 98.9%, mutants 96.7% of all and
+80% of control (16 of 20). The survivors were 12 and 90, both in
+fe_timing, and control mutants 93, 107 and 110.
+
+- 12 forces bit 3 of the slip read for the room to 0, which moves a cut
+  step by 8/256 sample. 90 writes a channel's mid-symbol interpolant on
+  every interpolant of any channel. The slice bench sees neither, because a
+  wrong step moves the instants by a fraction of a sample and the loop
+  recovers. ``make unit_timing`` (tests/unit/run_timing.sh, also in CI)
+  checks every step of fe_timing, its cycle and the slip's cut against the
+  plan's formulas over 2,154 steps, with the slip driven to each limit and
+  each low bit pattern and the rounding halves at every gain. It passes on
+  1.1 and fails on 12 (``cycle 31588: slip_0eaa: channel 3: step 350,
+  expected 342``) and on 90 (``cycle 146: random_g2: channel 2: step -1023,
+  expected -116``). It also fails on each of the 14 slip bits forced to 0
+  or 1, on a truncated expected file, an unparsed line, a missing file and
+  a time-out.
+- ``make prove_mutants`` (Equivalence proofs of mutants 93, 110) proves 93
+  equivalent at lms_equalizer, with no input assumption. 110 is proved
+  equivalent at fft32_real only while the bank's frames start at least 21
+  cycles apart, and it is not equivalent at its unit otherwise. After every
+  wake the bank sends frames 17 or 18 cycles apart, so 110 rests on the
+  lead-time rule at the slice, which the bench asserts at the MAC port
+  (eco/tb_lead_rule.patch). The target fails with a counterexample on a
+  mutant that the bench kills, for each unit.
+- 107, which release 1.0's slip stretches caught, passes every run on 1.1,
+  since no burst can slip past its guard any more. It has no proof.
 
 Extra DRC rules on release 1.0's GDS
 ====================================
@@ -123,12 +180,11 @@ build/signoff/drc_extra`` ran the kit's extra rules on R15's GDS, on one
 core a deck. The decks that finished flagged 31 shapes, 21 under M3.d and
 10 under M4.d (minimum metal area 0.144 um2), each the 0.6 by 0.2 um pin of
 one of the 31 unread inputs with no wire joined to it (design review,
-RV14). eco/pin_area.tcl adds a stub on the pin's layer to each such pin,
-reaching 0.725 um in from the die edge, which makes each merged shape
-0.145 um2 and leaves the pin shapes as they are. On a copy of R15's final
-database it added 31 stubs, and the DEF written from it carries each in its
-special wiring. The routing stage runs it last, so no development run has
-used it yet.
+RV14). Two decks had not finished when the run was stopped. eco/pin_area.tcl
+adds a stub on the pin's layer to each such pin, reaching 0.725 um in from
+the die edge, which makes each merged shape 0.145 um2 and leaves the pin
+shapes as they are. On a copy of R15's final database it added 31 stubs.
+The routing stage runs it last, and no run has reached it yet.
 
 ECO layout
 ==========
@@ -151,110 +207,147 @@ its database under build/eco1 and starting from the one before:
      - eco/place.tcl
      - removes the old cones, adds the new cells, nets and scan flops,
        clocks the new flops from new leaf buffers below the fe region's
-       gate, inserts them into the scan chains, and places the new cells
-       with every release 1.0 cell fixed
+       gate, places the new cells with every release 1.0 cell fixed and
+       clear of release 1.0's clock wires, and stitches the new flops into
+       the chains with the chains balanced again
    * - Routing
-     - eco/route.tcl, eco/shift.tcl
-     - routes the changed nets on release 1.0's kept wires, repairs only
-       the new logic and the nets that the change touched on extracted
-       wires, then shift-mode hold, antennas, fill, and the metal stubs of
-       eco/pin_area.tcl at the unread input pins
+     - eco/route.tcl, eco/shift.tcl, eco/route_held.tcl,
+       eco/splice_def.py, eco/load_def.tcl, eco/antenna_held.tcl
+     - routes the changed nets in a session of its own from the DEF, with
+       release 1.0's clock nets held, splices and copies the wires back,
+       repairs only the new logic and the nets that the change touched on
+       extracted wires, then shift-mode hold, antennas, fill, and the metal
+       stubs of eco/pin_area.tcl at the unread input pins
    * - Final
      - flow/final.tcl, eco/reports.tcl, flow/gds.sh,
        eco/change_report.tcl
      - the final database, netlist, SPEF, reports of both modes, GDS and
        the change report
 
-The development runs took release 1.0's final database from R15's build.
-Their change list and placement gave these figures:
+Development runs
+----------------
+
+The development runs E1 to E3 started from release 1.0's final database as
+``make`` rebuilt it on this machine from commit e3fb316 (whose 1.0 inputs
+are those of 3be849a), in 143 minutes to GDS. Its final report gives
+R15's figures (worst setup +0.210 ns, 57.4% utilization). The change list
+and placement of E3 (commit 2db5086) gave:
 
 .. code-block:: text
 
-   changed registers 72: 16 in release 1.0, 56 new
-   cone cells 1518 (synthesis buffers passed through), 5521 pins
-   boundary nets changed 67, pin 301
-   old cones: 646 cells and 641 nets removed
-   1084 leaves below u_cg_fe.u_gate, mean sink arrivals 2.104 to 2.245 ns
-   1741 cells added, 646 removed, 2153 nets to route, 7 new clock leaves
+   changed registers 122: 19 in release 1.0, 103 new
+   cone cells 1466 (synthesis buffers passed through)
+   boundary nets changed 117, pin 301
+   old cones: 653 cells and 648 nets removed
+   1084 leaves below u_cg_fe.u_gate, mean sink arrivals 2.104 to 2.245 ns, middle half 2.133 to 2.179 ns
+   48371 placement blockages over release 1.0's clock wires
+   scan: 46 release 1.0 hops changed, 149 new hops, longest 59.6 um
+   1786 cells added, 653 removed, 2261 nets to route, 13 new clock leaves
 
-The new cells were placed with every release 1.0 cell fixed, so no placed
-cell of 1.0 moved. The 56 new flops went into chains 2 and 3, 28 each,
-which leaves the chains 2,493 to 2,529 long where release 1.0's were 2,493
-to 2,502. That is less balanced than the plan asks, and is open.
+Of the 653 removed cells, 5 are antenna diodes of the removed nets. No
+placed cell of release 1.0 moved. The 13 new clock leaves hang on five
+branch nets of the fe tree whose leaves arrive in the middle half of the
+region's arrivals, each with at most 8 flops, and the farthest sits 299 um
+from its branch driver.
 
-The first routing run routed the 2,153 changed nets on release 1.0's kept
-wires in about 35 minutes at 12 threads and ended with no router
-violation. No wire of release 1.0 had to be routed again for the router's
-read-back fault on the SRAM pins (DRT-1010). Its first extraction then gave
-a worst setup slack of -44.663 ns and a worst hold slack of -0.004 ns, far
-from any real path of a 7.299 ns clock, and the stage stopped on a script
-error before its repair. The cause of that slack was not found before this
-record. A later run, with the placement and routing stages as committed in
-3f9e4a2 but before the pin stubs, again routed the changed nets to no
-violation (9,181 violations after the first pass, 0 after about 50
-minutes) and again gave a worst setup slack of -50.531 ns and a worst hold
-slack of -0.004 ns at its first extraction. The causes, found after
-that run:
+Scan. The new flops go in between two clk_core flops of a chain, each hop
+within 60 um, and then runs of clk_core flops next to a strip boundary move
+to the neighbouring chain until every chain has the length that release
+1.0's rule gives for the new total: 2,512 in each of the eight chains
+(release 1.0: 2,500 in seven and 2,493 in the last). 245 flops change chain,
+in 8 runs. Each run changes three hops, and only existing scan nets are
+moved between SCD pins, so a hold buffer on a release 1.0 hop stays in use.
 
-- The patched step path does not fit the clock. At synthesis, with no
-  wires, the step register's input arrives at 12.2 ns against 6.4 ns in
-  release 1.0 and a period of 7.299 ns, because the rounding, the step
-  limit, the slip sum and its limit and the final difference all sit in one
-  cycle. Layout repair cannot close that, and fe_timing needs a pipeline
-  stage, which changes the RTL patch and the plan's stage delays.
-- Around the new cone the changed nets detour, reaching 0.2 to 0.3 pF and
-  slews of 3 to 6 ns. The cone needs placing where there is routing room.
-- The detailed route also routed 874 of release 1.0's nets again, 142 of
-  them clock nets, which left 34 opens and 60 Metal4 and Metal5 minimum-area
-  violations on them and raised the clk_core skew to 0.605 ns against 0.6.
-  Release 1.0's clock nets must be held while the changed nets are routed.
-- 35 nets were over the antenna ratio before repair, and fast-corner hold
-  was -0.004 ns at u_bank.pending_time[3]_reg/SCD.
+Routing. Three runs tried the routing stage:
 
-On the stage-2 netlist and on a trial of the final stages, equiv passed 6 of
-6 items, and structure, placement, scan_shift (20,049 flops, 8 chains) and
-utilization (57.6%) passed. The 56 new flops went into chains 2 and 3
-because only those pass the front end, a spread of 1.4% between chains. No ECO database has yet reached the final
-stage, so there is no GDS, no change report and no figure of the routed
-ECO.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Held while routing
+     - Result
+   * - E1
+     - every release 1.0 net (172,589 nets, 4.9 million boxes)
+     - 20,175, 14,294 and 13,794 violations after the first three passes,
+       most of them shorts on Metal2 (7,240) at new cells under release
+       1.0's wires; stopped
+   * - E2
+     - release 1.0's clock nets and nets with a rule (3,707)
+     - 10,787, 4,762, 4,416, 3,596, 3,160 and 3,062 violations after
+       the first six passes; 122 new cells sat under clock wires on Metal1
+       or Metal2 (46 clock nets); stopped
+   * - E3
+     - as E2, with the new cells placed clear of those wires (0 under
+       them)
+     - 10,551, 4,495, 4,243, 3,316, 3,114, 3,004, 2,895 and 2,800
+       violations after the first eight passes (about 50 minutes, the later
+       ones at low priority beside the run below); still running when this
+       record was written
+   * - E3 rule
+     - E3's placed database, only the 118 nets with a rule held (a
+       separate routing session, not a stage)
+     - 10,682, 4,277, 3,900 and 3,375 violations after the first four
+       passes; still running when this record was written
+
+The violations left after the first passes are mostly shorts and spacing
+on Metal2 (E3 after its third pass: 2,886 shorts and 799 spacing
+violations on Metal2, 261 shorts on Metal3, 171 on Metal4 and Metal5).
+Holding release 1.0's clock nets or not makes little difference (E3 and
+E3 rule), and keeping the new cells clear of clock wires gained only about
+5% (E2 and E3). Session 8's in-place routes, which let the router move any
+release 1.0 net, went from 9,181 violations after the first pass to none in
+about 50 minutes. The routing session's own global route of the changed
+nets is the main difference left, and the cause has not been found. The
+routing session now writes its violation report every four passes
+(``-drc_report_iter_step``), so that the next run shows where they are.
 
 Sign-off and own checks
 =======================
 
-Not run. signoff/brx_slice_eco.toml has no [frozen] table yet, because its
-except list must name what the ECO's final database changes, and its goals
-on the frozen figures (cells added, removed and moved, nets rerouted) are
-to be set from the change list before the run that is judged. From the
-figures above they would be about 1,741 cells added, 646 removed, none of
-release 1.0's moved, and 2,153 nets routed. The own checks have make
-targets (``make eco_checks``), and reset_x alone has run, on the patched
-RTL, where it passed. The extra DRC rules have not run on a 1.1 GDS.
+Not run on an ECO database, since none has been routed. The frozen table
+(signoff/brx_slice_eco.frozen.toml, written by ``make eco_frozen`` from the
+placement's cell record) keeps ports, pins, pin order, outline, clock tree
+and placement against release 1.0's final database. Its except list names
+the 648 removed cells of the old cones by name (the frozen check does not
+count the 5 antenna diodes) and, for the clock tree, the 13 new leaf
+buffers and the 103 new flops by pattern. Run on E3's placed database
+(``signoff run`` with a scratch configuration whose files.odb is that
+database), the frozen check passed 7 of 7 items with cells_added 1,786,
+cells_removed 648, cells_resized 0, cells_moved 0 and nets_rerouted 1,122.
+The goals on these figures are not set yet, because the routing stage adds
+repair buffers and diodes and reroutes nets that placement does not count.
+The own checks have make targets (``make eco_checks``), and reset_x alone
+has run, on the patched RTL, where it passed. The extra DRC rules have not
+run on a 1.1 GDS, and the hand-off views of 1.1 have not been written.
 
 CI
 ==
 
-``.ci/run`` on a clean clone with an empty HOME exited 0 in 1,549 s on
-3b8899d and in 1,564 s on 3f9e4a2, the last commit before this record's
-that changed anything but documents. It ran both configurations' function checks (1.0: lock not
+``.ci/run`` on a clean clone of 0829966 with an empty HOME exited 0 in
+1,227 s. It ran both configurations' function checks (1.0: lock not
 applicable outside the project, design, bench 18 of 18 items, coverage,
-mutants; 1.1: design with 12 runs, bench 18 of 18 items), the flow through
-global placement, the placed-design check and the early sign-off.
+mutants; 1.1: the fe_timing unit check, design with 12 runs, bench 18 of 18
+items), the flow through global placement, the placed-design check and the
+early sign-off.
 
 Open
 ====
 
-- The ECO's layout run through to GDS, its sign-off with the release bars,
-  the own checks on its database, the [frozen] table and its goals.
+- The ECO's routing stage through to a routed database, then the final
+  stage, GDS and change report, its sign-off with the release bars, the own
+  checks on its database, and the goals on the frozen figures.
 - The release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout builds 1.0 to its final database (229 minutes on R15), the ECO
-  and the sign-off. Sign-off took 65 minutes on R15, so the ECO's stages
-  must take well under an hour for the run to end within six hours of a
-  session's start.
+  checkout builds 1.0 to its final database (143 minutes on this machine),
+  the ECO and the sign-off (65 minutes on R15), which leaves the ECO's
+  stages about two hours within the six.
 - ``signoff run signoff/brx_slice_eco.toml --record`` on that run's build.
 - The hand-off views of 1.1, and doc/integration.rst on which of them
   changed.
-- Scan chain balance after the ECO (chains 2 and 3 are 28 flops longer).
 - Mutant 107 survives 1.1's bench with no proof, and 110 is proved only
   under the frame spacing that the lead-time rule gives at the slice.
+  Survivors 12 and 90 are killed only by the unit check, which sign-off's
+  mutant check does not run.
+- RV15 (a late step taken by the next burst after a flush in a short
+  sample gap) is not fixed and has no test.
 - The kit's extra rules on a 1.1 GDS, to see RV14's stubs clear M3.d and
   M4.d.

@@ -29,10 +29,11 @@ its scheduler window waited for an unrelated grant to send its end word
 clock running. The RTL and bench changes are patches in eco/, which make
 applies to a copy under build/eco1, so rtl/, tb/ and the 1.0 flow are
 unchanged and `make signoff_1_0` still rebuilds and signs off 1.0. The
-specification, the review, the model, the new bench stretches and the ECO's
-scripts are in, and the bench fails on 1.0's RTL and passes on 1.1's. The
-ECO's layout run and sign-off of its configuration are open (Status below,
-and runs/release_1_1.rst).
+specification, the reviews, the model, the new bench stretches, the RTL
+change with the step's extra pipeline cycle and the ECO's scripts are in,
+and the bench fails on 1.0's RTL and passes on 1.1's. The ECO's routing
+stage has not yet given a routed database, so 1.1 has no GDS and no
+sign-off (Status below, and runs/release_1_1.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the chip integration notes in doc/integration.rst and
@@ -85,14 +86,14 @@ The test command is
     make ci
 
 which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants`,
-then `make eco_src` and `signoff run signoff/brx_slice_eco.toml --only
-design,bench` on release 1.1's patched copy, the flow through global
+then `make eco_src unit_timing` and `signoff run signoff/brx_slice_eco.toml
+--only design,bench` on release 1.1's patched copy, the flow through global
 placement, the placed-design check (scripts/check_placed.tcl) and `signoff
 run --early` on the placed database. `.ci/run` installs what a fresh machine
 lacks and calls it. On a clean clone with an empty HOME it exited 0 in
-1,564 s on commit 3f9e4a2, with every function check of both
+1,227 s on commit 0829966, with every function check of both
 configurations passed (1.0: bench 18 of 18 items, coverage, mutants; 1.1:
-design with 12 runs, bench 18 of 18 items).
+the fe_timing unit check, design with 12 runs, bench 18 of 18 items).
 
 `make signoff` builds release 1.1: release 1.0's stages to its final
 database and GDS, then the ECO's stages on it (eco/physical.mk: the change
@@ -121,6 +122,7 @@ it on a 48 GB machine. The own checks:
 | `make clock_report` | trunk, regional insertion and skew, clk_axi and clk_adc on the routed design |
 | `make check_bad_inputs` | each of the above on a bad input, where it must fail |
 | `make eco_checks` | the five checks above on the ECO's final database (release 1.1) |
+| `make unit_timing` | release 1.1's fe_timing alone: every Gardner step, its cycle and the slip's cut against the plan's formulas |
 | `make prove_mutants` | formal equivalence runs of the surviving control mutants against their units |
 
 Stages save a database under build/ and are redone when the content of their
@@ -150,36 +152,49 @@ Release 1.1 (runs/release_1_1.rst) has, on this commit:
 
 - the specification of the slip limit, the held-burst term of the gate
   enables and the end word's deadline, reviewed once against the
-  specification (findings RV8 to RV12, each with its fix and test);
+  specification (findings RV8 to RV12, each with its fix and test), and
+  the step's extra pipeline cycle, reviewed by a second pass (RV15);
 - the model with the slip limit, and the cases slip_queue, slip_window and
   levels_edge with the model's expected words;
 - the bench changes as patches in eco/. On 1.0's RTL four runs fail
   (grants with slip_queue, back_to_back with slip_window, silent_grant's
   slip stretches and reset_adc's long clk_adc reset); on 1.1 all twelve
   pass;
-- the RTL change as eco/rtl.patch, its synthesis, and the ECO's layout
-  stages (eco/physical.mk);
+- the RTL change as eco/rtl.patch, whose step path arrives at 6.23 ns at
+  synthesis against the 7.299 ns period, and the fe_timing unit check that
+  kills the two survivors the slice bench leaves in fe_timing (12 and 90);
+- the ECO's layout stages (eco/physical.mk): change list, placement with
+  every 1.0 cell fixed and the eight chains balanced at 2,512 flops, and a
+  routing stage that routes the changed nets with release 1.0's clock nets
+  held;
+- the frozen table of the ECO's configuration (`make eco_frozen`), which
+  passes on the placed ECO database;
 - formal runs of mutants 93 and 110 (`make prove_mutants`).
 
 Open:
 
-- Release 1.1 is not signed off. The ECO's layout stages have not yet run
-  through to a final database and GDS (runs/release_1_1.rst, "ECO layout").
-  The patched step path arrives at 12.2 ns at synthesis against a 7.299 ns
-  period, so fe_timing needs a pipeline stage, and the ECO route must hold
-  release 1.0's clock nets. Then
-  so sign-off of signoff/brx_slice_eco.toml, the own checks on the ECO's
-  database, the frozen check with its except list and its goals, the
-  release run of `make signoff` from a clean checkout, and `signoff run
-  --record` on its build are still to come. The hand-off views of 1.1 have
-  not been written, so doc/integration.rst describes release 1.0's.
+- Release 1.1 is not signed off. The ECO's routing stage has not yet
+  given a routed database (runs/release_1_1.rst, "Development runs": with
+  every release 1.0 net held the router stalled at 13,794 violations, with
+  only clock nets held at 3,062 while new cells sat under clock wires,
+  and with the new cells clear of them at 2,800 after eight passes, the
+  run still going; holding only the trunk's nets behaves the same, so the
+  cause is not which nets are held and has not been found). Then the final stage and GDS, sign-off of
+  signoff/brx_slice_eco.toml, the own checks on the ECO's database, the
+  goals on the frozen figures, the release run of `make signoff` from a
+  clean checkout, and `signoff run --record` on its build are still to
+  come. The hand-off views of 1.1 have not been written, so
+  doc/integration.rst describes release 1.0's.
 - The pin placement is offered to the MAC and chip-top owners
   (doc/integration.rst), and neither has accepted it.
 - Mutant 110 is proved equivalent at its unit only while frames start at
   least 21 cycles apart, so at the slice it rests on the lead-time rule,
   which the bench asserts at the MAC port but nothing proves. Mutant 107
   survives 1.1's bench, since no burst can slip past its guard any more;
-  it has no proof.
+  it has no proof. Survivors 12 and 90 are killed only by the unit check,
+  which sign-off's mutant check does not run.
+- RV15 (a late Gardner step taken by the next burst after a flush in a
+  short sample gap, present in 1.0 too) is open and has no test.
 - The bench can see a burst's slip only to within about 72 samples, so the
   16-sample limit itself is checked by the queue and window cases, not
   directly. The long clk_adc reset stretch's bound is eleven times the
