@@ -237,6 +237,6 @@ tool lines and the diagnosis are beside this file.
      -
      - not run
      -
-     - 2,800 router violations after eight passes (10,551 after the first)
+     - 2,694 router violations after nine passes (10,551 after the first); with only the 118 nets with a rule held, 2,746 after eight
      -
      - release_1_1.rst

@@ -279,15 +279,16 @@ Routing. Three runs tried the routing stage:
    * - E3
      - as E2, with the new cells placed clear of those wires (0 under
        them)
-     - 10,551, 4,495, 4,243, 3,316, 3,114, 3,004, 2,895 and 2,800
-       violations after the first eight passes (about 50 minutes, the later
+     - 10,551, 4,495, 4,243, 3,316, 3,114, 3,004, 2,895, 2,800 and 2,694
+       violations after the first nine passes (about 75 minutes, the later
        ones at low priority beside the run below); still running when this
        record was written
    * - E3 rule
      - E3's placed database, only the 118 nets with a rule held (a
        separate routing session, not a stage)
-     - 10,682, 4,277, 3,900 and 3,375 violations after the first four
-       passes; still running when this record was written
+     - 10,682, 4,277, 3,900, 3,375, 3,108, 2,918, 2,802 and 2,746
+       violations after the first eight passes (about 50 minutes); still
+       running when this record was written
 
 The violations left after the first passes are mostly shorts and spacing
 on Metal2 (E3 after its third pass: 2,886 shorts and 799 spacing

@@ -177,7 +177,7 @@ Open:
   given a routed database (runs/release_1_1.rst, "Development runs": with
   every release 1.0 net held the router stalled at 13,794 violations, with
   only clock nets held at 3,062 while new cells sat under clock wires,
-  and with the new cells clear of them at 2,800 after eight passes, the
+  and with the new cells clear of them at 2,694 after nine passes, the
   run still going; holding only the trunk's nets behaves the same, so the
   cause is not which nets are held and has not been found). Then the final stage and GDS, sign-off of
   signoff/brx_slice_eco.toml, the own checks on the ECO's database, the
