@@ -20,7 +20,7 @@ ECO_CHECKS := $(ECO_BUILD)/checks
 # Extraction and repair rounds of the routing stage. Setup repair only sizes
 # and buffers: pin swaps and buffer removal would rewire release 1.0's cells
 # under their kept wires.
-ECO_ROUTE_ROUNDS := 2
+ECO_ROUTE_ROUNDS := 3
 ECO_SETUP_MOVES := sizeup,buffer
 # Layer room of the ECO's incremental global routes, which see release 1.0's
 # wires as obstructions already
@@ -34,7 +34,7 @@ ECO_HELD_SCOPE := clock
 export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_GRT_ADJUST ECO_HELD_SCOPE
 
 ECO_PLACE_VARS := $(VIEW_VARS) CTS_LEAF_CELL CTS_LEAF_REACH ECO_GRT_ADJUST GRT_ALLOW_CONGESTION \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MOVES REPAIR_TNS ECO_REPAIR_ITERATIONS
 ECO_ROUTE_VARS := $(VIEW_VARS) SHIFT_SDC ECO_GRT_ADJUST ECO_HELD_SCOPE GRT_ALLOW_CONGESTION DRT_END_ITER FILL_CELLS \
   EXTRACTION_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_ITERATIONS ECO_ROUTE_ROUNDS ECO_SETUP_MOVES REPAIR_TNS HOLD_MARGIN \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN WORST_PATHS
@@ -70,7 +70,7 @@ $(ECO_PLACE_DB) $(ECO_CHAINS) &: $(ECO_BUILD)/place/inputs.sha
 $(ECO_BUILD)/eco/inputs.sha: $(ECO_PLACE_DB) FORCE
 	$(call stamp,$(ECO_PLACE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/report.tcl \
 	  eco/route.tcl eco/shift.tcl eco/route_procs.tcl eco/route_held_procs.tcl eco/route_held.tcl eco/splice_def.py \
-	  eco/load_def.tcl eco/antenna_held.tcl eco/pin_area.tcl,$(ECO_ROUTE_VARS))
+	  eco/load_def.tcl eco/antenna_held.tcl eco/pin_area.tcl eco/extract.tcl,$(ECO_ROUTE_VARS))
 
 $(ECO_ROUTE_DB): $(ECO_BUILD)/eco/inputs.sha
 	BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/eco/route.log
@@ -95,6 +95,14 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DB) $(FLOW_DIR)/gds.sh
 
 $(ECO_REPORT): $(ECO_FINAL_GDS) eco/change_report.tcl
 	BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) $(OPENROAD) eco/change_report.tcl 2>&1 | tee $(ECO_BUILD)/final/change_report.log
+
+# hand-off views of the ECO's final database, by the 1.0 recipe
+.PHONY: eco_views
+eco_views: private VIEWS_DIR := $(ECO_BUILD)/views
+eco_views: private FINAL_DB := $(ECO_FINAL_DB)
+eco_views: private FINAL_GDS := $(ECO_FINAL_GDS)
+eco_views: $(ECO_FINAL_DB) $(ECO_FINAL_GDS)
+	$(write_views)
 
 # The [frozen] table of the ECO's sign-off configuration, from the placement
 # stage's cell record: the removed release 1.0 cells by name, and the new

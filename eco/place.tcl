@@ -902,6 +902,18 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Setup repair of the new logic here, on legal placement estimates, since
+# routed wires only add to it. Without it the step path came out of routing
+# at -12.6 ns, on one-unit cells between cells up to 200 um apart, and the
+# routing stage's sizing left -6.4 ns. The moves are those of the routing
+# stage's rounds, which keep release 1.0's cells and nets as they are.
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 235 [format "setup before repair %.3f ns" [worst_slack slow max]]
+repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+  -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS)
+utl::info FLW 236 [format "setup after repair %.3f ns" [worst_slack slow max]]
 set restored [release_after_repair]
 utl::info FLW 222 "$restored release 1.0 cells that repair resized took their size back"
 detailed_placement -report_file_name $out/detailed_placement_repair.rpt

@@ -70,7 +70,7 @@ foreach group {new boundary old_cone scan} {
 # Rounds of extraction and repair, until a repair changes nothing
 set repaired_nets {}
 for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
-  extract_corners $out/round$round.spef
+  extract_apart $out/round$round.spef
   set setup [expr {min([worst_slack slow max], [worst_slack fast max])}]
   set hold [expr {min([worst_slack slow min], [worst_slack fast min])}]
   puts $record [format "round %d: worst setup %.3f ns, worst hold %.3f ns" $round $setup $hold]

@@ -122,12 +122,31 @@ if {[llength $unrouted] > 0} {
 }
 set held_time [clock milliseconds]
 
-# global and detailed routes of the listed nets
-if {[info exists ::env(ECO_GRT_ADJUST)]} {
-  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ECO_GRT_ADJUST)
+# Global routes: with HELD_GUIDES, the calling session's guides of every
+# ordinary net, so that the router may move release 1.0's nets that are not
+# held where the listed nets need their tracks. A net read from the DEF
+# without guides is one that the router does not move, so with a global
+# route of the listed nets alone every other net stays where it is, and
+# runs E1 to E3 stalled at 2,700 to 13,800 violations whatever the scope.
+# Held nets keep no guides.
+if {[info exists ::env(HELD_GUIDES)] && $::env(HELD_GUIDES) ne ""} {
+  read_guides $::env(HELD_GUIDES)
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+  }
+  utl::info FLW 299 "$guided ordinary nets with guides from $::env(HELD_GUIDES)"
+} else {
+  if {[info exists ::env(ECO_GRT_ADJUST)]} {
+    set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ECO_GRT_ADJUST)
+  }
+  set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  global_route -congestion_report_file $out/congestion.rpt {*}$congestion
 }
-set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-global_route -congestion_report_file $out/congestion.rpt {*}$congestion
 dict for {name -} $listed {
   if {[llength [[$block findNet $name] getGuides]] == 0} {
     utl::error FLW 276 "net $name has no global route"

@@ -189,6 +189,9 @@ proc route_held {names out {release_clocks 0} {scope all}} {
   write_lines $out/nets.txt $listed
   write_def $out/start.def
   write_db $out/start.odb
+  # The DEF carries no guides. The routing session reads this session's, so
+  # that the router may move release 1.0's nets that are not held.
+  write_guides $out/start.guide
 
   # The first round stops after four iterations, since a pin that held wires
   # cover keeps its violation to the last one, and the later iterations are
@@ -201,6 +204,7 @@ proc route_held {names out {release_clocks 0} {scope all}} {
     set ::env(HELD_NETS) $out/nets.txt
     set ::env(HELD_RELEASE) $out/release.txt
     set ::env(HELD_SCOPE) $scope
+    set ::env(HELD_GUIDES) $out/start.guide
     set ::env(HELD_OUT) $out/round$round
     set end_iteration $::env(DRT_END_ITER)
     if {$round == 1 && $scope eq "all"} {

@@ -112,6 +112,22 @@ proc route_changes {folder} {
   return [route_held $names $folder 1 $::env(ECO_HELD_SCOPE)]
 }
 
+# The extractor orders every wire of the block in place, which drops the
+# router's patches and turns paths into junctions. A DEF written after that
+# routes badly: the first repair round's routing session had 1.16 million
+# violations in its first pass. So extraction runs on a saved copy in a
+# session of its own, and this session reads the SPEF of each corner.
+proc extract_apart {spef} {
+  set root [file rootname $spef]
+  write_db ${root}_extract.odb
+  run_logged ${root}_extract.log env EXTRACT_DB=${root}_extract.odb EXTRACT_SPEF=$spef \
+    openroad -no_init -exit eco/extract.tcl
+  file delete ${root}_extract.odb
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${root}_$corner.spef
+  }
+}
+
 # worst slack of one scene, setup (max) or hold (min)
 proc worst_slack {scene min_max} {
   set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 -sort_by_slack] 0]

@@ -13,7 +13,7 @@ set out $::env(BUILD)/eco
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-extract_corners $out/shift.spef
+extract_apart $out/shift.spef
 set record [open $out/shift.rpt w]
 set hold [expr {min([worst_slack slow min], [worst_slack fast min])}]
 puts $record [format "shift hold before repair %.3f ns" $hold]
@@ -88,7 +88,7 @@ if {$hold < 0} {
   unlock $locked
   filler_placement $::env(FILL_CELLS)
   global_connect
-  extract_corners $out/shift_after.spef
+  extract_apart $out/shift_after.spef
   puts $record [format "shift hold after repair %.3f ns" [expr {min([worst_slack slow min], [worst_slack fast min])}]]
 }
 close $record
