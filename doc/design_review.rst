@@ -15,8 +15,9 @@ the regional gates while a burst runs to the end of its window). It found
 RV8 to RV12. The new bench stretches found RV13, and the kit's extra DRC
 rules, run once on release 1.0's GDS, found RV14. After that review the
 step's logic got one more cycle to meet the clock, and a second pass of the
-same kind on that change found RV15. The table keeps each finding, its fix,
-and the test or check that covers it.
+same kind on that change found RV15, and the equalizer unit case written
+for mutant 107 found RV16. The table keeps each finding, its fix, and the
+test or check that covers it.
 
 Bench runs and model checks are given with their result on the RTL as it
 stands. For the checks on the routed design, the figures of the released
@@ -352,6 +353,22 @@ Findings
        a step that arrives after its channel's burst has ended.
      - None yet. The fe_timing unit check (``make unit_timing``) checks
        each step's cycle, but not the schedule's use of a late step.
+   * - RV16
+     - low
+     - After a converter reset, a broken burst's marker and the next
+       burst's first symbol can reach the equalizer one frame apart on
+       every channel. In the equalizer unit check's handover case,
+       channel 3's first symbol then has its taps written 54 cycles after
+       it arrived, past the hard bound of 53 that the plan gives in
+       "Equalizer loop" (42 on the other channels). With the symbols of one
+       frame arriving in consecutive cycles it was 62. The channel's next
+       symbol waits on the slot, and every word, carrier error and tap
+       entry matched the bench's model.
+     - Not fixed. The plan's bound does not count a marker's end beat and
+       tap load ahead of a first symbol one frame later.
+     - ``make unit_eq`` plays the case and prints the handover timing. Its
+       latency figures keep one arrival per channel, so they do not flag
+       it.
 
 Recomputed budgets
 ==================

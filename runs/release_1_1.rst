@@ -169,8 +169,21 @@ fe_timing, and control mutants 93, 107 and 110.
   lead-time rule at the slice, which the bench asserts at the MAC port
   (eco/tb_lead_rule.patch). The target fails with a counterexample on a
   mutant that the bench kills, for each unit.
-- 107, which release 1.0's slip stretches caught, passes every run on 1.1,
-  since no burst can slip past its guard any more. It has no proof.
+- 107, which release 1.0's slip stretches caught, passes every slice bench
+  run on 1.1, since no burst can slip past its guard any more. It is still
+  not equivalent. After a converter reset, a channel's first sample breaks
+  its burst, and a burst whose mark time passed during the reset is marked
+  on that same sample. Its first symbol then reaches the equalizer one frame
+  after the marker and enters the slot before the marker's end beat, which
+  builds the broken burst's start word from ``context_modulation``. The
+  mutant puts the next burst's modulation there. The equalizer unit check
+  (``make unit_eq``, tests/unit/run_eq.sh, also in CI) now plays this on
+  all four channels, once with bursts broken before their first symbol and
+  once in their preamble, and it fails when a next burst no longer enters
+  before the end beat. It passes on 1.1 and fails on 107
+  (tests/cases/mutants/mutant_107.patch) with ``handover 0: channel 2 word
+  0 is 500e000a, expected 540e000a``, and likewise with the mutant moved to
+  each other channel. It fails on an RTL folder that lacks a unit.
 
 Extra DRC rules on release 1.0's GDS
 ====================================
@@ -344,10 +357,16 @@ Open
 - ``signoff run signoff/brx_slice_eco.toml --record`` on that run's build.
 - The hand-off views of 1.1, and doc/integration.rst on which of them
   changed.
-- Mutant 107 survives 1.1's bench with no proof, and 110 is proved only
-  under the frame spacing that the lead-time rule gives at the slice.
-  Survivors 12 and 90 are killed only by the unit check, which sign-off's
-  mutant check does not run.
+- 110 is proved only under the frame spacing that the lead-time rule gives
+  at the slice. Survivors 12, 90 and 107 are killed only by the unit checks,
+  which sign-off's mutant check does not run.
+- In the unit check's handover case, channel 3's next burst has the taps
+  of its first symbol written 54 cycles after that symbol arrived (42 on
+  the other channels), beyond the plan's bound of 53. Its second symbol
+  arrives before then and waits, and every word matches the model, but the
+  plan's bound does not cover a marker followed one frame later by a first
+  symbol on every channel. The check's latency figures do not show it,
+  because they keep one arrival per channel.
 - RV15 (a late step taken by the next burst after a flush in a short
   sample gap) is not fixed and has no test.
 - The kit's extra rules on a 1.1 GDS, to see RV14's stubs clear M3.d and

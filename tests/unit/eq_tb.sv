@@ -1107,6 +1107,87 @@ module eq_tb;
     check_entry(3, "after reset");
   endtask
 
+  // After a converter reset, a burst whose mark time passed during the reset
+  // is marked on the same sample that breaks the burst before it. Its first
+  // symbol then enters the slot one frame after the marker, before the
+  // marker's end beat, which must still build the broken burst's start word
+  // with the broken burst's own modulation.
+
+  bit     handover_watch = 1'b0;
+  bit     handover_marker [CHANNELS];
+  longint handover_entered [CHANNELS];
+  longint handover_end [CHANNELS];
+
+  always @(posedge clk) begin
+    if (handover_watch && !rst) begin
+      if (sym_valid && sym_broken) begin
+        handover_marker[sym_channel] = 1'b1;
+      end else if (sym_valid && sym_first && handover_marker[sym_channel] && handover_entered[sym_channel] < 0) begin
+        handover_entered[sym_channel] = cycle;
+      end
+      if (dec_valid && dec_last && handover_end[dec_channel] < 0) begin
+        handover_end[dec_channel] = cycle;
+      end
+    end
+  end
+
+  task automatic test_handover();
+    for (int round = 0; round < 2; round++) begin
+      Burst bursts [$];
+      Burst broken [CHANNELS];
+      Burst next [CHANNELS];
+      string label;
+      longint origin;
+      int broken_at;
+
+      label = $sformatf("handover %0d", round);
+
+      // broken before the first symbol, then in the preamble
+      broken_at = (round == 0) ? 0 : 6;
+      for (int c = 0; c < CHANNELS; c++) begin
+        broken[c] = make_burst(c, 12 + c, (c + round) % 3, 32 + 10, 32, 10.0, 0.05, 4.0);
+        broken[c].broken_at = broken_at;
+
+        // a marker carries no training flag
+        broken[c].train[broken_at] = 1'b0;
+        next[c] = make_burst(c, 16 + c, (c + round + 1) % 3, 32 + 12, 32, -10.0, 0.05, 4.0);
+        bursts.push_back(broken[c]);
+        bursts.push_back(next[c]);
+      end
+      start_bursts(bursts);
+
+      // the front end takes a bin sample every four cycles at most
+      origin = cycle + 4;
+      for (int c = 0; c < CHANNELS; c++) begin
+        schedule(broken[c], 0, 4 * c, origin);
+        schedule(next[c], (5 * broken_at) / 2 + 1, 4 * c, origin);
+        handover_marker[c] = 1'b0;
+        handover_entered[c] = -1;
+        handover_end[c] = -1;
+      end
+      sort_events();
+      handover_watch = 1'b1;
+      drive_events();
+      wait_idle();
+      handover_watch = 1'b0;
+
+      report_errors(bursts, label);
+      check_words(bursts, label);
+      check_carrier(bursts, label);
+
+      // the case is reached only while the next burst enters first
+      for (int c = 0; c < CHANNELS; c++) begin
+        check_entry(12 + c, label);
+        check_entry(16 + c, label);
+        if (handover_entered[c] < 0 || handover_end[c] <= handover_entered[c]) begin
+          fail($sformatf("%s: channel %0d's next burst did not enter before the end beat", label, c));
+        end else begin
+          $display("  %s: channel %0d's next burst entered %0d cycles before the end beat", label, c, handover_end[c] - handover_entered[c]);
+        end
+      end
+    end
+  endtask
+
   initial begin
     repeat (4) @(negedge clk);
     rst = 1'b0;
@@ -1133,6 +1214,8 @@ module eq_tb;
     $display("slot overflow done");
     test_reset();
     $display("reset done");
+    test_handover();
+    $display("handover done");
 
     if (sent_pulses != taken_words) begin
       fail($sformatf("%0d word_sent pulses for %0d words taken", sent_pulses, taken_words));

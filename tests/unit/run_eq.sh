@@ -1,11 +1,19 @@
 #!/bin/bash
-# Builds and runs the equalizer, packer and tap store unit check
+# Builds and runs the equalizer, packer and tap store unit check. An optional
+# argument names the RTL folder to check in place of rtl/.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl=${EQ_RTL:-$root/rtl}
+rtl=${1:-${EQ_RTL:-$root/rtl}}
 out=${EQ_OUT:-$root/build/eq/unit}
 sram=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+for unit in brx_pkg eq_cmul qam_slicer lms_equalizer decision_packer modem_tap_store brx_sram_1p_256x64; do
+  if [ ! -f "$rtl/$unit.sv" ]; then
+    echo "run_eq: no $unit.sv in $rtl" >&2
+    exit 1
+  fi
+done
 
 mkdir -p "$out"
 verilator --binary --timing --assert -DFUNCTIONAL -j 2 \

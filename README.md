@@ -86,7 +86,7 @@ The test command is
     make ci
 
 which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants`,
-then `make eco_src unit_timing` and `signoff run signoff/brx_slice_eco.toml
+then `make eco_src unit_timing unit_eq` and `signoff run signoff/brx_slice_eco.toml
 --only design,bench` on release 1.1's patched copy, the flow through global
 placement, the placed-design check (scripts/check_placed.tcl) and `signoff
 run --early` on the placed database. `.ci/run` installs what a fresh machine
@@ -123,6 +123,7 @@ it on a 48 GB machine. The own checks:
 | `make check_bad_inputs` | each of the above on a bad input, where it must fail |
 | `make eco_checks` | the five checks above on the ECO's final database (release 1.1) |
 | `make unit_timing` | release 1.1's fe_timing alone: every Gardner step, its cycle and the slip's cut against the plan's formulas |
+| `make unit_eq` | release 1.1's equalizer, packer and tap store (tests/unit/run_eq.sh), words, carrier errors and tap entries against the bench's own model of the equations |
 | `make prove_mutants` | formal equivalence runs of the surviving control mutants against their units |
 
 Stages save a database under build/ and are redone when the content of their
