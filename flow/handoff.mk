@@ -25,7 +25,9 @@ endef
 
 .PHONY: views views_check pin_table handoff_tables check_views_bad check_tables_bad
 
-views: $(FINAL_DB) $(FINAL_GDS)
+# views of $(FINAL_DB) into $(VIEWS_DIR), for 1.0 here and for the ECO's
+# database under its own target-specific names
+define write_views
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)/log
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
@@ -39,6 +41,10 @@ views: $(FINAL_DB) $(FINAL_GDS)
 	    | tee $(VIEWS_DIR)/log/model_$$corner.log || exit 1; \
 	done
 	$(views_check)
+endef
+
+views: $(FINAL_DB) $(FINAL_GDS)
+	$(write_views)
 
 # the read-backs alone, on views already written
 views_check:

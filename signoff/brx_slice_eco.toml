@@ -17,3 +17,34 @@ gds = "build/eco1/final/brx_slice.gds"
 # release run takes them out too, above 10,000 cells.
 [decks]
 extra_rules = false
+
+# Goals on the frozen check's figures, set from the size of the change
+# before the judged run (runs/release_1_1.rst, "Goals"). The change list
+# and placement add 1,786 cells, remove the 648 cells of the old cones and
+# open 1,122 of release 1.0's nets.
+# cells added: the 1,786 placed cells, up to 150 repair buffers and up to
+# 64 antenna diodes on the new nets
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+# cells removed: the old cones and nothing else
+[[goal]]
+figure = "cells_removed"
+max = 648
+
+# release 1.0's cells keep their sizes and places
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# nets rerouted: the 1,122 opened nets and up to 1,328 neighbours that the
+# router moves, 1.5 times the 874 that an in-place route of the same change
+# moved during development
+[[goal]]
+figure = "nets_rerouted"
+max = 2450
