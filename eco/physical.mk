@@ -17,11 +17,14 @@ ECO_FINAL_GDS := $(ECO_BUILD)/final/$(DESIGN).gds
 ECO_REPORT := $(ECO_BUILD)/final/change.rpt
 ECO_CHECKS := $(ECO_BUILD)/checks
 
-# Extraction and repair rounds of the routing stage. Setup repair only sizes
-# and buffers: pin swaps and buffer removal would rewire release 1.0's cells
-# under their kept wires.
-ECO_ROUTE_ROUNDS := 3
+# Extraction and repair rounds of the routing stage. Setup repair at
+# placement only sizes and buffers: pin swaps and buffer removal would rewire
+# release 1.0's cells under their kept wires. On the routed database it only
+# sizes, since rebuffering stopped with RSZ-0074 on a net whose global route
+# no longer reached its pins.
+ECO_ROUTE_ROUNDS := 2
 ECO_SETUP_MOVES := sizeup,buffer
+ECO_ROUTE_SETUP_MOVES := sizeup
 # Layer room of the ECO's incremental global routes, which see release 1.0's
 # wires as obstructions already
 ECO_GRT_ADJUST := 0.15
@@ -31,12 +34,12 @@ ECO_GRT_ADJUST := 0.15
 # violations after three passes, most of them shorts on Metal2 at new cells
 # under release 1.0's wires.
 ECO_HELD_SCOPE := clock
-export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_GRT_ADJUST ECO_HELD_SCOPE
+export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_ROUTE_SETUP_MOVES ECO_GRT_ADJUST ECO_HELD_SCOPE
 
 ECO_PLACE_VARS := $(VIEW_VARS) CTS_LEAF_CELL CTS_LEAF_REACH ECO_GRT_ADJUST GRT_ALLOW_CONGESTION \
   ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MOVES REPAIR_TNS ECO_REPAIR_ITERATIONS
 ECO_ROUTE_VARS := $(VIEW_VARS) SHIFT_SDC ECO_GRT_ADJUST ECO_HELD_SCOPE GRT_ALLOW_CONGESTION DRT_END_ITER FILL_CELLS \
-  EXTRACTION_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_ITERATIONS ECO_ROUTE_ROUNDS ECO_SETUP_MOVES REPAIR_TNS HOLD_MARGIN \
+  EXTRACTION_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_ITERATIONS ECO_ROUTE_ROUNDS ECO_ROUTE_SETUP_MOVES REPAIR_TNS HOLD_MARGIN \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN WORST_PATHS
 ECO_FINAL_VARS := $(FINAL_VARS) SHIFT_SDC
 

@@ -93,7 +93,7 @@ for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+  repair_timing -setup -sequence $::env(ECO_ROUTE_SETUP_MOVES) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
     -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS)
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
