@@ -240,3 +240,33 @@ tool lines and the diagnosis are beside this file.
      - 2,694 router violations after nine passes (10,551 after the first); with only the 118 nets with a rule held, 2,746 after eight
      -
      - release_1_1.rst
+   * - E4
+     - 792d0ff stages with the routing session reading every net's guides (as committed in 1853bed), on E3's placed database
+     - routing of the changed nets, then the first repair round; stopped in the repair round's routing session
+     - -12.596 extracted after routing; -6.417 on the repair's own estimate after sizing
+     -
+     - +0.018
+     -
+     - no router violation after routing (8,941 after the first pass, 2,928 s), 959 release 1.0 nets moved; the repair round's session had 1.16 million at 80% of its first pass, since the extraction had reordered every wire
+     -
+     - release_1_1.rst
+   * - E5
+     - 1853bed, setup repair at placement, extraction in its own session
+     - placement and routing; repair round stopped with RSZ-0074 in rebuffering
+     - -1.123 placed (estimate, -4.514 before repair), -12.367 extracted after routing
+     - -438.8 after the repair round's sizing (estimate)
+     - +0.017
+     -
+     - no router violation (8,796 after the first pass, 2,164 s), 963 release 1.0 nets moved, 15 nets over the antenna ratio
+     -
+     - release_1_1.rst
+   * - E5b
+     - as E5 with the repair rounds only sizing, one round (ECO_ROUTE_SETUP_MOVES)
+     - @E5B_STAGE@
+     - -12.367 extracted after routing, -5.395 on the repair's estimate after sizing 125 cells
+     -
+     - +0.017
+     -
+     - @E5B_DRC@
+     -
+     - release_1_1.rst

@@ -5,9 +5,10 @@ Release 1.1: functional ECO for slipping bursts (not yet released)
 Release 1.1 fixes the two functional defects that release 1.0 shipped with
 (design review findings RV6 and RV7), and three more that the review of the
 change found, as an ECO on release 1.0's routed database. This record gives
-what is done and what each part's runs showed. The ECO's layout has not yet
-reached a routed database and its configuration has not been signed off, so
-release 1.1 is not released.
+what is done and what each part's runs showed. The ECO's routing stage now
+routes the change without a violation, but the new logic misses the clock
+by up to 12.4 ns on the extracted routes, and the configuration has not been
+signed off, so release 1.1 is not released.
 
 The change
 ==========
@@ -271,7 +272,7 @@ to the neighbouring chain until every chain has the length that release
 in 8 runs. Each run changes three hops, and only existing scan nets are
 moved between SCD pins, so a hold buffer on a release 1.0 hop stays in use.
 
-Routing. Three runs tried the routing stage:
+Routing. Three runs tried the routing stage first:
 
 .. list-table::
    :header-rows: 1
@@ -303,36 +304,136 @@ Routing. Three runs tried the routing stage:
        violations after the first eight passes (about 50 minutes); still
        running when this record was written
 
-The violations left after the first passes are mostly shorts and spacing
-on Metal2 (E3 after its third pass: 2,886 shorts and 799 spacing
-violations on Metal2, 261 shorts on Metal3, 171 on Metal4 and Metal5).
-Holding release 1.0's clock nets or not makes little difference (E3 and
-E3 rule), and keeping the new cells clear of clock wires gained only about
-5% (E2 and E3). Session 8's in-place routes, which let the router move any
-release 1.0 net, went from 9,181 violations after the first pass to none in
-about 50 minutes. The routing session's own global route of the changed
-nets is the main difference left, and the cause has not been found. The
-routing session now writes its violation report every four passes
-(``-drc_report_iter_step``), so that the next run shows where they are.
+In E1 to E3 the violations left after the first passes were mostly shorts
+and spacing on Metal2 (E3 after its third pass: 2,886 shorts and 799
+spacing violations on Metal2). Which nets were held made little
+difference. The cause was the routing session's global route: read from the
+DEF, release 1.0's nets had wires but no guides, and the router does not
+move a net without guides. So every release 1.0 net was held in effect,
+whatever the scope, and the new pins under its wires stayed blocked. The
+routing session now reads the guides of every ordinary net that the calling
+session writes (``write_guides``), and the held nets lose theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - E4
+     - E3's placed database, the routing session with every net's guides
+       (commit 1853bed's eco/route_held.tcl)
+     - 8,941, 4,015, 3,925, 1,391, 455, 274, 241, 204 and 177 violations
+       after the first nine passes, none at the end, in 2,928 s. 959
+       release 1.0 nets moved, no held net in a violation, 14 nets over the
+       antenna ratio. Worst setup on the extracted routes -12.596 ns. The
+       repair round's sizing reached -6.417 ns on its own estimate, and its
+       routing session had 1.16 million violations at 80% of the first pass;
+       stopped
+   * - E5
+     - setup repair of the new logic at placement, extraction in a session
+       of its own
+     - placement: worst setup on estimates -4.514 ns before repair and
+       -1.123 ns after, 56 buffers, 1,842 cells added, 2,317 nets to route.
+       Routing: 8,796, 4,017, 3,711, 838, 479, 198, 96, 58, 57, 57, 29, 7, 7
+       and 0 violations, in 2,164 s, 963 release 1.0 nets moved, 15 nets
+       over the antenna ratio. Worst setup on the extracted routes -12.367
+       ns. The repair round's rebuffering stopped with RSZ-0074 on a
+       placement buffer's net (``found route to 1 pins, expected 5``)
+   * - E5b
+     - as E5, the repair rounds on the routed database only size, one round
+     - @E5B@
+
+The repair round's routing session in E4 failed because the extractor
+orders every wire of the block in place. Ordered wires lose the router's
+patches and turn paths into junctions, and the DEF written after the
+extraction held no wire patch at all (262,071 in the first round's DEF).
+The routing stages now extract a saved copy in a session of their own
+(``extract_apart``, eco/extract.tcl) and read its SPEF, so the session's
+wires stay as the router wrote them. The stage's database is written
+without an extraction in between, as 1.0's final stage does.
+
+Timing. The new logic misses the clock by far once routed. The worst path
+is fe_timing's step, from ``turned_gain`` through the shift and the clamp
+to ``step_value`` (arrival 21.3 ns in E5 against 8.9 ns required), through 25
+cells, mostly of one-unit drive, joined by wires of 80 to 250 um. At synthesis it
+arrived at 6.23 ns, and on placement estimates it was -3.08 ns. Two causes
+stand out:
+
+- Placement scatters the cones. Each new cell starts at the mean of its
+  nets, and legalization around release 1.0's fixed cells moves the new
+  ones 48 um on average and up to 204 um. The half-perimeter of the new
+  nets grows from 134,885 um at the targets to 254,682 um once legal.
+  ``improve_placement`` with release 1.0's cells locked took it back to
+  191,104 um (a trial outside the stages). A global placement of the new
+  cells alone spread them over the die (4.4 million um) and was dropped.
+- The new nets are routed through full Metal2 and Metal3 tracks beside
+  release 1.0's wires. On E5's extracted routes they carry 0.239 fF/um on
+  average (1,566 nets, 197,553 um), twice release 1.0's 0.115 fF/um (a
+  sample of 3,274 nets), and some single nets carry 0.8 fF/um. The
+  placement estimate assumes 0.194 fF/um at the slow corner, so its
+  repair left the step path's cells at one-unit drive.
+
+On E5's extracted routes (the first round's SPEF, slow corner) 80
+endpoints fail. Beside the 11 step bits (-12.4 ns at worst) they are the
+slip sums and their limits ``upper`` and ``lower`` (54 endpoints, -4.8 ns at
+worst), the extra cycle's ``coarse`` (7, -0.6 ns), the scheduler's regional
+enables and bank_hold from ``u_sched.head_ahead`` (5, -2.3 ns), and three
+release 1.0 endpoints in the NCO and the equalizer (-0.05 ns at worst). In
+E4, without repair at placement, release 1.0's tap write data from
+``tacc_req`` missed by 1.5 ns as well; in E5 the worst of them has +0.35
+ns.
 
 Sign-off and own checks
 =======================
 
-Not run on an ECO database, since none has been routed. The frozen table
-(signoff/brx_slice_eco.frozen.toml, written by ``make eco_frozen`` from the
-placement's cell record) keeps ports, pins, pin order, outline, clock tree
-and placement against release 1.0's final database. Its except list names
-the 648 removed cells of the old cones by name (the frozen check does not
-count the 5 antenna diodes) and, for the clock tree, the 13 new leaf
-buffers and the 103 new flops by pattern. Run on E3's placed database
+Not run on an ECO database: no run has reached the final stage. The frozen
+table (signoff/brx_slice_eco.frozen.toml, written by ``make eco_frozen``
+from the placement's cell record) keeps ports, pins, pin order, outline,
+clock tree and placement against release 1.0's final database. Its except
+list names the 648 removed cells of the old cones by name (the frozen check
+does not count the 5 antenna diodes) and, for the clock tree, the 13 new
+leaf buffers and the 103 new flops by pattern. Run on E3's placed database
 (``signoff run`` with a scratch configuration whose files.odb is that
 database), the frozen check passed 7 of 7 items with cells_added 1,786,
 cells_removed 648, cells_resized 0, cells_moved 0 and nets_rerouted 1,122.
-The goals on these figures are not set yet, because the routing stage adds
-repair buffers and diodes and reroutes nets that placement does not count.
-The own checks have make targets (``make eco_checks``), and reset_x alone
-has run, on the patched RTL, where it passed. The extra DRC rules have not
-run on a 1.1 GDS, and the hand-off views of 1.1 have not been written.
+E5's placement adds 56 repair buffers, which the table does not name, since
+added cells are a figure and not an exception. The own checks have make
+targets (``make eco_checks``), and reset_x alone has run, on the patched
+RTL, where it passed. The extra DRC rules have not run on a 1.1 GDS, and
+the hand-off views of 1.1 (``make eco_views``) have not been written.
+
+Goals
+-----
+
+The goals on the frozen check's figures are in signoff/brx_slice_eco.toml,
+set from the size of the change before any judged run. Placement adds 1,786
+cells from the change list, removes the 648 cells of the old cones and
+opens 1,122 of release 1.0's nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells_added
+     - 2,000 at most
+     - the 1,786 cells of the change, up to 150 repair buffers and 64
+       antenna diodes
+   * - cells_removed
+     - 648 at most
+     - the old cones only
+   * - cells_resized, cells_moved
+     - 0
+     - release 1.0's cells keep their sizes and places
+   * - nets_rerouted
+     - 2,450 at most
+     - the 1,122 opened nets and up to 1,328 neighbours that the router
+       moves, 1.5 times the 874 that an in-place route of the same change
+       moved during development
+
+E4 and E5 moved 959 and 963 release 1.0 nets beside the opened ones.
 
 CI
 ==
@@ -347,9 +448,18 @@ early sign-off.
 Open
 ====
 
-- The ECO's routing stage through to a routed database, then the final
-  stage, GDS and change report, its sign-off with the release bars, the own
-  checks on its database, and the goals on the frozen figures.
+- Timing of the new logic on the routed database (Development runs,
+  "Timing"). The next steps: place the new cells compactly, either with
+  ``improve_placement`` after legalization or by letting legalization move
+  release 1.0's cells beside them (moved cells then go into the frozen
+  table's except list by name, and their nets are routed again); size and
+  buffer the new logic on wire estimates calibrated to the new nets'
+  extracted capacitance; and, if the step path still misses, one more
+  pipeline cycle between its shift and its clamp, which the plan's delay
+  table and the unit check would have to follow.
+- The rest of the routing stage (antenna rounds, shift hold, the pin stubs)
+  on a routed ECO database, then the final stage, GDS and change report,
+  sign-off with the release bars and the own checks on its database.
 - The release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
   checkout builds 1.0 to its final database (143 minutes on this machine),
   the ECO and the sign-off (65 minutes on R15), which leaves the ECO's

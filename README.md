@@ -32,8 +32,9 @@ unchanged and `make signoff_1_0` still rebuilds and signs off 1.0. The
 specification, the reviews, the model, the new bench stretches, the RTL
 change with the step's extra pipeline cycle and the ECO's scripts are in,
 and the bench fails on 1.0's RTL and passes on 1.1's. The ECO's routing
-stage has not yet given a routed database, so 1.1 has no GDS and no
-sign-off (Status below, and runs/release_1_1.rst).
+stage now routes the change to no violation, but the new logic misses the
+clock by up to 12.4 ns on the extracted routes, so 1.1 has no signed-off
+layout yet (Status below, and runs/release_1_1.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the chip integration notes in doc/integration.rst and
@@ -165,37 +166,44 @@ Release 1.1 (runs/release_1_1.rst) has, on this commit:
   synthesis against the 7.299 ns period, and the fe_timing unit check that
   kills the two survivors the slice bench leaves in fe_timing (12 and 90);
 - the ECO's layout stages (eco/physical.mk): change list, placement with
-  every 1.0 cell fixed and the eight chains balanced at 2,512 flops, and a
-  routing stage that routes the changed nets with release 1.0's clock nets
-  held;
+  every 1.0 cell fixed, the eight chains balanced at 2,512 flops and setup
+  repair of the new logic, and a routing stage that routes the changed nets
+  in a session of their own with release 1.0's clock nets held and every
+  other net's guides, so that the router may move release 1.0's nets
+  beside them (run E5: none of 8,796 violations left after 14 passes, 963
+  release 1.0 nets moved);
 - the frozen table of the ECO's configuration (`make eco_frozen`), which
-  passes on the placed ECO database;
-- formal runs of mutants 93 and 110 (`make prove_mutants`).
+  passes on the placed ECO database, and goals on its figures;
+- formal runs of mutants 93 and 110 (`make prove_mutants`), and the
+  equalizer unit check (`make unit_eq`) that kills mutant 107;
+- `make eco_views` for 1.1's hand-off views, not yet run.
 
 Open:
 
-- Release 1.1 is not signed off. The ECO's routing stage has not yet
-  given a routed database (runs/release_1_1.rst, "Development runs": with
-  every release 1.0 net held the router stalled at 13,794 violations, with
-  only clock nets held at 3,062 while new cells sat under clock wires,
-  and with the new cells clear of them at 2,694 after nine passes, the
-  run still going; holding only the trunk's nets behaves the same, so the
-  cause is not which nets are held and has not been found). Then the final stage and GDS, sign-off of
-  signoff/brx_slice_eco.toml, the own checks on the ECO's database, the
-  goals on the frozen figures, the release run of `make signoff` from a
-  clean checkout, and `signoff run --record` on its build are still to
-  come. The hand-off views of 1.1 have not been written, so
-  doc/integration.rst describes release 1.0's.
+- Release 1.1 is not signed off. The new logic misses the clock once
+  routed: fe_timing's step path by 12.4 ns on E5's extracted routes (5.4
+  ns after the routing stage's sizing), the slip limits by 4.8 ns and the
+  regional enables by 2.3 ns. Placement scatters the new cones around
+  release 1.0's fixed cells (the new nets' length nearly doubles in
+  legalization), and the new nets carry twice the capacitance per um of
+  release 1.0's (runs/release_1_1.rst, "Development runs"). Then the final
+  stage and GDS, sign-off of signoff/brx_slice_eco.toml, the own checks on
+  the ECO's database, the release run of `make signoff` from a clean
+  checkout, `signoff run --record` on its build, and 1.1's hand-off views
+  are still to come, so doc/integration.rst describes release 1.0's.
 - The pin placement is offered to the MAC and chip-top owners
   (doc/integration.rst), and neither has accepted it.
 - Mutant 110 is proved equivalent at its unit only while frames start at
   least 21 cycles apart, so at the slice it rests on the lead-time rule,
-  which the bench asserts at the MAC port but nothing proves. Mutant 107
-  survives 1.1's bench, since no burst can slip past its guard any more;
-  it has no proof. Survivors 12 and 90 are killed only by the unit check,
-  which sign-off's mutant check does not run.
+  which the bench asserts at the MAC port but nothing proves. Survivors 12,
+  90 and 107 are killed only by the unit checks, which sign-off's mutant
+  check does not run.
 - RV15 (a late Gardner step taken by the next burst after a flush in a
   short sample gap, present in 1.0 too) is open and has no test.
+- RV16: after a converter reset, a first symbol one frame behind a
+  marker has its taps written 54 cycles after arrival, past the plan's
+  bound of 53 (the equalizer unit check's handover case). Every word is
+  right, and it is open.
 - The bench can see a burst's slip only to within about 72 samples, so the
   16-sample limit itself is checked by the queue and window cases, not
   directly. The long clk_adc reset stretch's bound is eleven times the
