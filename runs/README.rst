@@ -262,11 +262,11 @@ tool lines and the diagnosis are beside this file.
      - release_1_1.rst
    * - E5b
      - as E5 with the repair rounds only sizing, one round (ECO_ROUTE_SETUP_MOVES)
-     - @E5B_STAGE@
+     - routing and one repair round's sizing; the round's routing session was still running at the record
      - -12.367 extracted after routing, -5.395 on the repair's estimate after sizing 125 cells
      -
      - +0.017
      -
-     - @E5B_DRC@
+     - no router violation after the first routing; the repair round's session had 12,596, 6,663, 5,648 and 5,012 after four passes
      -
      - release_1_1.rst

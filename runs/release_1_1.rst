@@ -342,7 +342,14 @@ session writes (``write_guides``), and the held nets lose theirs.
        placement buffer's net (``found route to 1 pins, expected 5``)
    * - E5b
      - as E5, the repair rounds on the routed database only size, one round
-     - @E5B@
+     - The first routing was E5's. The repair round sized 125 cells (-5.395 ns
+       on its own estimate) and legalized the new cells again, which opened
+       1,089 nets. No wire lost its patches and none read back slanted,
+       but the round's routing session went 12,596, 6,663, 5,648 and 5,012
+       violations in its first four passes (about 15 minutes each, on
+       under two cores' worth of work), with shorts on Metal4 and Metal5
+       (590 and 246 after the third pass) that the first routing had few
+       of; still running at this record
 
 The repair round's routing session in E4 failed because the extractor
 orders every wire of the block in place. Ordered wires lose the router's
@@ -365,7 +372,9 @@ stand out:
   ones 48 um on average and up to 204 um. The half-perimeter of the new
   nets grows from 134,885 um at the targets to 254,682 um once legal.
   ``improve_placement`` with release 1.0's cells locked took it back to
-  191,104 um (a trial outside the stages). A global placement of the new
+  191,104 um in a trial outside the stages, where the placement estimate of
+  the worst setup went from -3.651 ns before repair to -0.482 ns after it
+  (E5: -4.514 and -1.123 ns). A global placement of the new
   cells alone spread them over the die (4.4 million um) and was dropped.
 - The new nets are routed through full Metal2 and Metal3 tracks beside
   release 1.0's wires. On E5's extracted routes they carry 0.239 fF/um on
@@ -457,6 +466,10 @@ Open
   extracted capacitance; and, if the step path still misses, one more
   pipeline cycle between its shift and its clamp, which the plan's delay
   table and the unit check would have to follow.
+- The repair round's placement step frees every new cell, so legalization
+  after sizing moved new cells whose nets were already routed, and E5b's
+  round opened 1,089 nets for 125 resized cells. Only the resized and added
+  cells should move.
 - The rest of the routing stage (antenna rounds, shift hold, the pin stubs)
   on a routed ECO database, then the final stage, GDS and change report,
   sign-off with the release bars and the own checks on its database.
