@@ -453,7 +453,7 @@ applicable outside the project, design, bench 18 of 18 items, coverage,
 mutants; 1.1: the fe_timing unit check, design with 12 runs, bench 18 of 18
 items), the flow through global placement, the placed-design check and the
 early sign-off. The equalizer unit check joined ``make ci`` later, and
-``make eco_src unit_timing unit_eq`` on a clean clone of f2bfde0 with an
+``make eco_src unit_timing unit_eq`` on a clean clone of fd47357 with an
 empty HOME exited 0 in 39 s. The whole ``.ci/run`` has not run since
 0829966.
 

@@ -96,7 +96,7 @@ lacks and calls it. On a clean clone with an empty HOME it exited 0 in
 configurations passed (1.0: bench 18 of 18 items, coverage, mutants; 1.1:
 the fe_timing unit check, design with 12 runs, bench 18 of 18 items).
 The equalizer unit check joined `make ci` later; `make eco_src unit_timing
-unit_eq` on a clean clone of f2bfde0 with an empty HOME exited 0 in 39 s,
+unit_eq` on a clean clone of fd47357 with an empty HOME exited 0 in 39 s,
 and the whole `.ci/run` has not run since 0829966.
 
 `make signoff` builds release 1.1: release 1.0's stages to its final
