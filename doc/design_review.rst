@@ -16,7 +16,9 @@ RV8 to RV12. The new bench stretches found RV13, and the kit's extra DRC
 rules, run once on release 1.0's GDS, found RV14. After that review the
 step's logic got one more cycle to meet the clock, and a second pass of the
 same kind on that change found RV15, and the equalizer unit case written
-for mutant 107 found RV16. The table keeps each finding, its fix, and the
+for mutant 107 found RV16. The step then got a second extra cycle, since
+the first left it far over the clock on the routed block, and a third pass
+of the same kind worked that change. The table keeps each finding, its fix, and the
 test or check that covers it.
 
 Bench runs and model checks are given with their result on the RTL as it
@@ -338,19 +340,29 @@ Findings
        channels on bin 0 and only channel 3 in a burst, the MAC may switch
        channels 0 to 2 off between two frames (they have no grant), and
        channel 3's next sample then comes 9 cycles after the last one
-       instead of 21. A Gardner step, written back 16 cycles after its
+       instead of 21. A Gardner step, written back 17 cycles after its
        sample (15 in release 1.0), then arrives after that next sample. The
        schedule only adds it once the countdown has turned toward the next
        on-time instant, which is at least 22 cycles away, so an ordinary
        burst loses nothing. If that short-gap sample also carries
        ``sel_broken`` from a clk_adc flush and a new mark on the channel,
        the broken burst's late step is taken by the new burst and moves
-       its first instant by up to 4 samples.
-     - Not fixed in release 1.1. It needs a channel switched off beside a
-       running burst on the same bin, a flush and a new mark in one
-       sample, and it was present in release 1.0 too. A fix would have
-       fe_timing drop a step whose burst has ended, or the schedule clear
-       a step that arrives after its channel's burst has ended.
+       its first instant by up to 4 samples. The third pass found that the
+       second extra cycle widens the case: at 17 cycles the step can meet
+       the next sample of the channel at the minimum frame spacing (17
+       cycles) with no channel switched off, and the schedule keeps a step
+       that arrives in the cycle of a takeover (its set wins over the
+       takeover's clear). The new burst's instants can then lie up to 20
+       samples from its grant, not 16, while its slip does not count the
+       step.
+     - Not fixed in release 1.1. It needs a flush and a new mark on the
+       channel's next sample while the last step of its running burst is
+       in flight, and it was present in release 1.0 too (there only after
+       a channel was switched off). The plan ("Front end") and the
+       interface ("Decision words") now give 20 samples for such a
+       burst; the window and the queue keep their margins at 20. A fix
+       would carry a burst tag with the step and drop a step whose burst
+       has ended, in the schedule (about 3 flops a channel).
      - None yet. The fe_timing unit check (``make unit_timing``) checks
        each step's cycle, but not the schedule's use of a late step.
    * - RV16
@@ -369,6 +381,38 @@ Findings
      - ``make unit_eq`` plays the case and prints the handover timing. Its
        latency figures keep one arrival per channel, so they do not flag
        it.
+   * - RV17
+     - medium
+     - Third pass, on the second extra cycle of the step. The plan's delay
+       table still gave 16 cycles for the step where the changed text gave
+       17, and had no row for the slip's update. The text's reason for the
+       step's deadline was wrong: on a wide channel the countdown can turn
+       toward the next on-time instant one sample after the on-time
+       instant, not two; what lies at least two samples away is the
+       sample that can carry the next on-time instant. The bound on a
+       channel's move within a frame counts every other channel, not only
+       those on its bin ((CHANNELS - 1) x 4 cycles), and the slip is read
+       37 cycles or more after the on-time instant, not 22.
+     - Fixed in the plan ("Front end"): delay table 17 for the step and 18
+       for the slip, the deadline argued from the sample that can carry
+       the next on-time instant, the move bound and the read cycle as
+       above. The conclusion stands: at least 22 cycles at four channels.
+     - ``make unit_timing`` checks each step on its cycle (six cycles after
+       the interpolant) and fails on the release 1.1 RTL with the earlier
+       figure of five.
+   * - RV18
+     - low
+     - Third pass. The plan did not say when ``timing_gain`` is taken. If
+       the rounding offset and the shift took it in different cycles, a
+       LOOPS write between them would mix two gains: from 15 to 0, a zero
+       error would give a step of 16383, cut to 1023 (4 samples on one
+       symbol).
+     - Fixed in the plan: the gain is taken once, with the error, and
+       travels with the step, so a LOOPS write acts from the next step
+       formed after it. The RTL takes it so (``turned_gain``).
+     - None. The unit check changes the gain only between groups of
+       interpolants, 40 cycles apart, so no step has a LOOPS write in
+       flight.
 
 Recomputed budgets
 ==================

@@ -207,7 +207,9 @@ acceptance to that time and neither reset nor a CHAN_CFG write intervenes
 tick 1000, for example, ends by sample 11,064 (tick 1106.4). This holds for
 a burst that cannot be decoded too, such as one under an interferer, because
 the slice never moves a burst's symbol instants more than 16 samples from
-where the grant puts them. Such a burst's end word carries the usual status,
+where the grant puts them (20 samples for a burst that starts on the sample
+at which a clk_adc reset ends the channel's running burst, design review
+findings, RV15). Such a burst's end word carries the usual status,
 and no register counts it. The MAC finds its bad decisions as it finds those
 of any noisy burst. While mac_dec_ready is low, the end word waits for its
 turn in the decision buffer.

@@ -296,7 +296,9 @@ The pipeline has these delays, counted from the cycle in which
    * - Interpolant
      - 11
    * - Timing step written back
-     - 16 (15 up to release 1.0)
+     - 17 (15 up to release 1.0)
+   * - Slip updated (from release 1.1)
+     - 18
    * - Symbol (``sym_valid``)
      - 15
 
@@ -336,7 +338,10 @@ progress, which its first on-time interpolant clears. A step that would take
 the slip past 16 samples either way (4096 in 1/256 sample) is cut so that
 the slip stops at the limit, and then only steps back toward zero move the
 instants. A burst's instants therefore never lie more than 16 samples from
-where its grant puts them. A modem that ranging has placed needs far less
+where its grant puts them, except a burst that takes over on a sample that
+a converter flush broke while the last step of the burst before it was in
+flight: that step can move it by up to 4 samples more (design review,
+RV15). A modem that ranging has placed needs far less
 (the model's cases and its acquisition check offset bursts by at most 0.4
 sample). A loop that has moved further has lost the burst, whose decisions
 then mean nothing, but the burst still ends on time with its end word.
@@ -345,21 +350,35 @@ Without the limit, a carrier on the channel's bin amplitude-modulated at
 ended about 350 samples late (design review, RV6 and RV7).
 
 The rounding and the slip lengthen the step's logic, so release 1.1 gives
-it one more cycle. In the cycle after the products the detector forms
+it two more cycles. In the cycle after the products the detector forms
 ``2^(9 + timing_gain) - 1 - e``, whose floor after the shift by ``10 +
-timing_gain`` is the rounded step with its sign already turned. The same
-cycle works out the room between the channel's slip and the limit on each
-side, capped at 1023, and the next cycle only shifts the step and holds it
-within that room. The step then reaches the schedule 16 cycles after
-``sel_valid``, one cycle later than in release 1.0. The schedule adds a
-step only once the channel's countdown has turned toward the next on-time
-instant, after the mid-symbol instant, and that is at least two of the
-channel's samples after the on-time instant. Frames start at least 17
-cycles apart and a channel's place in a frame can move up by at most 12
-cycles when other channels on its bin are switched off, so those two
-samples are at least 22 cycles apart and the extra cycle changes no
-instant. The slip is added up in the cycle after the step goes back. The change costs 103 flops at four channels (56 of slip, 47 of
-the extra cycle), and release 1.1 makes it as an ECO on the routed block.
+timing_gain`` is the rounded step with its sign already turned, and takes
+the channel's slip and ``timing_gain``, which travels with the step, so
+that a LOOPS write takes effect from the next step formed after it. The
+next cycle shifts the step and works out the room between the slip and the
+limit on each side, capped at 1023, and the last cycle only holds the step
+within that room. A core reset clears the stages' valid bits with the
+rest. The step then reaches the schedule 17 cycles after ``sel_valid``,
+two cycles later than in release 1.0, and the slip is updated 18 cycles
+after it. A step must reach the countdown before the channel's sample that
+can carry the next on-time instant. That sample comes at least two of the
+channel's samples after the on-time instant on a wide channel (mid-symbol
+to on-time is at least 20 - 4 samples) and four on a narrow one. Frames
+start at least 17 cycles apart, and a channel's place in a frame can move
+up by at most (CHANNELS - 1) x 4 cycles when other channels are switched
+off, 12 at four channels, so that sample comes at least 22 cycles after
+the on-time instant's, and the extra cycles change no instant of a running
+burst. The schedule adds the step in the first cycle at or after its
+arrival in which the countdown heads to an on-time instant. The slip is
+read by the channel's next step in that step's 15th cycle, 37 cycles or
+more after the on-time instant's ``sel_valid``, well after the update. A
+step still in flight when its burst ends is not dropped, and a burst that
+takes over in the same cycle takes it (design review, RV15). A single
+cycle for the shift and the limits met the clock at synthesis, but on the
+routed block, where the new cells sit in the room that release 1.0's cells
+leave, it missed by far (release 1.1 record, "Timing"). The change costs
+138 flops at four channels (56 of slip, 82 of the extra cycles), and
+release 1.1 makes it as an ECO on the routed block.
 
 If a sample carrying ``sel_broken`` reaches a channel with a burst in
 progress, that burst ends at once with one more symbol, flagged broken and

@@ -77,7 +77,7 @@
 -// taken before derotation, since the error does not depend on a phase common
 -// to all three.
 +// product over two cycles, and the step -(error >> (10 + timing_gain)),
-+// rounded, goes back to the schedule five cycles after the interpolant.
++// rounded, goes back to the schedule six cycles after the interpolant.
 +// Interpolants are taken before derotation, since the error does not depend
 +// on a phase common to all three.
 +//
@@ -103,7 +103,7 @@
    logic [CH_W-1:0] channel;
    logic            start;
 -  logic [2:0]      stage;
-+  logic [3:0]      stage;
++  logic [4:0]      stage;
  
    assign channel = CH_W'(in_event.channel);
    assign start = in_valid && in_event.kind == EVENT_ON && in_event.timing;
@@ -112,11 +112,11 @@
        stage <= '0;
      end else begin
 -      stage <= {stage[1:0], start};
-+      stage <= {stage[2:0], start};
++      stage <= {stage[3:0], start};
      end
    end
  
-@@ -110,30 +118,86 @@
+@@ -110,30 +118,94 @@
      end
    end
  
@@ -129,23 +129,16 @@
 +  //
 +  // The step is -floor((e + h) / 2^k) with k = 10 + timing_gain and the
 +  // rounding half h = 2^(k-1), which equals floor((h - 1 - e) / 2^k). The
-+  // cycle after the products forms h - 1 - e and both limits, so that the
-+  // next cycle only shifts and compares.
++  // cycle after the products forms h - 1 - e and takes the channel's slip,
++  // the next one shifts and works out the room on each side, and the last
++  // one only compares and selects.
 +  logic signed [SLIP_W-1:0] slip [CHANNELS];
-+  logic signed [SLIP_W-1:0] slip_now;
-+  logic signed [SLIP_W:0]   room_up;
-+  logic signed [SLIP_W:0]   room_down;
-+
-+  assign slip_now = slip[CH_W'(in_event.channel)];
-+  assign room_up = (SLIP_W+1)'(SLIP_LIMIT) - (SLIP_W+1)'(slip_now);
-+  assign room_down = -(SLIP_W+1)'(SLIP_LIMIT) - (SLIP_W+1)'(slip_now);
 +
 +  logic signed [ERROR_W-1:0]  half;
 +  logic signed [ERROR_W-1:0]  turned;
 +  logic [3:0]                 turned_gain;
 +  logic [CHANNEL_BITS-1:0]    turned_channel;
-+  logic signed [STEP_W-1:0]   upper;
-+  logic signed [STEP_W-1:0]   lower;
++  logic signed [SLIP_W-1:0]   turned_slip;
  
 -  assign error = ERROR_W'(product_re) + ERROR_W'(product_im);
 -  assign shifted = error >>> (5'(timing_gain) + 5'd10);
@@ -156,25 +149,40 @@
 +      turned <= half - ERROR_W'(1) - ERROR_W'(product_re) - ERROR_W'(product_im);
 +      turned_gain <= timing_gain;
 +      turned_channel <= in_event.channel;
++      turned_slip <= slip[CH_W'(in_event.channel)];
++    end
++  end
++
++  logic signed [ERROR_W-11:0] coarse;
++  logic signed [SLIP_W:0]     room_up;
++  logic signed [SLIP_W:0]     room_down;
++  logic signed [ERROR_W-11:0] shifted;
++  logic [CHANNEL_BITS-1:0]    shifted_channel;
++  logic signed [STEP_W-1:0]   upper;
++  logic signed [STEP_W-1:0]   lower;
++
++  assign coarse = turned[ERROR_W-1:10];
++  assign room_up = (SLIP_W+1)'(SLIP_LIMIT) - (SLIP_W+1)'(turned_slip);
++  assign room_down = -(SLIP_W+1)'(SLIP_LIMIT) - (SLIP_W+1)'(turned_slip);
++
++  always_ff @(posedge clk) begin
++    if (stage[3]) begin
++      shifted <= coarse >>> turned_gain;
++      shifted_channel <= turned_channel;
 +      upper <= (room_up < (SLIP_W+1)'(STEP_MAX)) ? STEP_W'(room_up) : STEP_W'(STEP_MAX);
 +      lower <= (room_down > -(SLIP_W+1)'(STEP_MAX)) ? STEP_W'(room_down) : STEP_W'(-STEP_MAX);
 +    end
 +  end
 +
-+  logic signed [ERROR_W-11:0] coarse;
-+  logic signed [ERROR_W-11:0] raw;
 +  logic signed [STEP_W-1:0]   step_next;
 +
-+  assign coarse = turned[ERROR_W-1:10];
-+  assign raw = coarse >>> turned_gain;
-+
 +  always_comb begin
-+    if (raw > (ERROR_W-10)'(upper)) begin
++    if (shifted > (ERROR_W-10)'(upper)) begin
 +      step_next = upper;
-+    end else if (raw < (ERROR_W-10)'(lower)) begin
++    end else if (shifted < (ERROR_W-10)'(lower)) begin
 +      step_next = lower;
 +    end else begin
-+      step_next = STEP_W'(raw);
++      step_next = STEP_W'(shifted);
 +    end
 +  end
  
@@ -183,7 +191,7 @@
        step_valid <= 1'b0;
      end else begin
 -      step_valid <= stage[2];
-+      step_valid <= stage[3];
++      step_valid <= stage[4];
      end
    end
  
@@ -196,8 +204,8 @@
 -        step_value <= STEP_W'(STEP_MAX);
 -      end else begin
 -        step_value <= STEP_W'(-shifted);
-+    if (stage[3]) begin
-+      step_channel <= turned_channel;
++    if (stage[4]) begin
++      step_channel <= shifted_channel;
 +      step_value <= step_next;
 +    end
 +  end

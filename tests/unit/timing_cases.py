@@ -23,7 +23,7 @@ SLIP_LIMIT = 16 * 256
 GAINS = 16
 
 # cycles from an interpolant to its step, and the spacing rules of the samples
-STEP_DELAY = 5
+STEP_DELAY = 6
 SAMPLE_SPACING = 4
 CHANNEL_SPACING = 17
 START_CYCLE = 20
