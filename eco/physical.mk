@@ -23,6 +23,22 @@ ECO_CHECKS := $(ECO_BUILD)/checks
 # sizes, since rebuffering stopped with RSZ-0074 on a net whose global route
 # no longer reached its pins.
 ECO_ROUTE_ROUNDS := 2
+# Spreading of the new cells before legalization (eco/spread.tcl): bin size
+# in um (four rows), the share of each bin's free room that the new cells
+# may fill, rounds of shifting and drawing, and shifts a round
+ECO_SPREAD_BIN := 15
+ECO_SPREAD_TARGET := 0.85
+ECO_SPREAD_ROUNDS := 40
+ECO_SPREAD_PASSES := 8
+# Release 1.0 drivers under this setup slack (ns, release 1.0's extraction)
+# drive their new loads through a buffer of their own (eco/place.tcl). The
+# new loads took up to 0.41 ns from a release 1.0 path in run E6.
+ECO_ISOLATE_SLACK := 0.8
+# A new driver with no strong size gets a buffer beside it when its net's
+# half-perimeter exceeds ECO_REPEAT_HPWL um and its slack at placement is
+# under ECO_REPEAT_SLACK ns (eco/place.tcl)
+ECO_REPEAT_HPWL := 60
+ECO_REPEAT_SLACK := 0.3
 ECO_SETUP_MOVES := sizeup,buffer
 ECO_ROUTE_SETUP_MOVES := sizeup
 # Layer room of the ECO's incremental global routes, which see release 1.0's
@@ -34,10 +50,11 @@ ECO_GRT_ADJUST := 0.15
 # violations after three passes, most of them shorts on Metal2 at new cells
 # under release 1.0's wires.
 ECO_HELD_SCOPE := clock
-export ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_ROUTE_SETUP_MOVES ECO_GRT_ADJUST ECO_HELD_SCOPE
+export ECO_REPEAT_HPWL ECO_REPEAT_SLACK ECO_ISOLATE_SLACK ECO_SPREAD_BIN ECO_SPREAD_TARGET ECO_SPREAD_ROUNDS ECO_SPREAD_PASSES ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_ROUTE_SETUP_MOVES ECO_GRT_ADJUST ECO_HELD_SCOPE
 
 ECO_PLACE_VARS := $(VIEW_VARS) CTS_LEAF_CELL CTS_LEAF_REACH ECO_GRT_ADJUST GRT_ALLOW_CONGESTION \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MOVES REPAIR_TNS ECO_REPAIR_ITERATIONS
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MOVES REPAIR_TNS ECO_REPAIR_ITERATIONS \
+  ECO_SPREAD_BIN ECO_SPREAD_TARGET ECO_SPREAD_ROUNDS ECO_SPREAD_PASSES ECO_ISOLATE_SLACK ECO_REPEAT_HPWL ECO_REPEAT_SLACK
 ECO_ROUTE_VARS := $(VIEW_VARS) SHIFT_SDC ECO_GRT_ADJUST ECO_HELD_SCOPE GRT_ALLOW_CONGESTION DRT_END_ITER FILL_CELLS \
   EXTRACTION_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_ITERATIONS ECO_ROUTE_ROUNDS ECO_ROUTE_SETUP_MOVES REPAIR_TNS HOLD_MARGIN \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN WORST_PATHS
@@ -63,7 +80,7 @@ $(ECO_CHANGE): $(ECO_BUILD)/change/inputs.sha
 # netlist change, placement and the changed nets' global routes
 $(ECO_BUILD)/place/inputs.sha: $(ECO_CHANGE) FORCE
 	$(call stamp,$(ECO_CHANGE) $(ECO_START_DB) $(basename $(ECO_START_DB))_slow.spef $(ECO_START_CHAINS) $(SDC_FILES) \
-	  $(FLOW_DIR)/views.tcl eco/place.tcl eco/route_procs.tcl,$(ECO_PLACE_VARS))
+	  $(FLOW_DIR)/views.tcl eco/place.tcl eco/spread.tcl eco/route_procs.tcl,$(ECO_PLACE_VARS))
 
 $(ECO_PLACE_DB) $(ECO_CHAINS) &: $(ECO_BUILD)/place/inputs.sha
 	BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_START_CHAINS=$(ECO_START_CHAINS) THREADS=$(PLACE_THREADS) \
@@ -112,7 +129,8 @@ eco_views: $(ECO_FINAL_DB) $(ECO_FINAL_GDS)
 # flops and clock leaves that join the fe region's tree. The table is
 # committed, so that a change of the ECO shows as a failing frozen check.
 ECO_CLOCK_CHANGES := 'eco1_clock_leaf_*' 'u_fe.u_timing.coarse*' 'u_fe.u_timing.lower*' 'u_fe.u_timing.upper*' \
-  'u_fe.u_timing.slip*' 'u_fe.u_timing.turned_*' 'u_fe.u_timing.stage*3*_reg'
+  'u_fe.u_timing.slip*' 'u_fe.u_timing.turned_*' 'u_fe.u_timing.shifted*' 'u_fe.u_timing.room_down*' 'u_fe.u_timing.stage*3*_reg' \
+  'u_fe.u_timing.stage*4*_reg'
 
 .PHONY: eco_frozen
 eco_frozen: $(ECO_PLACE_DB)

@@ -130,6 +130,22 @@ foreach name $registers {
   }
 }
 
+# Release 1.0 drivers whose setup slack in release 1.0 is under
+# ECO_ISOLATE_SLACK drive the new loads through a buffer of their own, so
+# that their release 1.0 loads keep their timing. In run E6, without the
+# buffers, the new loads on u_fe.point_event[42] (slack 0.511 ns in release
+# 1.0) and tacc_req (0.387 ns) took release 1.0 paths to -0.021 and -0.010
+# ns on the extracted routes.
+set driver_slack [dict create]
+foreach entry $connections {
+  lassign $entry name pin kind ref ref_pin
+  if {$kind eq "pin" && ![dict exists $driver_slack $ref/$ref_pin]} {
+    dict set driver_slack $ref/$ref_pin [get_property [get_pins $ref/$ref_pin] slack_max]
+  }
+}
+set isolated [dict create]
+set isolate_master [[ord::get_db] findMaster sg13g2_buf_2]
+
 # connections; each tied pin gets a tie cell of its own, as in release 1.0
 set old_d_nets {}
 set clocked [dict create]
@@ -156,6 +172,19 @@ foreach entry $connections {
         utl::error FLW 209 "boundary pin $ref/$ref_pin has no net in release 1.0"
       }
       touch $net boundary
+      if {[dict get $driver_slack $ref/$ref_pin] < $::env(ECO_ISOLATE_SLACK)} {
+        if {![dict exists $isolated $ref/$ref_pin]} {
+          set index [dict size $isolated]
+          set buffer [odb::dbInst_create $block $isolate_master eco1_isolate_$index]
+          [$buffer findITerm A] connect $net
+          set isolated_net [odb::dbNet_create $block eco1_isolate_${index}_net]
+          [$buffer findITerm X] connect $isolated_net
+          dict set touched [$isolated_net getName] new
+          lappend added $buffer
+          dict set isolated $ref/$ref_pin $isolated_net
+        }
+        set net [dict get $isolated $ref/$ref_pin]
+      }
     }
     port {
       set net [[$block findBTerm $ref] getNet]
@@ -258,6 +287,7 @@ while {[llength $queue] > 0} {
   }
 }
 utl::info FLW 213 "old cones: [llength $removed_cells] cells and $removed_nets nets removed"
+utl::info FLW 248 "[dict size $isolated] release 1.0 drivers under $::env(ECO_ISOLATE_SLACK) ns of slack drive their new loads through a buffer"
 
 # targets: each new cell at the mean of its nets, a net's point being the
 # mean of its other pins; a boundary net counts only at its driver, since
@@ -355,6 +385,15 @@ proc spread_cells {rounds} {
     }
     set ::position $next
   }
+}
+# An isolation buffer sits beside its release 1.0 driver, so that the
+# driver's net gains only the buffer's input and a short wire. Drawn to the
+# mean of its nets in run E7, tacc_req's buffer took the net to its new
+# loads, and release 1.0's tap write data from tacc_req missed by 0.126 ns.
+dict for {driver_pin isolated_net} $isolated {
+  set driver_inst [$block findInst [file dirname $driver_pin]]
+  set buffer [[driver $isolated_net] getInst]
+  dict set links [$buffer getName] [list [list {} [list [center $driver_inst]]]]
 }
 set position [dict create]
 spread_cells 300
@@ -487,7 +526,7 @@ while {[llength $unclocked] > 0} {
   [$buffer findITerm X] connect $leaf_net
   dict set touched [$leaf_net getName] new
   lappend added $buffer
-  dict set position [$buffer getName] $spot
+  dict set position [$buffer getName] [center [[driver $branch_net] getInst]]
   lappend new_leaves [list [$buffer getName] $best $group [format %.1f $best_distance]]
   dict set leaves [$leaf_net getName] [list 0.0 $spot 0]
   foreach name $group {
@@ -501,7 +540,13 @@ foreach name $new_registers {
   add_link $name {} [list [lindex [dict get $leaves [$net getName]] 1]]
 }
 foreach entry $new_leaves {
-  dict set links [lindex $entry 0] [list [list [lindex $entry 2] {}]]
+  # A new leaf sits beside its branch driver, so that the branch net, which
+  # release 1.0's leaves share, gains only the leaf's input and a short
+  # wire. In run E6 the leaves sat at their flops, and the branch net
+  # u_ctree_fe_3_3_2 went from 0.060 to 0.149 pF, which clocked its release
+  # 1.0 flops 30 ps later.
+  set branch_driver [[driver [$block findNet [lindex $entry 1]]] getInst]
+  dict set links [lindex $entry 0] [list [list {} [list [center $branch_driver]]]]
 }
 spread_cells 100
 
@@ -598,7 +643,39 @@ odb::delete_dbWirePathItr $paths
 odb::delete_dbWirePathShape $path_shape
 odb::delete_dbWirePath $path
 utl::info FLW 229 "[llength $keepouts] placement blockages over release 1.0's clock wires"
+
+# Spread in the room that release 1.0's cells leave before legalization, and
+# the legal placement improved with release 1.0's cells still held. On the
+# change of the first trials the new cells' nets had 254,700 um of
+# half-perimeter legalized from their targets and 191,100 um after
+# improve_placement alone; with the spreading first, 198,700 and 169,400 um.
+source eco/spread.tcl
+proc new_cells_hpwl {} {
+  set total 0
+  set seen [dict create]
+  foreach inst $::added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set box [$net getTermBBox]
+      incr total [expr {[$box dx] + [$box dy]}]
+    }
+  }
+  return [expr {$total / double($::dbu)}]
+}
+utl::info FLW 244 [format "new cells' nets: %.0f um of half-perimeter at the targets" [new_cells_hpwl]]
+set position [dict merge $position [spread_cells_out $added $position $::env(ECO_SPREAD_BIN) $::env(ECO_SPREAD_TARGET) \
+  $::env(ECO_SPREAD_ROUNDS) $::env(ECO_SPREAD_PASSES) 1.0 0]]
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  $inst setLocation [expr {int($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {int($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
+}
+utl::info FLW 245 [format "new cells' nets: %.0f um of half-perimeter after spreading" [new_cells_hpwl]]
 detailed_placement -report_file_name $out/detailed_placement.rpt
+utl::info FLW 246 [format "new cells' nets: %.0f um of half-perimeter after legalization" [new_cells_hpwl]]
+improve_placement
+utl::info FLW 247 [format "new cells' nets: %.0f um of half-perimeter after improve_placement" [new_cells_hpwl]]
 
 # scan: the new flops into the chains beside them, then the chains
 # balanced again by handing runs of clk_core flops across strip boundaries
@@ -683,11 +760,12 @@ proc core_start {elements} {
 }
 
 # New flops go in one by one at the cheapest place between two clk_core
-# flops, never after a chain's last flop, with both new hops within 60 um
-# (99% of release 1.0's hops are shorter than 104 um). Breaking a release
+# flops, never after a chain's last flop, with both new hops within 104 um,
+# under which 99% of release 1.0's hops lie (at 60 um, a slip flop that the
+# spreading had put among other domains' flops found no place). Breaking a release
 # 1.0 hop costs 80 um more than breaking a hop of the new flops, so that
 # neighbouring new flops join each other and few release 1.0 hops change.
-set hop_limit 60.0
+set hop_limit 104.0
 set hop_penalty 80.0
 foreach name $new_registers {
   set best ""
@@ -914,6 +992,50 @@ utl::info FLW 235 [format "setup before repair %.3f ns" [worst_slack slow max]]
 repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
   -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS)
 utl::info FLW 236 [format "setup after repair %.3f ns" [worst_slack slow max]]
+
+# A weak new driver of a long new net on a near-critical path gets a buffer
+# beside it that takes over the net's loads. Many of the cone's gates come
+# in one size only (a221oi, nand3b, o21ai and others), so sizing cannot
+# help them, and repair_timing left such nets in place: in run E7 an
+# a221oi_1 drove 0.086 pF on the path to en_fe_reg (1.59 ns), which missed
+# by 0.49 ns on the extracted routes.
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_4]
+set repeaters 0
+foreach name [dict keys $touched] {
+  if {[dict get $touched $name] ne "new"} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set source [driver $net]
+  if {$source eq ""} continue
+  set inst [$source getInst]
+  if {![dict exists $open_cells [$inst getName]] || ![regexp {_[12]$} [[$inst getMaster] getName]]} continue
+  set box [$net getTermBBox]
+  if {([$box dx] + [$box dy]) / double($dbu) < $::env(ECO_REPEAT_HPWL)} continue
+  set pin [get_pins "[$inst getName]/[[$source getMTerm] getName]"]
+  if {[get_property $pin slack_max] > $::env(ECO_REPEAT_SLACK)} continue
+  set buffer [odb::dbInst_create $block $repeater_master eco1_repeat_$repeaters]
+  set far_net [odb::dbNet_create $block eco1_repeat_${repeaters}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set touched [$far_net getName] new
+  dict set open_cells [$buffer getName] 1
+  incr repeaters
+}
+utl::info FLW 249 "$repeaters buffers beside weak drivers of long nets"
+if {$repeaters > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+    -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(ECO_REPAIR_ITERATIONS)
+  utl::info FLW 250 [format "setup after the buffers and a second repair %.3f ns" [worst_slack slow max]]
+}
 set restored [release_after_repair]
 utl::info FLW 222 "$restored release 1.0 cells that repair resized took their size back"
 detailed_placement -report_file_name $out/detailed_placement_repair.rpt

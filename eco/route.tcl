@@ -101,11 +101,16 @@ for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
   set restored [release_after_repair]
   puts $record "round $round: $restored release 1.0 cells that repair resized took their size back"
 
-  # new and resized cells go to legal sites, every other cell held
+  # New and resized cells go to legal sites, every other cell held. With
+  # every new cell free, 125 resized cells moved enough of their neighbours
+  # to open 1,089 nets (run E5b).
   set free [dict create]
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] || [dict exists $repairable [$inst getName]]} {
-      dict set free [$inst getName] 1
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      dict set free $name 1
+    } elseif {[dict exists $repairable $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set free $name 1
     }
   }
   set locked [lock_except $free]
@@ -160,7 +165,7 @@ foreach name $repaired_nets {
 file mkdir $out/repaired
 report_stage eco/repaired -extracted
 
-# antenna repair as the flow does it, with every cell but the diodes held
+# antenna repair with every cell but the diodes held (eco/antenna_held.tcl)
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1

@@ -20,13 +20,12 @@ extra_rules = false
 
 # Goals on the frozen check's figures, set from the size of the change
 # before the judged run (runs/release_1_1.rst, "Goals"). The change list
-# and placement add 1,786 cells, remove the 648 cells of the old cones and
-# open 1,122 of release 1.0's nets.
-# cells added: the 1,786 placed cells, up to 150 repair buffers and up to
-# 64 antenna diodes on the new nets
+# places 1,788 cells and removes the 648 cells of the old cones.
+# cells added: the 1,788 placed cells, up to 200 repair buffers (143 at
+# placement in run E6) and up to 64 antenna diodes on the new nets
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 2052
 
 # cells removed: the old cones and nothing else
 [[goal]]
