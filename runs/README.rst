@@ -262,11 +262,41 @@ tool lines and the diagnosis are beside this file.
      - release_1_1.rst
    * - E5b
      - as E5 with the repair rounds only sizing, one round (ECO_ROUTE_SETUP_MOVES)
-     - routing and one repair round's sizing; the round's routing session was still running at the record
+     - routing and one repair round's sizing; the round's routing session was stopped unfinished
      - -12.367 extracted after routing, -5.395 on the repair's estimate after sizing 125 cells
      -
      - +0.017
      -
      - no router violation after the first routing; the repair round's session had 12,596, 6,663, 5,648 and 5,012 after four passes
+     -
+     - release_1_1.rst
+   * - E6
+     - 7215bec step with a second extra cycle, new cells spread before legalization
+     - placement and routing, one repair round; stopped in antenna repair (repair_antennas, signal 11)
+     - -0.085 placed (estimate, -1.961 before repair), -0.038 extracted after routing
+     -
+     - +0.020
+     -
+     - no router violation, 672 release 1.0 nets moved, 12 nets over the antenna ratio
+     -
+     - release_1_1.rst
+   * - E7
+     - 3dcd83f isolation buffers for tight release 1.0 drivers, new leaves beside their branch drivers, own diode insertion
+     - placement, routing, two rounds, antenna; stopped on fill placed twice
+     - -0.315 placed (estimate), -0.489 extracted after routing, -0.451 after the repair round's sizing
+     -
+     - +0.020
+     -
+     - no router violation, 685 release 1.0 nets moved; antenna 14 nets to 0 in two rounds (21 diodes)
+     -
+     - release_1_1.rst
+   * - E8
+     - c0b62b8 buffers beside weak drivers of long critical nets, isolation buffers beside their drivers (clone, 4 placement and 8 routing threads)
+     - placement, routing, one round (no change), antenna, shift, final, GDS and change report; sign-off with the release bars from that clone; own checks
+     - +0.120 placed (estimate, -0.412 after the first repair), +0.011 extracted after routing
+     -
+     - +0.020
+     -
+     - no router violation, 694 release 1.0 nets moved; antenna 7 nets to 0 in one round; final +0.027 setup, +0.020 hold; sign-off with the release bars: 28 checks passed, SIGNOFF FAIL on goals (nets_rerouted 3,787 against 2,450) and record, both pending; own checks all passed
      -
      - release_1_1.rst

@@ -5,10 +5,17 @@ Release 1.1: functional ECO for slipping bursts (not yet released)
 Release 1.1 fixes the two functional defects that release 1.0 shipped with
 (design review findings RV6 and RV7), and three more that the review of the
 change found, as an ECO on release 1.0's routed database. This record gives
-what is done and what each part's runs showed. The ECO's routing stage now
-routes the change without a violation, but the new logic misses the clock
-by up to 12.4 ns on the extracted routes, and the configuration has not been
-signed off, so release 1.1 is not released.
+what is done and what each part's runs showed. With the step's second extra
+cycle and the placement changes of runs E6 to E8, the ECO's stages reach a
+routed, final database whose new logic meets the clock on the stage's own
+extraction (run E8). Sign-off of signoff/brx_slice_eco.toml with the
+release bars on E8's build passed 28 checks, among them slack, clocks,
+electrical, drc, lvs, antenna, equiv, rtl, gatesim, mutants and frozen,
+and every own check passed, but the verdict is SIGNOFF FAIL: the goal on
+nets rerouted (3,787 against 2,450) was derived without the new and
+removed nets, and runs/signoff.csv has no row for release 1.1. Both are
+listed in signoff/pending. The release run from a clean checkout has not
+run, so release 1.1 is not released.
 
 The change
 ==========
@@ -18,15 +25,17 @@ The RTL change is eco/rtl.patch, four files against release 1.0's RTL:
 - fe_timing: the Gardner step is rounded, as the reference model rounds it,
   and each channel keeps its slip, the sum of its burst's steps, cleared at
   the burst's first on-time interpolant and held within 16 samples either
-  way. The rounding and the slip's cut take one more pipeline cycle, so
-  the step reaches the schedule 16 cycles after ``sel_valid`` instead of
-  15 (plan, "Front end").
+  way. The rounding and the slip's cut take two more pipeline cycles, so
+  the step reaches the schedule 17 cycles after ``sel_valid`` instead of
+  15 (plan, "Front end"). The second extra cycle came after run E5 (below,
+  "The second extra cycle and the placement").
 - chan_frontend, brx_slice, burst_scheduler: a burst that the front end
   still holds counts as near, so the bank clock runs until the burst has
   ended. That changes the next state of bank_hold and the four regional
   enables.
 
-In the first version of the patch the rounding, the step limit, the slip
+The figures in the rest of this section are those of the version with one
+extra cycle (commit 0e6e15f). In the first version of the patch the rounding, the step limit, the slip
 sum, its limit and the final difference sat in one cycle, and the step
 register's input arrived at 12.2 ns at synthesis against the 7.299 ns
 period (6.4 ns in release 1.0). The extra cycle forms ``2^(9 +
@@ -88,6 +97,19 @@ fixed in the interface specification. The long clk_adc reset stretch then
 found RV13, a promise of the interface that the RTL never kept, and the
 kit's extra DRC rules found RV14 on release 1.0's GDS.
 
+A third pass of the same kind worked the second extra cycle (the step at
+17 cycles and the slip's update at 18) through the plan: the deadline at
+each width with frames at their minimum spacing, the slip's read against
+its update, clears with a step in flight, and the gates and idle while the
+extra cycles run. It found that the plan's delay table and its argument
+were out of step with the change (RV17, fixed in the plan), that the plan
+did not say when ``timing_gain`` is taken (RV18, fixed in the plan; the
+RTL takes it once), and that the change widens RV15: at the minimum frame
+spacing the step can meet the channel's next sample in one cycle, and a
+burst that takes over on a flushed sample in that cycle keeps the step and
+can lie 20 samples from its grant. RV15 stays open, and the plan and the
+interface now give 20 samples for that case.
+
 The extra cycle came after that review, and a second pass of the same kind
 worked it through: the step against the countdown of the next on-time
 instant at each width, the slip's clear against a step still in flight,
@@ -138,7 +160,12 @@ after their own (Release 1.1 bench: slip limit and windows).
      - pass
      - pass
 
-On 1.1 design passed 14 of 14 items (12 runs) and bench 18 of 18.
+On 1.1 design passed 14 of 14 items (12 runs) and bench 18 of 18. With the
+second extra cycle (commit 7215bec), ``signoff run signoff/brx_slice_eco.toml
+--only design,bench`` passed again: design 14 of 14, bench 18 of 18. The
+1.0 column is unchanged, since it runs release 1.0's RTL. The fe_timing
+unit check follows the step to six cycles after its interpolant; it passes
+on 1.1 and fails with the earlier figure of five.
 
 Unit check and surviving mutants
 ================================
@@ -349,7 +376,7 @@ session writes (``write_guides``), and the held nets lose theirs.
        violations in its first four passes (about 15 minutes each, on
        under two cores' worth of work), with shorts on Metal4 and Metal5
        (590 and 246 after the third pass) that the first routing had few
-       of; still running at this record
+       of; stopped unfinished
 
 The repair round's routing session in E4 failed because the extractor
 orders every wire of the block in place. Ordered wires lose the router's
@@ -393,32 +420,169 @@ E4, without repair at placement, release 1.0's tap write data from
 ``tacc_req`` missed by 1.5 ns as well; in E5 the worst of them has +0.35
 ns.
 
+The second extra cycle and the placement (runs E6 to E8)
+--------------------------------------------------------
+
+The E5 figures led to four changes, each judged at placement and then on
+the extracted routes.
+
+- RTL (commit 7215bec). fe_timing's step gets a second extra cycle: the
+  cycle after the products takes the channel's slip with the turned error,
+  the next one shifts and works out the room on each side, and the last
+  one only compares and selects. The step reaches the schedule 17 cycles
+  after ``sel_valid`` (plan, "Front end"). The patched synthesis has
+  131,997 cells and 20,131 flops, 35 more than with one extra cycle
+  (turned_slip 14, shifted 18, shifted_channel 2, stage 1). The change
+  list takes 157 registers (138 new) and 1,493 cone cells. Synthesis names
+  turned_slip's bit 0 after ``room_down[0]``, of which it is bit 0, and
+  eco/registers.txt lists it so.
+- Spreading (eco/spread.tcl). Before legalization the new cells are spread
+  in the room that release 1.0's held cells leave, by cell shifting in
+  15 um bins (40 rounds of 8 shifts) with each cell drawn back to the mean
+  of its nets, and ``improve_placement`` follows the legalization, release
+  1.0's cells still held. In trials on E5's change list the new nets'
+  half-perimeter after legalization and improvement was 169,400 um with
+  the spreading and 191,100 um without it. The new cone still spans about
+  300 by 400 um in the front end, since release 1.0's cells fill 57% of
+  the rows, and its nets with only new pins average 48 um.
+- Boundary loads and clock leaves (E7, commit 3dcd83f). Release 1.0
+  drivers with less than 0.8 ns of setup slack in release 1.0 drive their
+  new loads through a buffer of their own (14 drivers), and new clock leaves
+  start beside their branch driver.
+- Buffers beside weak drivers (E8, commit c0b62b8). After setup repair at
+  placement, a new driver that comes in one size only (a221oi, nand3b,
+  o21ai and others) gets a buf_4 beside it when its net is over 60 um of
+  half-perimeter on a path under 0.3 ns of slack, and setup repair runs
+  again. The isolation buffers are drawn only to their driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement (estimates, slow corner)
+     - Extracted routes, first round
+   * - E6 (7215bec)
+     - -1.961 ns before repair, -0.085 ns after; 1,931 cells added, 2,413
+       nets to route
+     - routed with no violation, 672 release 1.0 nets moved; worst setup
+       -0.038 ns, hold +0.020 ns. Seven endpoints fail, six of them in
+       release 1.0's logic: u_fe.u_nco.product_a from trig_a (-0.038 ns:
+       the new leaves on branch net u_ctree_fe_3_3_2 took it from 0.060 to
+       0.149 pF and clocked trig_a 62 ps later, and the new wires beside
+       the multiplier's nets added 5 to 10% to their capacitance), trig_a
+       and trig_b from u_fe.point_event[42] (-0.021 ns: the new loads on
+       its net), taps_wdata from tacc_req (-0.010 ns: its net went from
+       0.010 to 0.067 pF), and the new slip[0][13] (-0.020 ns). The stage
+       then stopped in antenna repair: repair_antennas ended with signal 11
+       in setDiodeLoc
+   * - E7 (3dcd83f)
+     - -2.099 ns before repair, -0.315 ns after (en_fe_reg: a221oi_1 and
+       nand3b_1 driving 0.086 and 0.068 pF, which no larger size serves);
+       14 isolation buffers
+     - worst setup -0.489 ns at en_fe_reg and -0.422 ns at en_eq_reg, the
+       release 1.0 product_a and point_event paths met; tap write data from
+       tacc_req at -0.126 ns, whose isolation buffer sat by its new loads.
+       The own diode insertion (eco/antenna_held.tcl) put 18 and then 3
+       diodes on 14 and 1 nets, leaving none over the ratio, and the stage
+       stopped on fill placed twice (check_placement)
+   * - E8 (c0b62b8)
+     - -2.132 ns before repair, -0.412 ns after the first repair, 4 buffers
+       beside weak drivers, +0.120 ns after the second repair; 1,930 cells
+       added, 2,413 nets to route
+     - routed with no violation in the first routing (3,140, 102 and 0
+       violations in its passes), 694 release 1.0 nets moved; worst setup
+       +0.011 ns, hold +0.020 ns, so the repair round changed nothing.
+       Antenna: 7 nets over the ratio, 7 diodes, none left after one round.
+       Shift hold +0.020 ns, so the shift session repaired nothing; 31 pin
+       stubs. Final stage: func setup +0.027 ns (slow), hold +0.020 ns
+       (fast); 1,937 cells added and 653 removed (fill aside), no release
+       1.0 cell resized or moved, 1,190 release 1.0 nets routed again (707
+       of them moved by the router)
+
+E6 and E7 ran in build/eco1 at 12 routing threads. E8 ran from a clone
+whose files are those of commit c0b62b8, at 4 placement and 8 routing
+threads beside E7's last steps (the stage figures of a run depend on its
+thread count), with release 1.0's final database, placement record and
+floorplan read from this machine's 1.0 build. The routing of E6 and E7
+took about 16 minutes, against 36 in E5.
+
 Sign-off and own checks
 =======================
 
-Not run on an ECO database: no run has reached the final stage. The frozen
-table (signoff/brx_slice_eco.frozen.toml, written by ``make eco_frozen``
-from the placement's cell record) keeps ports, pins, pin order, outline,
-clock tree and placement against release 1.0's final database. Its except
-list names the 648 removed cells of the old cones by name (the frozen check
-does not count the 5 antenna diodes) and, for the clock tree, the 13 new
-leaf buffers and the 103 new flops by pattern. Run on E3's placed database
-(``signoff run`` with a scratch configuration whose files.odb is that
-database), the frozen check passed 7 of 7 items with cells_added 1,786,
-cells_removed 648, cells_resized 0, cells_moved 0 and nets_rerouted 1,122.
-E5's placement adds 56 repair buffers, which the table does not name, since
-added cells are a figure and not an exception. The own checks have make
-targets (``make eco_checks``), and reset_x alone has run, on the patched
-RTL, where it passed. The extra DRC rules have not run on a 1.1 GDS, and
-the hand-off views of 1.1 (``make eco_views``) have not been written.
+Run E8's build (clone of commit c0b62b8, see above) was signed off with
+``signoff run signoff/brx_slice_eco.toml -j 10 --release`` (runs/e8/signoff.txt,
+3,104 s), and the own checks ran beside it (``make eco_scan_shift
+eco_reset_x eco_utilization eco_power_ratio eco_clock_report``). This is
+not the release run: that one starts from a clean checkout and builds
+release 1.0 first. The clone sat where the locked limits are not visible,
+so lock was not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on E8
+   * - design, bench
+     - 14 of 14, 18 of 18 items (10.24 Msym/s)
+   * - coverage, mutants
+     - pass; survivors 18 (all draw) and control 90, 93, 107, 110. The
+       fe_timing unit check fails on 18 (tests/cases/mutants/mutant_018.patch:
+       ``cycle 147: random_g2: channel 2: step 97, expected -116``) and on
+       90 (``step -1023, expected -116``); 93 and 110 have their formal
+       runs and 107 the equalizer unit check, as before
+   * - gatesim
+     - 24 of 24
+   * - size, structure, placement, grid, macros
+     - pass (2, 7, 3, 7, 15 items)
+   * - equiv, rtl
+     - pass (6 and 7 items; rtl rests 567 of 63,806 compare points in the
+       equalizer's multipliers on random cycles, as sign-off notes)
+   * - crossings, constrained, sdc, clocks, corners
+     - pass (7, 19, 25, 16, 12 items)
+   * - slack
+     - 30 of 30; worst setup +0.027 ns (slow), hold +0.020 ns (fast)
+   * - electrical, parasitics
+     - 19 of 19, 3 of 3
+   * - routing, drc, lvs, antenna, ir, power
+     - pass; power 254.45 mW (R15: 252.9 mW)
+   * - frozen
+     - 7 of 7: ports, pins, pin order, outline, clock tree and placement
+       unchanged but for the except list; cells_added 1,930,
+       cells_removed 648, cells_resized 0, cells_moved 0, nets_rerouted
+       3,787
+   * - goals
+     - fail: nets_rerouted 3,787 against 2,450 (the other six met)
+   * - record
+     - error: runs/signoff.csv has no row for brx_slice_eco
+   * - verdict
+     - SIGNOFF FAIL (28 passed; goals and record failed; lock, rebuilt,
+       levels and faults not applicable)
+
+Own checks on E8's final database: scan_shift PASS (8 chains, 2,517 in
+seven and 2,512 in the last, 20,131 flops, 7 lockup latches, 0 wrong bits
+after 5,050 shift cycles); reset_x PASS; utilization 57.7% final (57.4% in
+release 1.0); power_ratio PASS, idle over busy 0.1211 against 0.15;
+clock_report 0 targets missed (runs/e8/clock.rpt): trunk 0.657 ns to each
+gate, skew 0.595 ns over all clk_core sinks against 0.60 (R15: 0.579 ns),
+fe region skew 0.189 ns.
+
+The change report (build/eco1/final/change.rpt) counts 1,937 cells added
+and 653 removed (fill aside): 1,511 new logic cells (the 1,493 cone cells,
+14 isolation buffers and 4 buffers beside weak drivers), 138 flops, 138
+ties, 18 clock leaves, 125 repair buffers and gates, 7 diodes; no
+release 1.0 cell resized or moved; 1,930 new nets and 1,190 release 1.0
+nets routed again (707 moved by the router, 315 read by the new logic, 76
+that lost loads, 51 scan enables, 35 scan nets, 6 clock nets). Sign-off
+counts 1,930 added cells, without the 7 diodes.
 
 Goals
 -----
 
-The goals on the frozen check's figures are in signoff/brx_slice_eco.toml,
-set from the size of the change before any judged run. Placement adds 1,786
-cells from the change list, removes the 648 cells of the old cones and
-opens 1,122 of release 1.0's nets.
+The goals on the frozen check's figures are in signoff/brx_slice_eco.toml.
+cells_added was derived again when the change list grew with the second
+extra cycle, before E8: the change list places 1,788 cells, and up to 200
+repair buffers (E8 placed 142, isolation buffers and buffers beside weak
+drivers included) and 64 antenna diodes may follow, so at most 2,052.
 
 .. list-table::
    :header-rows: 1
@@ -426,74 +590,78 @@ opens 1,122 of release 1.0's nets.
    * - Figure
      - Goal
      - Derivation
+     - E8
    * - cells_added
-     - 2,000 at most
-     - the 1,786 cells of the change, up to 150 repair buffers and 64
+     - 2,052 at most
+     - the 1,788 cells of the change, up to 200 repair buffers and 64
        antenna diodes
+     - 1,930, met
    * - cells_removed
      - 648 at most
      - the old cones only
+     - 648, met
    * - cells_resized, cells_moved
      - 0
      - release 1.0's cells keep their sizes and places
+     - 0 and 0, met
    * - nets_rerouted
      - 2,450 at most
      - the 1,122 opened nets and up to 1,328 neighbours that the router
        moves, 1.5 times the 874 that an in-place route of the same change
        moved during development
+     - 3,787, missed
 
-E4 and E5 moved 959 and 963 release 1.0 nets beside the opened ones.
+nets_rerouted misses because its derivation counted release 1.0 nets
+only. On the final database sign-off's figure also counts the new nets:
+the 1,930 new nets, the 1,190 release 1.0 nets that E8 routed again and the
+648 nets of the removed cones add up to 3,768, close to 3,787, but the
+figure was not traced net by net. The goal stays as it was for this run and
+the miss is listed in signoff/pending. Derived again from the change's size
+before the release run, it would be the new nets, the removed nets, the
+release 1.0 nets that the change opens (482 in E8) and a budget for the
+router's moves.
 
 CI
 ==
 
-``.ci/run`` on a clean clone of 0829966 with an empty HOME exited 0 in
-1,227 s. It ran both configurations' function checks (1.0: lock not
-applicable outside the project, design, bench 18 of 18 items, coverage,
-mutants; 1.1: the fe_timing unit check, design with 12 runs, bench 18 of 18
-items), the flow through global placement, the placed-design check and the
-early sign-off. The equalizer unit check joined ``make ci`` later, and
-``make eco_src unit_timing unit_eq`` on a clean clone of fd47357 with an
-empty HOME exited 0 in 39 s. The whole ``.ci/run`` has not run since
-0829966.
+``.ci/run`` on a clean clone of c0b62b8 with HOME set to an empty folder
+exited 0 in 1,264 s: both configurations' function checks (1.0: design,
+bench 18 of 18 items, coverage, mutants; 1.1: the fe_timing and equalizer
+unit checks, design, bench 18 of 18 items), the flow through global
+placement, the placed-design check and the early sign-off. A first try with
+an emptied environment (``env -i``) stopped at the equalizer unit check,
+which needs PDK_ROOT; that was the try's fault, not the project's.
 
 Open
 ====
 
-- Timing of the new logic on the routed database (Development runs,
-  "Timing"). The next steps: place the new cells compactly, either with
-  ``improve_placement`` after legalization or by letting legalization move
-  release 1.0's cells beside them (moved cells then go into the frozen
-  table's except list by name, and their nets are routed again); size and
-  buffer the new logic on wire estimates calibrated to the new nets'
-  extracted capacitance; and, if the step path still misses, one more
-  pipeline cycle between its shift and its clamp, which the plan's delay
-  table and the unit check would have to follow.
-- The repair round's placement step frees every new cell, so legalization
-  after sizing moved new cells whose nets were already routed, and E5b's
-  round opened 1,089 nets for 125 resized cells. Only the resized and added
-  cells should move.
-- The rest of the routing stage (antenna rounds, shift hold, the pin stubs)
-  on a routed ECO database, then the final stage, GDS and change report,
-  sign-off with the release bars and the own checks on its database.
+- Sign-off of release 1.1 is not passed: on E8's build the goal on
+  nets_rerouted failed (3,787 against 2,450; "Goals") and runs/signoff.csv
+  has no release 1.1 row. Both are in signoff/pending. The goal is to be
+  derived again from the change's size before the release run.
 - The release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout builds 1.0 to its final database (143 minutes on this machine),
-  the ECO and the sign-off (65 minutes on R15), which leaves the ECO's
-  stages about two hours within the six.
-- ``signoff run signoff/brx_slice_eco.toml --record`` on that run's build.
-- The hand-off views of 1.1, and doc/integration.rst on which of them
-  changed.
+  checkout, in a folder beside the locked limits, builds 1.0 to its final
+  database (143 minutes on this machine; a clean clone of fa59946 did it
+  again this time, with the same netlist), the ECO (about 70 minutes at
+  E8's thread counts) and the sign-off (52 minutes on E8), then
+  ``signoff run signoff/brx_slice_eco.toml --record`` on its build. E8 ran
+  at 4 placement and 8 routing threads; the release run uses the pinned 8
+  and 12, so its figures will differ a little from E8's.
+- Setup margin is thin: +0.027 ns at the slow corner on E8 (release 1.0:
+  +0.210 ns), and skew over all clk_core sinks is 0.595 ns against the
+  0.60 ns target (R15: 0.579 ns). A release run at other thread counts may
+  land on either side.
+- The hand-off views of 1.1 (``make eco_views``), not written, and
+  doc/integration.rst's list of changed views, which comes from the change
+  itself.
+- RV15, widened by the second extra cycle (a late step taken by a burst that
+  takes over on a flushed sample; such a burst can lie 20 samples from its
+  grant), is not fixed and has no test. RV16 and RV18's test are open.
 - 110 is proved only under the frame spacing that the lead-time rule gives
-  at the slice. Survivors 12, 90 and 107 are killed only by the unit checks,
+  at the slice. Survivors 18, 90 and 107 are killed only by the unit checks,
   which sign-off's mutant check does not run.
-- In the unit check's handover case, channel 3's next burst has the taps
-  of its first symbol written 54 cycles after that symbol arrived (42 on
-  the other channels), beyond the plan's bound of 53. Its second symbol
-  arrives before then and waits, and every word matches the model, but the
-  plan's bound does not cover a marker followed one frame later by a first
-  symbol on every channel. The check's latency figures do not show it,
-  because they keep one arrival per channel.
-- RV15 (a late step taken by the next burst after a flush in a short
-  sample gap) is not fixed and has no test.
 - The kit's extra rules on a 1.1 GDS, to see RV14's stubs clear M3.d and
-  M4.d.
+  M4.d. E8's GDS has the 31 stubs.
+- Test weaknesses as before: the bench resolves a burst's slip only to about
+  72 samples, the long-reset bound is eleven times the measured delay, and
+  no run checks the end word's deadline while mac_dec_ready is low.

@@ -29,12 +29,16 @@ its scheduler window waited for an unrelated grant to send its end word
 clock running. The RTL and bench changes are patches in eco/, which make
 applies to a copy under build/eco1, so rtl/, tb/ and the 1.0 flow are
 unchanged and `make signoff_1_0` still rebuilds and signs off 1.0. The
-specification, the reviews, the model, the new bench stretches, the RTL
-change with the step's extra pipeline cycle and the ECO's scripts are in,
-and the bench fails on 1.0's RTL and passes on 1.1's. The ECO's routing
-stage now routes the change to no violation, but the new logic misses the
-clock by up to 12.4 ns on the extracted routes, so 1.1 has no signed-off
-layout yet (Status below, and runs/release_1_1.rst).
+ECO's stages now reach a final database and GDS whose new logic meets the
+clock: on run E8 (commit c0b62b8's files) sign-off of
+signoff/brx_slice_eco.toml with the release bars passed 28 checks (slack
++0.027 ns setup, +0.020 ns hold; clocks, electrical, DRC, LVS, antenna,
+equivalence, gate-level simulation, mutants, frozen) and every own check
+passed, but its verdict is SIGNOFF FAIL on two items listed in
+signoff/pending: the goal on nets rerouted (3,787 against 2,450, a goal
+derived without the new nets) and the missing release 1.1 row of
+runs/signoff.csv. The release run from a clean checkout has not run (Status
+below, and runs/release_1_1.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the chip integration notes in doc/integration.rst and
@@ -43,8 +47,8 @@ documents describe release 1.1, and say where 1.0 differed.
 
 ## Targets and results
 
-These are release 1.0's figures. Release 1.1 has none on the routed design
-yet. The figures come from run R15 (runs/release_1_0.rst), one `make signoff
+These are release 1.0's figures. Release 1.1's figures on its development
+run E8 follow the table; 1.1 has no release run yet. The figures come from run R15 (runs/release_1_0.rst), one `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 3be849a, and the MER
 from the reference model (R0). runs/README.rst lists every run with its
 commit.
@@ -74,6 +78,22 @@ commit.
 | Antenna | no violation | none (68 nets repaired to 0 in the ECO stage) | R15 |
 | Sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS with the release bars | R15 |
 
+Release 1.1 on run E8 (a clone of commit c0b62b8, sign-off with the release
+bars; runs/release_1_1.rst), not released:
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Bench runs, gate level | all pass | 18 of 18 items, gatesim 24 of 24 | E8 |
+| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 18, 90, 93, 107, 110, each killed by a unit check or proved (runs/release_1_1.rst) | E8 |
+| Routed setup and hold, every mode and corner | not negative | +0.027 ns (slow), +0.020 ns (fast) | E8 |
+| clk_core insertion 2.7 ns, skew 0.6 ns | as stated | 2.230 to 2.564 ns by region, skew 0.595 ns over all sinks | E8 |
+| Idle standard-cell power | at most 15% of full load | 12.1% | E8 |
+| Power at full load, typical corner | reported | 254.45 mW | E8 |
+| DRC, LVS, antenna, electrical | clean | pass (3, 12, 1, 19 items) | E8 |
+| Frozen design (ports, pins, outline, clock tree, placement) | unchanged but for the listed changes | 7 of 7; 1,930 cells added, 648 removed, 0 resized, 0 moved | E8 |
+| Goal on nets rerouted | at most 2,450 | 3,787, missed (signoff/pending) | E8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: goals and record, both pending | E8 |
+
 ## Building and testing
 
 The tools are the ones on the machine: Yosys with read_slang, OpenROAD,
@@ -91,13 +111,10 @@ then `make eco_src unit_timing unit_eq` and `signoff run signoff/brx_slice_eco.t
 --only design,bench` on release 1.1's patched copy, the flow through global
 placement, the placed-design check (scripts/check_placed.tcl) and `signoff
 run --early` on the placed database. `.ci/run` installs what a fresh machine
-lacks and calls it. On a clean clone with an empty HOME it exited 0 in
-1,227 s on commit 0829966, with every function check of both
-configurations passed (1.0: bench 18 of 18 items, coverage, mutants; 1.1:
-the fe_timing unit check, design with 12 runs, bench 18 of 18 items).
-The equalizer unit check joined `make ci` later; `make eco_src unit_timing
-unit_eq` on a clean clone of fd47357 with an empty HOME exited 0 in 39 s,
-and the whole `.ci/run` has not run since 0829966.
+lacks and calls it. On a clean clone of c0b62b8 with an empty HOME it exited
+0 in 1,264 s, with every function check of both configurations passed (1.0:
+bench 18 of 18 items, coverage, mutants; 1.1: the fe_timing and equalizer
+unit checks, design with 12 runs, bench 18 of 18 items).
 
 `make signoff` builds release 1.1: release 1.0's stages to its final
 database and GDS, then the ECO's stages on it (eco/physical.mk: the change
@@ -157,52 +174,57 @@ Release 1.1 (runs/release_1_1.rst) has, on this commit:
 
 - the specification of the slip limit, the held-burst term of the gate
   enables and the end word's deadline, reviewed once against the
-  specification (findings RV8 to RV12, each with its fix and test), and
-  the step's extra pipeline cycle, reviewed by a second pass (RV15);
+  specification (findings RV8 to RV12, each with its fix and test), the
+  step's first extra pipeline cycle, reviewed by a second pass (RV15), and
+  its second, reviewed by a third (RV17, RV18, RV15 widened);
 - the model with the slip limit, and the cases slip_queue, slip_window and
   levels_edge with the model's expected words;
 - the bench changes as patches in eco/. On 1.0's RTL four runs fail
   (grants with slip_queue, back_to_back with slip_window, silent_grant's
   slip stretches and reset_adc's long clk_adc reset); on 1.1 all twelve
   pass;
-- the RTL change as eco/rtl.patch, whose step path arrives at 6.23 ns at
-  synthesis against the 7.299 ns period, and the fe_timing unit check that
-  kills the two survivors the slice bench leaves in fe_timing (12 and 90);
+- the RTL change as eco/rtl.patch, with the step's shift and limits in a
+  cycle of their own (the step reaches the schedule 17 cycles after
+  sel_valid), and the fe_timing unit check that kills the survivors the
+  slice bench leaves in fe_timing (18 and 90 on this RTL);
 - the ECO's layout stages (eco/physical.mk): change list, placement with
-  every 1.0 cell fixed, the eight chains balanced at 2,512 flops and setup
-  repair of the new logic, and a routing stage that routes the changed nets
-  in a session of their own with release 1.0's clock nets held and every
-  other net's guides, so that the router may move release 1.0's nets
-  beside them (run E5: none of 8,796 violations left after 14 passes, 963
-  release 1.0 nets moved);
-- the frozen table of the ECO's configuration (`make eco_frozen`), which
-  passes on the placed ECO database, and goals on its figures;
+  every 1.0 cell fixed, the new cells spread in the room that 1.0's cells
+  leave, buffers for tight 1.0 drivers and beside weak drivers of long
+  critical nets, the chains balanced at 2,517 flops, routing of the changed
+  nets in a session of their own, repair, own diode insertion, shift hold,
+  pin stubs, final database, GDS and change report. Run E8 (clone of
+  c0b62b8, 4 placement and 8 routing threads): setup +0.027 ns and hold
+  +0.020 ns at sign-off, clock targets met (skew 0.595 ns over all clk_core
+  sinks against 0.60), 1,930 cells added, 648 removed, none of 1.0's
+  resized or moved (runs/e8/, runs/routed_e8.png);
+- sign-off of E8's build with the release bars: 28 checks passed, SIGNOFF
+  FAIL on goals (nets_rerouted) and record, both in signoff/pending; every
+  own check passed;
 - formal runs of mutants 93 and 110 (`make prove_mutants`), and the
   equalizer unit check (`make unit_eq`) that kills mutant 107;
 - `make eco_views` for 1.1's hand-off views, not yet run.
 
 Open:
 
-- Release 1.1 is not signed off. The new logic misses the clock once
-  routed: fe_timing's step path by 12.4 ns on E5's extracted routes (5.4
-  ns after the routing stage's sizing), the slip limits by 4.8 ns and the
-  regional enables by 2.3 ns. Placement scatters the new cones around
-  release 1.0's fixed cells (the new nets' length nearly doubles in
-  legalization), and the new nets carry twice the capacitance per um of
-  release 1.0's (runs/release_1_1.rst, "Development runs"). Then the final
-  stage and GDS, sign-off of signoff/brx_slice_eco.toml, the own checks on
-  the ECO's database, the release run of `make signoff` from a clean
-  checkout, `signoff run --record` on its build, and 1.1's hand-off views
-  are still to come, so doc/integration.rst describes release 1.0's.
+- Release 1.1 is not signed off. The goal on nets_rerouted is to be derived
+  again from the change's size (the new and removed nets count in sign-off's
+  figure), then the release run of `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout (1.0 in 143 minutes, the ECO in about 70, sign-off
+  in about 52), `signoff run --record` on its build, and 1.1's hand-off
+  views, so doc/integration.rst gives release 1.0's figures.
+- Margins are thin on E8: setup +0.027 ns (1.0: +0.210 ns) and clk_core
+  skew 0.595 ns against 0.60 ns.
 - The pin placement is offered to the MAC and chip-top owners
   (doc/integration.rst), and neither has accepted it.
 - Mutant 110 is proved equivalent at its unit only while frames start at
   least 21 cycles apart, so at the slice it rests on the lead-time rule,
   which the bench asserts at the MAC port but nothing proves. Survivors 12,
-  90 and 107 are killed only by the unit checks, which sign-off's mutant
-  check does not run.
-- RV15 (a late Gardner step taken by the next burst after a flush in a
-  short sample gap, present in 1.0 too) is open and has no test.
+  90 and 107 (18 and 90 on the current RTL) are killed only by the unit
+  checks, which sign-off's mutant check does not run.
+- RV15 (a late Gardner step taken by the burst that takes over on a
+  flushed sample, present in 1.0 too and widened by the second extra cycle:
+  such a burst can lie 20 samples from its grant) is open and has no test.
+  RV18 (a LOOPS write while a step is in flight) has no test.
 - RV16: after a converter reset, a first symbol one frame behind a
   marker has its taps written 54 cycles after arrival, past the plan's
   bound of 53 (the equalizer unit check's handover case). Every word is
@@ -213,8 +235,8 @@ Open:
   measured delay. No run checks the end word's deadline while
   mac_dec_ready is low.
 - The kit's extra DRC rules flag the 31 unread input pins of R15's GDS
-  (RV14). The fix is in the ECO's layout stages and has not been run on a
-  1.1 GDS.
+  (RV14). E8's GDS has the 31 stubs of the fix, and the extra rules have
+  not been run on it.
 - runs/signoff.csv holds release 1.0's figures from R15's build (`signoff
   run --record` with the eight checks that make them). Release 1.1's
   configuration has no recorded figures yet.
