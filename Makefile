@@ -17,7 +17,8 @@ ci:
 # own checks on the ECO's database. The own checks run beside sign-off, on
 # CHECKS_THREADS cores, and even when sign-off fails; make then fails.
 # Sign-off's output follows the checks'. SIGNOFF_FLAGS=--release runs
-# sign-off with the release bars.
+# sign-off with the release bars; the release run of 1.1 adds --record, which
+# writes its figures to runs/signoff.csv (to be committed).
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(ECO_REPORT)

@@ -23,6 +23,11 @@ ECO_CHECKS := $(ECO_BUILD)/checks
 # sizes, since rebuffering stopped with RSZ-0074 on a net whose global route
 # no longer reached its pins.
 ECO_ROUTE_ROUNDS := 2
+# Thread counts of the ECO's stages, pinned apart from release 1.0's (8 and
+# 12), since a stage repeats exactly only at a fixed count: release 1.1's
+# figures come from these counts (run E8 and the release run)
+ECO_PLACE_THREADS := 4
+ECO_ROUTE_THREADS := 8
 # Spreading of the new cells before legalization (eco/spread.tcl): bin size
 # in um (four rows), the share of each bin's free room that the new cells
 # may fill, rounds of shifting and drawing, and shifts a round
@@ -83,7 +88,7 @@ $(ECO_BUILD)/place/inputs.sha: $(ECO_CHANGE) FORCE
 	  $(FLOW_DIR)/views.tcl eco/place.tcl eco/spread.tcl eco/route_procs.tcl,$(ECO_PLACE_VARS))
 
 $(ECO_PLACE_DB) $(ECO_CHAINS) &: $(ECO_BUILD)/place/inputs.sha
-	BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_START_CHAINS=$(ECO_START_CHAINS) THREADS=$(PLACE_THREADS) \
+	BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_START_CHAINS=$(ECO_START_CHAINS) THREADS=$(ECO_PLACE_THREADS) \
 	  $(OPENROAD) eco/place.tcl 2>&1 | tee $(ECO_BUILD)/place/place.log
 
 # detailed route, repair and antennas in func, then shift hold
@@ -93,8 +98,8 @@ $(ECO_BUILD)/eco/inputs.sha: $(ECO_PLACE_DB) FORCE
 	  eco/load_def.tcl eco/antenna_held.tcl eco/pin_area.tcl eco/extract.tcl,$(ECO_ROUTE_VARS))
 
 $(ECO_ROUTE_DB): $(ECO_BUILD)/eco/inputs.sha
-	BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/eco/route.log
-	BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/shift.tcl 2>&1 | tee $(ECO_BUILD)/eco/shift.log
+	BUILD=$(ECO_BUILD) THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_BUILD)/eco/route.log
+	BUILD=$(ECO_BUILD) THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) eco/shift.tcl 2>&1 | tee $(ECO_BUILD)/eco/shift.log
 	ECO_PIN_DB=$(ECO_ROUTE_DB) $(OPENROAD) eco/pin_area.tcl 2>&1 | tee $(ECO_BUILD)/eco/pin_area.log
 	@cat $(ECO_BUILD)/eco/route.rpt $(ECO_BUILD)/eco/shift.rpt
 
@@ -105,9 +110,9 @@ $(ECO_BUILD)/final/inputs.sha: $(ECO_ROUTE_DB) FORCE
 	  eco/reports.tcl eco/route_procs.tcl,$(ECO_FINAL_VARS))
 
 $(ECO_FINAL_DB) $(ECO_FINAL_NETLIST) &: $(ECO_BUILD)/final/inputs.sha
-	BUILD=$(ECO_BUILD) THREADS=$(PLACE_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(ECO_BUILD)/final/final.log
-	BUILD=$(ECO_BUILD) MODE=func THREADS=$(PLACE_THREADS) $(OPENROAD) eco/reports.tcl 2>&1 | tee $(ECO_BUILD)/final/reports_func.log
-	BUILD=$(ECO_BUILD) MODE=shift THREADS=$(PLACE_THREADS) $(OPENROAD) eco/reports.tcl 2>&1 | tee $(ECO_BUILD)/final/reports_shift.log
+	BUILD=$(ECO_BUILD) THREADS=$(ECO_PLACE_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(ECO_BUILD)/final/final.log
+	BUILD=$(ECO_BUILD) MODE=func THREADS=$(ECO_PLACE_THREADS) $(OPENROAD) eco/reports.tcl 2>&1 | tee $(ECO_BUILD)/final/reports_func.log
+	BUILD=$(ECO_BUILD) MODE=shift THREADS=$(ECO_PLACE_THREADS) $(OPENROAD) eco/reports.tcl 2>&1 | tee $(ECO_BUILD)/final/reports_shift.log
 	@head -5 $(ECO_BUILD)/final/timing_func.rpt $(ECO_BUILD)/final/timing_shift.rpt
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_DB) $(FLOW_DIR)/gds.sh

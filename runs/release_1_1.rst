@@ -605,21 +605,32 @@ drivers included) and 64 antenna diodes may follow, so at most 2,052.
      - release 1.0's cells keep their sizes and places
      - 0 and 0, met
    * - nets_rerouted
-     - 2,450 at most
-     - the 1,122 opened nets and up to 1,328 neighbours that the router
-       moves, 1.5 times the 874 that an in-place route of the same change
-       moved during development
-     - 3,787, missed
+     - 2,450 at most for E8; 5,086 at most for the release run
+     - for E8: the 1,122 opened nets and up to 1,328 neighbours that the
+       router moves, 1.5 times the 874 that an in-place route of the same
+       change moved during development; for the release run, also up to
+       1,988 new nets and 648 removed nets (below)
+     - 3,787, missed against 2,450
 
 nets_rerouted misses because its derivation counted release 1.0 nets
 only. On the final database sign-off's figure also counts the new nets:
 the 1,930 new nets, the 1,190 release 1.0 nets that E8 routed again and the
 648 nets of the removed cones add up to 3,768, close to 3,787, but the
-figure was not traced net by net. The goal stays as it was for this run and
-the miss is listed in signoff/pending. Derived again from the change's size
-before the release run, it would be the new nets, the removed nets, the
-release 1.0 nets that the change opens (482 in E8) and a budget for the
-router's moves.
+figure was not traced net by net. The goal stayed as it was for E8 and the
+miss was listed in signoff/pending.
+
+Before the release run the goal was derived again from the change's size,
+with the two parts that the first derivation left out, and the pending row
+was removed:
+
+- new nets: one for each added cell that drives a net, at most the 1,788
+  placed cells and the 200 repair buffers that cells_added allows (antenna
+  diodes drive none): 1,988;
+- removed nets: at most one for each of the 648 removed cells: 648;
+- release 1.0 nets: the first derivation, unchanged: 2,450.
+
+The goal is 5,086 at most. E8's 3,787 lies inside it, but E8 was not
+judged against it; the release run is.
 
 CI
 ==

@@ -41,9 +41,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# nets rerouted: the 1,122 opened nets and up to 1,328 neighbours that the
-# router moves, 1.5 times the 874 that an in-place route of the same change
-# moved during development
+# nets rerouted: the check counts new and removed nets as well as release
+# 1.0 nets whose wires changed. New nets: one for each added cell that
+# drives one, at most the 1,788 placed cells and 200 repair buffers (antenna
+# diodes drive none). Removed nets: at most one for each of the 648 removed
+# cells. Release 1.0 nets: the 1,122 opened at placement and up to 1,328
+# neighbours that the router moves, 1.5 times the 874 that an in-place route
+# of the same change moved during development. 1,988 + 648 + 2,450 = 5,086.
 [[goal]]
 figure = "nets_rerouted"
-max = 2450
+max = 5086
