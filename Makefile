@@ -7,7 +7,7 @@ include tests/unit/unit.mk
 
 ci:
 	signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
-	$(MAKE) eco_src unit_timing unit_eq
+	$(MAKE) eco_src unit_timing unit_timing_bad unit_eq
 	signoff run signoff/brx_slice_eco.toml --only design,bench --out $(BUILD)/ci/eco_function
 	$(MAKE) global_place check_placed
 	signoff run signoff/brx_slice.toml --early $(GLOBAL_DB) --out $(BUILD)/ci/early

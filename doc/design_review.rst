@@ -410,9 +410,14 @@ Findings
      - Fixed in the plan: the gain is taken once, with the error, and
        travels with the step, so a LOOPS write acts from the next step
        formed after it. The RTL takes it so (``turned_gain``).
-     - None. The unit check changes the gain only between groups of
-       interpolants, 40 cycles apart, so no step has a LOOPS write in
-       flight.
+     - The fe_timing unit check (``make unit_timing``, in CI) has a group
+       in which ``timing_gain`` is written in about every other cycle,
+       apart from the interpolants, and expects each step from the gain of
+       the cycle after the products (three cycles after the interpolant);
+       133 of its steps have the gain written again while in flight. It
+       fails on two deliberate bugs in tests/cases/timing_gain (``make
+       unit_timing_bad``): the shift reading the live gain (59 of 2,292
+       steps wrong) and the gain taken with the interpolant (110).
 
 Recomputed budgets
 ==================

@@ -24,6 +24,10 @@ GAINS = 16
 
 # cycles from an interpolant to its step, and the spacing rules of the samples
 STEP_DELAY = 6
+# The detector takes timing_gain in the cycle after the products, three
+# cycles after the interpolant, and the step keeps that gain (plan, "Front
+# end": the gain travels with the step)
+GAIN_TAKEN = 3
 SAMPLE_SPACING = 4
 CHANNEL_SPACING = 17
 START_CYCLE = 20
@@ -310,6 +314,63 @@ def random_group(gain, rng, bursts):
     return gain, channels
 
 
+def gain_group(rng, bursts):
+    """Bursts of random points on every channel; the gain is written on its own
+    in any cycle of the group (gain_writes), so that writes fall between each
+    error and its step."""
+    channels = [Channel(c, 0, rng, narrow=rng.random() < 0.3) for c in range(CHANNELS)]
+    for channel in channels:
+        channel.idle(rng.randint(0, 3))
+        for _ in range(bursts):
+            length = rng.choice((3, 4, rng.randint(5, 30)))
+            channel.burst([None] * (length - 2), "gain_writes", next_sample=rng.random() < 0.3)
+            channel.idle(rng.choice((0, 0, 1, 4)))
+    return None, channels
+
+
+def gain_writes(records, rng):
+    """Writes of timing_gain, (cycle, gain) in cycle order: each record's own
+    gain on its cycle, and in the gain group a new gain in about every other
+    cycle from its first record to its last, which the group's records then
+    carry. Gains 2 to 9 give distinct steps from the group's errors; 0, 1 and
+    15 come in too."""
+    spans = {}
+    for index, record in enumerate(records):
+        if record[1] is None:
+            first, last = spans.get(None, (index, index))
+            spans[None] = (min(first, index), max(last, index))
+    writes = []
+    if None in spans:
+        first, last = spans[None]
+        start, end = records[first][0], records[last][0] + STEP_DELAY
+        gain = 5
+        for cycle in range(start, end + 1):
+            if cycle == start or rng.random() < 0.5:
+                gain = rng.choice((0, 1, 15) + tuple(range(2, 10)) * 3)
+                writes.append((cycle, gain))
+    out = []
+    for record in records:
+        if record[1] is None:
+            record = (record[0], gain_at(writes, record[0])) + record[2:]
+        out.append(record)
+    timeline = dict(writes)
+    # every record writes its gain on its own cycle too, so the timeline is
+    # the union
+    merged = dict((r[0], r[1]) for r in out)
+    merged.update(timeline)
+    return out, sorted(merged.items())
+
+
+def gain_at(writes, cycle):
+    """The gain at the unit's pin in a cycle: the last write at or before it."""
+    gain = 0
+    for write_cycle, value in writes:
+        if write_cycle > cycle:
+            break
+        gain = value
+    return gain
+
+
 # interleaving at the sample spacing
 def interleave(groups, rng):
     """Records (cycle, gain, channel, kind, first, last, timing, re, im, tag) of
@@ -350,7 +411,7 @@ def check_spacing(records):
 
 
 # expected steps, from the stimulus alone
-def expected_steps(records):
+def expected_steps(records, writes):
     last = [(0, 0)] * CHANNELS
     middle = [(0, 0)] * CHANNELS
     slip = [0] * CHANNELS
@@ -365,7 +426,8 @@ def expected_steps(records):
         if first:
             slip[channel] = 0
         if timing:
-            step = rounded_step(gardner_error(point, last[channel], middle[channel]), gain)
+            step = rounded_step(gardner_error(point, last[channel], middle[channel]),
+                                gain_at(writes, time + GAIN_TAKEN))
             if slip_cut(step, slip[channel]) != step:
                 cut += 1
             step = slip_cut(step, slip[channel])
@@ -395,10 +457,19 @@ def main():
         groups.append((gain, channels))
         halves += count
     groups.append(random_group(1, rng, 6))
+    groups.append(gain_group(rng, 6))
 
     records = interleave(groups, rng)
     check_spacing(records)
-    steps, cut = expected_steps(records)
+    records, writes = gain_writes(records, rng)
+    steps, cut = expected_steps(records, writes)
+    # steps of the gain group whose gain was written again between the
+    # interpolant and the cycle that takes it, or between that cycle and the
+    # step
+    moved = sum(1 for r in records if r[9] == "gain_writes" and r[3] == EVENT_ON and r[6]
+                and (gain_at(writes, r[0]) != gain_at(writes, r[0] + GAIN_TAKEN)
+                     or gain_at(writes, r[0] + GAIN_TAKEN) != gain_at(writes, r[0] + STEP_DELAY)))
+    assert moved >= 100, moved
 
     # Another channel's interpolant between a channel's mid-symbol and
     # on-time ones must leave that channel's middle point alone.
@@ -415,6 +486,7 @@ def main():
     print(f"{targets} slips driven to a limit, {cut} steps cut by the slip limit, {halves} rounding cases")
     print(f"closest interpolants {narrowest} cycles apart, last step at cycle {steps[-1][0]}")
     print(f"steps right after another channel's interpolant: {crossed}")
+    print(f"{len(writes)} gain writes, {moved} steps with the gain written again while in flight")
 
     with open(args.out / "timing_stimulus.txt", "w") as handle:
         print(f"records {len(records)}", file=handle)
@@ -424,6 +496,10 @@ def main():
         print(f"steps {len(steps)}", file=handle)
         for step in steps:
             print(" ".join(str(v) for v in step), file=handle)
+    with open(args.out / "timing_gain.txt", "w") as handle:
+        print(f"writes {len(writes)}", file=handle)
+        for cycle, gain in writes:
+            print(f"{cycle} {gain}", file=handle)
     print(f"wrote {args.out}")
 
 

@@ -65,7 +65,13 @@ module timing_tb;
     string tag;
   } step_t;
 
+  typedef struct {
+    int cycle;
+    int gain;
+  } write_t;
+
   record_t records [$];
+  write_t  writes [$];
   step_t   expected [$];
   int      errors = 0;
   int      checked = 0;
@@ -129,15 +135,45 @@ module timing_tb;
       $display("timing_tb: FAIL, %0d of %0d steps read", number, count);
       $fatal(1);
     end
+    // timing_gain writes, each on its cycle, apart from the interpolants
+    file = $fopen({`CASE_DIR, "/timing_gain.txt"}, "r");
+    if (file == 0 || $fgets(line, file) == 0 || $sscanf(line, "writes %d", count) != 1) begin
+      $display("timing_tb: FAIL, no gain writes");
+      $fatal(1);
+    end
+    number = 0;
+    while ($fgets(line, file) != 0) begin
+      write_t write;
+      number++;
+      if ($sscanf(line, "%d %d", write.cycle, write.gain) != 2) begin
+        $display("timing_tb: FAIL, gain line %0d does not parse: %s", number + 1, line);
+        $fatal(1);
+      end
+      if (writes.size() != 0 && write.cycle <= writes[$].cycle) begin
+        $display("timing_tb: FAIL, gain line %0d out of order", number + 1);
+        $fatal(1);
+      end
+      writes.push_back(write);
+    end
+    $fclose(file);
+    if (number != count || count == 0) begin
+      $display("timing_tb: FAIL, %0d of %0d gain writes read", number, count);
+      $fatal(1);
+    end
     last_cycle = (records[$].cycle > expected[$].cycle) ? records[$].cycle : expected[$].cycle;
   end
 
-  // interpolants on their cycles
+  // interpolants and gain writes on their cycles
   //
   // Values and event stay until the next interpolant, as fe_farrow holds
   // them. The detector reads the channel again three cycles on.
   always @(posedge clk) begin
     in_valid <= 1'b0;
+    if (!rst && writes.size() != 0 && writes[0].cycle == cycle + 1) begin
+      write_t write;
+      write = writes.pop_front();
+      timing_gain <= 4'(write.gain);
+    end
     if (!rst && records.size() != 0 && records[0].cycle == cycle + 1) begin
       record_t record;
       record = records.pop_front();
@@ -202,6 +238,9 @@ module timing_tb;
     end
     if (expected.size() != 0) begin
       fail($sformatf("%0d steps missing", expected.size()));
+    end
+    if (writes.size() != 0) begin
+      fail($sformatf("%0d gain writes not made", writes.size()));
     end
     if (busy) begin
       fail("busy at the end");

@@ -107,7 +107,7 @@ The test command is
     make ci
 
 which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants`,
-then `make eco_src unit_timing unit_eq` and `signoff run signoff/brx_slice_eco.toml
+then `make eco_src unit_timing unit_timing_bad unit_eq` and `signoff run signoff/brx_slice_eco.toml
 --only design,bench` on release 1.1's patched copy, the flow through global
 placement, the placed-design check (scripts/check_placed.tcl) and `signoff
 run --early` on the placed database. `.ci/run` installs what a fresh machine
@@ -143,7 +143,8 @@ it on a 48 GB machine. The own checks:
 | `make clock_report` | trunk, regional insertion and skew, clk_axi and clk_adc on the routed design |
 | `make check_bad_inputs` | each of the above on a bad input, where it must fail |
 | `make eco_checks` | the five checks above on the ECO's final database (release 1.1) |
-| `make unit_timing` | release 1.1's fe_timing alone: every Gardner step, its cycle and the slip's cut against the plan's formulas |
+| `make unit_timing` | release 1.1's fe_timing alone: every Gardner step, its cycle, its gain (written in any cycle) and the slip's cut against the plan's formulas |
+| `make unit_timing_bad` | the fe_timing unit check on each deliberate bug in tests/cases/timing_gain (the gain taken in the wrong cycle); each must fail it |
 | `make unit_eq` | release 1.1's equalizer, packer and tap store (tests/unit/run_eq.sh), words, carrier errors and tap entries against the bench's own model of the equations |
 | `make prove_mutants` | formal equivalence runs of the surviving control mutants against their units |
 
@@ -224,7 +225,9 @@ Open:
 - RV15 (a late Gardner step taken by the burst that takes over on a
   flushed sample, present in 1.0 too and widened by the second extra cycle:
   such a burst can lie 20 samples from its grant) is open and has no test.
-  RV18 (a LOOPS write while a step is in flight) has no test.
+  RV18 (a LOOPS write while a step is in flight) is tested by a unit case
+  of `make unit_timing`, which fails on two deliberate bugs
+  (`make unit_timing_bad`).
 - RV16: after a converter reset, a first symbol one frame behind a
   marker has its taps written 54 cycles after arrival, past the plan's
   bound of 53 (the equalizer unit check's handover case). Every word is
