@@ -129,6 +129,13 @@ eco_views: private FINAL_GDS := $(ECO_FINAL_GDS)
 eco_views: $(ECO_FINAL_DB) $(ECO_FINAL_GDS)
 	$(write_views)
 
+# Which views release 1.1 changed: release 1.0's views (make views) against
+# 1.1's (make eco_views), both already written; a missing or unreadable view
+# fails it
+.PHONY: compare_views
+compare_views:
+	python3 scripts/compare_views.py $(BUILD)/views $(ECO_BUILD)/views --design $(DESIGN) --out $(ECO_BUILD)/views/compare.txt
+
 # The [frozen] table of the ECO's sign-off configuration, from the placement
 # stage's cell record: the removed release 1.0 cells by name, and the new
 # flops and clock leaves that join the fe region's tree. The table is
