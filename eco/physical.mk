@@ -11,6 +11,7 @@ ECO_CHANGE := $(ECO_BUILD)/change/change.txt
 ECO_PLACE_DB := $(ECO_BUILD)/place/$(DESIGN).odb
 ECO_CHAINS := $(ECO_BUILD)/place/scan_chains.rpt
 ECO_ROUTE_DB := $(ECO_BUILD)/eco/$(DESIGN).odb
+ECO_CLOSED_DB := $(ECO_BUILD)/closure/$(DESIGN).odb
 ECO_FINAL_DB := $(ECO_BUILD)/final/$(DESIGN).odb
 ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(DESIGN).v
 ECO_FINAL_GDS := $(ECO_BUILD)/final/$(DESIGN).gds
@@ -44,6 +45,9 @@ ECO_ISOLATE_SLACK := 0.8
 # under ECO_REPEAT_SLACK ns (eco/place.tcl)
 ECO_REPEAT_HPWL := 60
 ECO_REPEAT_SLACK := 0.3
+# Release 1.0 paths under this setup slack (ns) after routing get a buffer
+# beside the weak driver of their longest net (eco/closure.tcl)
+ECO_CLOSURE_SLACK := 0.05
 ECO_SETUP_MOVES := sizeup,buffer
 ECO_ROUTE_SETUP_MOVES := sizeup
 # Layer room of the ECO's incremental global routes, which see release 1.0's
@@ -55,7 +59,7 @@ ECO_GRT_ADJUST := 0.15
 # violations after three passes, most of them shorts on Metal2 at new cells
 # under release 1.0's wires.
 ECO_HELD_SCOPE := clock
-export ECO_REPEAT_HPWL ECO_REPEAT_SLACK ECO_ISOLATE_SLACK ECO_SPREAD_BIN ECO_SPREAD_TARGET ECO_SPREAD_ROUNDS ECO_SPREAD_PASSES ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_ROUTE_SETUP_MOVES ECO_GRT_ADJUST ECO_HELD_SCOPE
+export ECO_CLOSURE_SLACK ECO_REPEAT_HPWL ECO_REPEAT_SLACK ECO_ISOLATE_SLACK ECO_SPREAD_BIN ECO_SPREAD_TARGET ECO_SPREAD_ROUNDS ECO_SPREAD_PASSES ECO_ROUTE_ROUNDS ECO_SETUP_MOVES ECO_ROUTE_SETUP_MOVES ECO_GRT_ADJUST ECO_HELD_SCOPE
 
 ECO_PLACE_VARS := $(VIEW_VARS) CTS_LEAF_CELL CTS_LEAF_REACH ECO_GRT_ADJUST GRT_ALLOW_CONGESTION \
   ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MOVES REPAIR_TNS ECO_REPAIR_ITERATIONS \
@@ -103,14 +107,25 @@ $(ECO_ROUTE_DB): $(ECO_BUILD)/eco/inputs.sha
 	ECO_PIN_DB=$(ECO_ROUTE_DB) $(OPENROAD) eco/pin_area.tcl 2>&1 | tee $(ECO_BUILD)/eco/pin_area.log
 	@cat $(ECO_BUILD)/eco/route.rpt $(ECO_BUILD)/eco/shift.rpt
 
-# final database, netlist, SPEF and reports by the 1.0 script, then timing
-# of both modes and the electrical report
-$(ECO_BUILD)/final/inputs.sha: $(ECO_ROUTE_DB) FORCE
-	$(call stamp,$(ECO_ROUTE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
-	  eco/reports.tcl eco/route_procs.tcl,$(ECO_FINAL_VARS))
+# setup closure of release 1.0 paths that the routed change took under
+# ECO_CLOSURE_SLACK (eco/closure.tcl)
+$(ECO_BUILD)/closure/inputs.sha: $(ECO_ROUTE_DB) FORCE
+	$(call stamp,$(ECO_ROUTE_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/report.tcl eco/closure.tcl eco/route_procs.tcl \
+	  eco/route_held_procs.tcl eco/route_held.tcl eco/splice_def.py eco/load_def.tcl eco/extract.tcl,$(ECO_ROUTE_VARS) ECO_CLOSURE_SLACK ECO_REPEAT_HPWL)
+
+$(ECO_CLOSED_DB): $(ECO_BUILD)/closure/inputs.sha
+	BUILD=$(ECO_BUILD) THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) eco/closure.tcl 2>&1 | tee $(ECO_BUILD)/closure/closure.log
+	@cat $(ECO_BUILD)/closure/closure.rpt
+
+# final database, netlist, SPEF and reports by the 1.0 script on the closure
+# stage's database (eco/final.tcl), then timing of both modes and the
+# electrical report
+$(ECO_BUILD)/final/inputs.sha: $(ECO_CLOSED_DB) FORCE
+	$(call stamp,$(ECO_CLOSED_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
+	  eco/final.tcl eco/reports.tcl eco/route_procs.tcl,$(ECO_FINAL_VARS))
 
 $(ECO_FINAL_DB) $(ECO_FINAL_NETLIST) &: $(ECO_BUILD)/final/inputs.sha
-	BUILD=$(ECO_BUILD) THREADS=$(ECO_PLACE_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(ECO_BUILD)/final/final.log
+	BUILD=$(ECO_BUILD) THREADS=$(ECO_PLACE_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/final.tcl 2>&1 | tee $(ECO_BUILD)/final/final.log
 	BUILD=$(ECO_BUILD) MODE=func THREADS=$(ECO_PLACE_THREADS) $(OPENROAD) eco/reports.tcl 2>&1 | tee $(ECO_BUILD)/final/reports_func.log
 	BUILD=$(ECO_BUILD) MODE=shift THREADS=$(ECO_PLACE_THREADS) $(OPENROAD) eco/reports.tcl 2>&1 | tee $(ECO_BUILD)/final/reports_shift.log
 	@head -5 $(ECO_BUILD)/final/timing_func.rpt $(ECO_BUILD)/final/timing_shift.rpt
