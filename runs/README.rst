@@ -300,3 +300,13 @@ tool lines and the diagnosis are beside this file.
      - no router violation, 694 release 1.0 nets moved; antenna 7 nets to 0 in one round; final +0.027 setup, +0.020 hold; sign-off with the release bars: 28 checks passed, SIGNOFF FAIL on goals (nets_rerouted 3,787 against 2,450) and record, both pending; own checks all passed
      -
      - release_1_1.rst
+   * - E9
+     - ffecfde, then bd4ecb6 from the closure stage on (clean clone, HOME empty, ECO at 4 placement and 8 routing threads)
+     - release 1.0 to final, ECO placement, routing, antenna, shift, final (missed), then closure, final, GDS, change report and own checks; sign-off refused --release with --record
+     - +0.120 placed, -0.011 extracted after routing, -0.010 final; +0.110 after the closure stage
+     -
+     - +0.020
+     -
+     - 1.0 final +0.210 as R15; 712 release 1.0 nets moved (E8: 694); two closure buffers on release 1.0 nets; own checks all passed, skew 0.596 against 0.60; not signed off
+     -
+     - release_1_1.rst

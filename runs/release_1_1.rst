@@ -5,17 +5,18 @@ Release 1.1: functional ECO for slipping bursts (not yet released)
 Release 1.1 fixes the two functional defects that release 1.0 shipped with
 (design review findings RV6 and RV7), and three more that the review of the
 change found, as an ECO on release 1.0's routed database. This record gives
-what is done and what each part's runs showed. With the step's second extra
-cycle and the placement changes of runs E6 to E8, the ECO's stages reach a
-routed, final database whose new logic meets the clock on the stage's own
-extraction (run E8). Sign-off of signoff/brx_slice_eco.toml with the
-release bars on E8's build passed 28 checks, among them slack, clocks,
-electrical, drc, lvs, antenna, equiv, rtl, gatesim, mutants and frozen,
-and every own check passed, but the verdict is SIGNOFF FAIL: the goal on
-nets rerouted (3,787 against 2,450) was derived without the new and
-removed nets, and runs/signoff.csv has no row for release 1.1. Both are
-listed in signoff/pending. The release run from a clean checkout has not
-run, so release 1.1 is not released.
+what is done and what each part's runs showed. Release 1.1 is not signed
+off. The try at its release run (E9, below, "Release run E9") built
+release 1.0 from a clean checkout with R15's final slack (+0.210 ns) and
+the ECO's stages to a routed database that missed setup by 0.010 ns on a
+release 1.0 path; a closure stage added for it (commit bd4ecb6) gave +0.110
+ns setup and +0.020 ns hold, and every own check passed on the final
+database. Sign-off did not run on that build: signoff refuses ``--release``
+together with ``--record``, and the release bars need the record's row
+first. Sign-off with the release bars on the earlier development build E8
+passed 28 checks and failed only the goal on nets rerouted (derived
+without the new and removed nets, since derived again) and the missing
+record row.
 
 The change
 ==========
@@ -506,6 +507,89 @@ thread count), with release 1.0's final database, placement record and
 floorplan read from this machine's 1.0 build. The routing of E6 and E7
 took about 16 minutes, against 36 in E5.
 
+Release run E9
+==============
+
+A clean clone of commit ffecfde under the project's parent folder (so that
+the locked limits are visible), with HOME empty, ran ``make signoff
+SIGNOFF_FLAGS="--release --record"`` from 05:50. The ECO's stages ran at the
+thread counts pinned for them (4 placement, 8 routing), release 1.0's at 8
+and 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (minutes from the start)
+     - Figures
+   * - Release 1.0 to its final database
+     - 143
+     - final setup +0.210 ns (R15: +0.210 ns), 57.4%; antenna rounds 5, 1
+       and 0 nets
+   * - ECO change list and placement
+     - 149
+     - +0.120 ns setup at placement after the buffers and the second
+       repair, 1,930 cells added, 653 removed, 2,413 nets to route, 18 new
+       clock leaves (E8's figures)
+   * - ECO routing
+     - 183
+     - 2,429 nets routed with every other wire held, 712 held nets routed
+       again (E8: 694); round 1 setup -0.011 ns, hold +0.020 ns; the sizing
+       round changed nothing, since the endpoint, u_fe.u_nco.product_a[25],
+       is release 1.0 logic; antenna 9 nets, 9 diodes, 0 left
+   * - Final stage
+     - 191
+     - func setup -0.010 ns (slow), hold +0.020 ns (fast)
+
+The stages repeated E8's placement exactly but not its routing, so the
+routed database came out 37 ps worse than E8's. The missing path runs from
+u_fe.u_nco.trig_a[1] to product_a[25], +0.285 ns in release 1.0. Its launch
+leaf u_ctree_fe_3_3_2 carries three of the new clock leaves (fanout 5 to 8,
+0.06 to 0.13 pF, +0.05 ns), and nets on its path were routed again beside
+the change: the 133 um net of the nand3_1 _315623_ grew from 0.027 to 0.035
+pF (its delay 0.54 to 0.63 ns), and three more grew by 10 to 40%. The kit
+has nand3 in one size only, and the routing stage's repair may size only
+the ECO's cells.
+
+The make was stopped before sign-off, and a closure stage was added
+(eco/closure.tcl, commit bd4ecb6): every path under ECO_CLOSURE_SLACK (0.05
+ns) at either corner after routing gets the placement stage's remedy for
+weak drivers of long new nets, a buf_4 beside the weak driver of its
+longest net over 60 um, which takes over the net's loads; only the buffers
+move, and their nets are routed with every other wire held. The clone was
+brought to bd4ecb6 and ``make signoff SIGNOFF_FLAGS="--release --record"``
+ran again in it at 09:59; the content stamps kept every earlier stage
+(runs/e9/closure.txt):
+
+- two paths under the bar: product_a[25] at -0.010 ns (nand3_1 _315623_,
+  133 um) and product_a[24] at +0.017 ns (nor2_1 _316281_, 181 um); two
+  buffers (eco1_close_0 and eco1_close_1), four nets routed, no release 1.0
+  net routed again, no antenna violation;
+- final stage: func setup +0.110 ns (slow), hold +0.126 ns (slow) and
+  +0.020 ns (fast); shift hold +0.020 ns (runs/e9/timing.txt);
+- change report: 1,941 cells added (9 diodes among them) and 653 removed,
+  fill aside; no release 1.0 cell resized or moved; 1,932 new nets, 1,210
+  release 1.0 nets routed again, 727 of them moved by the router
+  (runs/e9/change.txt);
+- own checks, all passed: scan_shift (8 chains, 2,517 in seven and 2,512
+  in the last, 20,131 flops, 7 lockup latches, 0 wrong bits), reset_x,
+  utilization 57.7% final, power_ratio idle over busy 0.1211 against 0.15,
+  clock_report 0 targets missed, skew 0.596 ns over all clk_core sinks
+  against 0.60 (runs/e9/clock.rpt).
+
+Sign-off did not run: signoff stopped at once with SIGNOFF ERROR, "CI and
+releases compare figures with the record; write it in a run of your own".
+``signoff run signoff/brx_slice_eco.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` was then
+started on E9's build, as for release 1.0's row; it passed all eight (bench 18 of 18, power 254.44 mW, setup +0.1103 ns,
+hold +0.0203 ns, wire length 8,179,800 um, cell area 2,779,500 um2) and
+wrote the 18 figures of brx_slice_eco to runs/signoff.csv, committed. The sign-off run with the release bars on E9's
+build, after the row, has not run, so the frozen figures against their
+goals, equiv, rtl, gatesim, mutants, drc, lvs and the rest are not judged
+on E9. E9 is not a release run from one clean checkout either: its ECO
+stages after routing ran at bd4ecb6, its earlier stages at ffecfde, whose
+files those stages read are the same.
+
 Sign-off and own checks
 =======================
 
@@ -635,8 +719,10 @@ judged against it; the release run is.
 CI
 ==
 
-``.ci/run`` on a clean clone of c0b62b8 with HOME set to an empty folder
-exited 0 in 1,264 s: both configurations' function checks (1.0: design,
+``.ci/run`` on clean clones with HOME set to an empty folder exited 0 on
+ffecfde (1,221 s), a55d342 (1,192 s, with the RV18 unit case and ``make
+unit_timing_bad``) and bd4ecb6 (1,089 s, with the closure stage). Earlier,
+on c0b62b8 it exited 0 in 1,264 s: both configurations' function checks (1.0: design,
 bench 18 of 18 items, coverage, mutants; 1.1: the fe_timing and equalizer
 unit checks, design, bench 18 of 18 items), the flow through global
 placement, the placed-design check and the early sign-off. A first try with
@@ -646,33 +732,27 @@ which needs PDK_ROOT; that was the try's fault, not the project's.
 Open
 ====
 
-- Sign-off of release 1.1 is not passed: on E8's build the goal on
-  nets_rerouted failed (3,787 against 2,450; "Goals") and runs/signoff.csv
-  has no release 1.1 row. Both are in signoff/pending. The goal is to be
-  derived again from the change's size before the release run.
-- The release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout, in a folder beside the locked limits, builds 1.0 to its final
-  database (143 minutes on this machine; a clean clone of fa59946 did it
-  again this time, with the same netlist), the ECO (about 70 minutes at
-  E8's thread counts) and the sign-off (52 minutes on E8), then
-  ``signoff run signoff/brx_slice_eco.toml --record`` on its build. E8 ran
-  at 4 placement and 8 routing threads; the release run uses the pinned 8
-  and 12, so its figures will differ a little from E8's.
-- Setup margin is thin: +0.027 ns at the slow corner on E8 (release 1.0:
-  +0.210 ns), and skew over all clk_core sinks is 0.595 ns against the
-  0.60 ns target (R15: 0.579 ns). A release run at other thread counts may
-  land on either side.
-- The hand-off views of 1.1 (``make eco_views``), not written, and
-  doc/integration.rst's list of changed views, which comes from the change
+- Release 1.1 is not signed off. Next: sign-off with the release bars
+  (the record's row from E9 is committed); a full release run from one clean checkout of bd4ecb6 or
+  later takes about 143 + 70 + 52 minutes and must start at a session's
+  start. The goal on nets_rerouted (5,086) has not been judged.
+- The ECO's routing does not repeat across runs at the same thread counts
+  (E8 and E9 placed the same and routed differently); the closure stage
+  covers the release 1.0 paths that lose slack, but its trial and its run
+  in E9 are its only runs. Skew over all clk_core sinks is 0.596 ns against
+  0.60 ns on E9.
+- The hand-off views of 1.1 (``make eco_views``) and ``make compare_views``
+  have not run; release 1.0's views were written again from E9's 1.0
+  build. doc/integration.rst's list of changed views comes from the change
   itself.
 - RV15, widened by the second extra cycle (a late step taken by a burst that
   takes over on a flushed sample; such a burst can lie 20 samples from its
-  grant), is not fixed and has no test. RV16 and RV18's test are open.
+  grant), is not fixed and has no test. RV16 is open. RV18 has its unit
+  case (``make unit_timing``, seen failing on two deliberate bugs).
 - 110 is proved only under the frame spacing that the lead-time rule gives
   at the slice. Survivors 18, 90 and 107 are killed only by the unit checks,
   which sign-off's mutant check does not run.
-- The kit's extra rules on a 1.1 GDS, to see RV14's stubs clear M3.d and
-  M4.d. E8's GDS has the 31 stubs.
+- The kit's extra rules on a 1.1 GDS (RV14's stubs) have not run.
 - Test weaknesses as before: the bench resolves a burst's slip only to about
   72 samples, the long-reset bound is eleven times the measured delay, and
   no run checks the end word's deadline while mac_dec_ready is low.

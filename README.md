@@ -150,7 +150,9 @@ it on a 48 GB machine. The own checks:
 
 Stages save a database under build/ and are redone when the content of their
 inputs changes. `make views` writes the hand-off views from the final
-database and reads each back (doc/integration.rst), `make pin_table` writes
+database and reads each back (doc/integration.rst), `make compare_views` compares release 1.0's views
+with 1.1's (`make eco_views`) and fails on a missing or unreadable view
+(seen failing on a cut timing model), `make pin_table` writes
 doc/pin_table.rst, `make handoff_tables` writes the clock and power tables of
 the integration notes from the own checks' reports, `make unit_sizes` gives
 the cells of each unit, and `make unit UNIT=NAME` synthesizes and places one
@@ -199,22 +201,30 @@ Release 1.1 (runs/release_1_1.rst) has, on this commit:
   sinks against 0.60), 1,930 cells added, 648 removed, none of 1.0's
   resized or moved (runs/e8/, runs/routed_e8.png);
 - sign-off of E8's build with the release bars: 28 checks passed, SIGNOFF
-  FAIL on goals (nets_rerouted) and record, both in signoff/pending; every
-  own check passed;
-- formal runs of mutants 93 and 110 (`make prove_mutants`), and the
-  equalizer unit check (`make unit_eq`) that kills mutant 107;
+  FAIL on goals (nets_rerouted, against a goal since derived again with the
+  new and removed nets: 5,086) and record; every own check passed;
+- the closure stage (eco/closure.tcl), added after run E9, the try at the
+  release run: from a clean clone, release 1.0 came out with R15's slack
+  (+0.210 ns), but the ECO's routing did not repeat E8's and missed setup
+  by 0.010 ns on a release 1.0 path; the closure stage's two buffers gave
+  +0.110 ns setup and +0.020 ns hold, and every own check passed (skew
+  0.596 ns against 0.60; runs/e9/, runs/routed_e9.png). signoff refused
+  `--release` with `--record`, so E9 has no sign-off verdict;
 - `make eco_views` for 1.1's hand-off views, not yet run.
 
 Open:
 
-- Release 1.1 is not signed off. The goal on nets_rerouted is to be derived
-  again from the change's size (the new and removed nets count in sign-off's
-  figure), then the release run of `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout (1.0 in 143 minutes, the ECO in about 70, sign-off
-  in about 52), `signoff run --record` on its build, and 1.1's hand-off
-  views, so doc/integration.rst gives release 1.0's figures.
-- Margins are thin on E8: setup +0.027 ns (1.0: +0.210 ns) and clk_core
-  skew 0.595 ns against 0.60 ns.
+- Release 1.1 is not signed off. The record's row for its configuration
+  is committed (`signoff run signoff/brx_slice_eco.toml --record --only
+  bench,size,placement,routing,power,slack,constrained,exceptions` on E9's
+  build: eight checks passed, setup +0.1103 ns, hold +0.0203 ns, 254.44
+  mW); sign-off with the release bars is to come; a full release run from one
+  clean checkout takes about 265 minutes. 1.1's hand-off views, `make
+  compare_views` and the kit's extra rules on 1.1's GDS have not run, so
+  doc/integration.rst gives release 1.0's figures.
+- The ECO's routing does not repeat between runs at the same thread
+  counts (E8, E9). Margins: setup +0.110 ns after the closure stage on E9
+  (1.0: +0.210 ns), clk_core skew 0.596 ns against 0.60 ns.
 - The pin placement is offered to the MAC and chip-top owners
   (doc/integration.rst), and neither has accepted it.
 - Mutant 110 is proved equivalent at its unit only while frames start at
