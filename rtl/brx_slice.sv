@@ -433,6 +433,7 @@ module brx_slice
   logic [CH_W-1:0]   car_channel;
   logic [SYM_W-1:0]  car_error;
   logic              frontend_idle;
+  logic              frontend_holding;
 
   chan_frontend #(
     .CHANNELS (CHANNELS)
@@ -467,6 +468,7 @@ module brx_slice
     .sym_modem      (sym_modem),
     .sym_modulation (sym_modulation),
     .sym_length     (sym_length),
+    .holding        (frontend_holding),
     .idle           (frontend_idle)
   );
 
@@ -666,6 +668,7 @@ module brx_slice
     .bank_hold       (bank_hold),
     .bank_idle       (bank_idle & fft_idle),
     .fe_idle         (select_idle & frontend_idle),
+    .fe_holding      (frontend_holding),
     .eq_idle         (equalizer_idle & packer_idle),
     .mem_idle        (store_idle),
     .en_bank         (en_bank),

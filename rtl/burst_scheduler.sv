@@ -30,6 +30,7 @@ module burst_scheduler
   output logic                  bank_hold,
   input  logic                  bank_idle,
   input  logic                  fe_idle,
+  input  logic                  fe_holding,
   input  logic                  eq_idle,
   input  logic                  mem_idle,
   output logic                  en_bank,
@@ -383,9 +384,12 @@ module burst_scheduler
   // while it or a region that exchanges data with it is busy, and throughout
   // a reset or a flush. The bank streams for as long as it is clocked, so it
   // is first held at a frame boundary and its clock stops once it has drained.
+  // A burst that the front end still holds counts as near after its window,
+  // so that a burst broken by a long clk_adc reset still gets the sample that
+  // ends it.
   logic burst_near;
 
-  assign burst_near = (head_checked & ~head_invalid & head_due) | (|slot_valid) | (|channel_busy);
+  assign burst_near = (head_checked & ~head_invalid & head_due) | (|slot_valid) | (|channel_busy) | fe_holding;
 
   always_ff @(posedge clk) begin
     if (rst) begin

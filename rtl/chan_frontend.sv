@@ -46,6 +46,7 @@ module chan_frontend
   output logic [MODEM_W-1:0]        sym_modem,
   output logic [1:0]                sym_modulation,
   output logic [LEN_W-1:0]          sym_length,
+  output logic                      holding,
   output logic                      idle
 );
 
@@ -177,6 +178,7 @@ module chan_frontend
     .busy         (detector_busy)
   );
 
+  assign holding = bursts_active;
   assign idle = !sel_valid && !bursts_active && !schedule_busy && !filter_busy && !interpolator_busy && !derotator_busy && !detector_busy;
 
 endmodule

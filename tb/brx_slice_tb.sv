@@ -1,4 +1,4 @@
-// Top-level testbench of brx_slice, one case folder per run
+// Top-level testbench of brx_slice, one or two case folders per run
 module brx_slice_tb;
 
   // case sizes
@@ -110,6 +110,7 @@ module brx_slice_tb;
   localparam int MAX_OWN_WORDS = 64;
   bit          own_channel [CHANNEL_SLOTS];
   logic [31:0] own_words [CHANNEL_SLOTS][MAX_OWN_WORDS];
+  real         own_times [CHANNEL_SLOTS][MAX_OWN_WORDS];
   int          own_count [CHANNEL_SLOTS];
 
   // a 32-sample period that a run may send once the case runs out
@@ -195,6 +196,7 @@ module brx_slice_tb;
 
   // case contents
   string       test_name;
+  string       case_name;
   string       case_dir;
   logic [31:0] meta [0:31];
   logic [11:0] adc_samples [0:MAX_SAMPLES-1];
@@ -275,6 +277,7 @@ module brx_slice_tb;
 
   // MAC port control
   bit          ready_pattern_on;
+  bit          ready_held;
   bit          mac_stall;
   logic [15:0] ready_lfsr;
   bit          held_valid;
@@ -285,6 +288,7 @@ module brx_slice_tb;
   bit          verbose;
   bit          count_errors;
   string       late_failure;
+  real         watchdog_end;
   int          symbol_errors;
   int          word_errors;
 
@@ -304,7 +308,11 @@ module brx_slice_tb;
   task automatic fail(input string reason);
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s (test %s, %0.3f ns)", reason, test_name, $realtime);
+      if (case_name != test_name) begin
+        $display("BENCH FAIL %s (test %s, case %s, %0.3f ns)", reason, test_name, case_name, $realtime);
+      end else begin
+        $display("BENCH FAIL %s (test %s, %0.3f ns)", reason, test_name, $realtime);
+      end
     end
     $finish;
   endtask
@@ -370,6 +378,9 @@ module brx_slice_tb;
       end
       adc_valid <= 1'b1;
       sample_index = sample_index + 1;
+    end else begin
+      adc_data <= '0;
+      adc_valid <= 1'b0;
     end
   end
 
@@ -445,6 +456,20 @@ module brx_slice_tb;
     end
   end
 
+  // Lead-time rule at the MAC port: every grant reaches the slice at least lead_ticks before its start.
+  // Late grants, which the slice drops, and grants whose lead time would begin before the first sample
+  // are left out.
+  always @(posedge clk_core) begin
+    int ahead;
+
+    if (checks_on && mac_grant_valid && mac_grant_ready) begin
+      ahead = ticks_ahead(mac_grant_desc[31:0], mac_ts_value);
+      if (ahead < lead_ticks && ahead >= late_ticks && relative_ticks(mac_grant_desc[31:0]) >= lead_ticks) begin
+        fail($sformatf("grant for channel %0d taken %0d ticks before its start, inside the lead time of %0d", mac_grant_desc[58:56], ahead, lead_ticks));
+      end
+    end
+  end
+
   // A grant taken after a core reset may already be too close to its start. The bench then accepts
   // either the whole burst or nothing, because the slice judges lateness when the grant reaches the head.
   task automatic grant_taken(input int index);
@@ -513,7 +538,7 @@ module brx_slice_tb;
     if (mac_stall || !ready_pattern_on) begin
       mac_dec_ready <= 1'b0;
     end else begin
-      mac_dec_ready <= (ready_lfsr[2:0] != 3'b000);
+      mac_dec_ready <= ready_held || (ready_lfsr[2:0] != 3'b000);
     end
   end
 
@@ -586,6 +611,7 @@ module brx_slice_tb;
     if (own_channel[channel]) begin
       if (own_count[channel] < MAX_OWN_WORDS) begin
         own_words[channel][own_count[channel]] = word;
+        own_times[channel][own_count[channel]] = $realtime;
       end
       own_count[channel] = own_count[channel] + 1;
       if (word[31:30] == WORD_END && word[23]) begin
@@ -1144,7 +1170,7 @@ module brx_slice_tb;
   endfunction
 
   // case files
-  task automatic load_case();
+  task automatic load_case(input string name);
     int channel;
     int index;
     int grant;
@@ -1158,11 +1184,8 @@ module brx_slice_tb;
     int last_symbol;
     int address;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "";
-      fail("no +test=<case> given");
-    end
-    case_dir = {"tests/cases/", test_name, "/"};
+    case_name = name;
+    case_dir = {"tests/cases/", name, "/"};
 
     for (index = 0; index < 32; index++) begin
       meta[index] = 32'hFFFF_FFFF;
@@ -1357,6 +1380,7 @@ module brx_slice_tb;
     reset_epoch = 0;
     adc_release_sample = 0;
     ready_pattern_on = 1'b0;
+    ready_held = 1'b0;
     mac_stall = 1'b0;
     ready_lfsr = 16'hACE1;
     held_valid = 1'b0;
@@ -1385,7 +1409,11 @@ module brx_slice_tb;
       taps_shadow[index] = '0;
     end
 
-    load_case();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+      fail("no +test=<case> given");
+    end
+    load_case(test_name);
     mac_ts_value = ts_base;
 
     // watchdog
@@ -1396,10 +1424,13 @@ module brx_slice_tb;
     if (test_name == "silent_grant") begin
       limit_ns = limit_ns + SLIP_STRETCHES * 100000.0;
     end
+    watchdog_end = limit_ns;
     fork
       begin
-        #(limit_ns);
-        fail($sformatf("watchdog after %0.0f ns, words still owed on %s", limit_ns, owed_text()));
+        while ($realtime < watchdog_end) begin
+          #(watchdog_end - $realtime);
+        end
+        fail($sformatf("watchdog at %0.0f ns, words still owed on %s", watchdog_end, owed_text()));
       end
     join_none
 
@@ -1471,6 +1502,18 @@ module brx_slice_tb;
     if (test_name == "grants" && queue_full_seen == 0) begin
       fail("the grant queue was never seen full");
     end
+
+    // further cases
+    if (test_name == "grants") begin
+      play_case("slip_queue");
+    end
+    if (test_name == "back_to_back") begin
+      play_case("slip_window");
+    end
+    if (test_name == "modulations") begin
+      play_case("levels_edge");
+    end
+
     if (symbol_errors > 0) begin
       fail($sformatf("%0d payload symbols wrong in %0d data words", symbol_errors, word_errors));
     end
@@ -1485,6 +1528,104 @@ module brx_slice_tb;
     end
     $finish;
   end
+
+  // A further case after the run's own. Every domain is reset and the stream stopped as at the
+  // start of a run, because the bank's frames and sample pairs restart only at a clk_adc reset and
+  // the model counts them from the case's first sample. The memories keep the last case's contents,
+  // so the shadows are cleared and only what this case's setup.hex writes is known.
+  task automatic play_case(input string name);
+    int channel;
+    int index;
+    logic [31:0] data;
+
+    grants_open = 1'b0;
+    stream_on = 1'b0;
+    wait_core_cycles(20);
+    past_edge();
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    rst_adc_n = 1'b0;
+    wait_core_cycles(20);
+
+    // bench state of a fresh run
+    stream_started = 1'b0;
+    sample_index = 0;
+    grant_next = 0;
+    grants_accepted_epoch = 0;
+    queue_full_seen = 0;
+    words_epoch = 0;
+    broken_epoch = 0;
+    own_windows_broken = 0;
+    skipped_epoch = 0;
+    completed_after_reset = 0;
+    reset_epoch = 0;
+    mac_stall = 1'b0;
+    ready_held = 1'b0;
+    probe_offer = 1'b0;
+    probe_channel = -1;
+    probe_started = 0;
+    probe_ended = 0;
+    probe_taken = 0;
+    adc_pattern_on = 1'b0;
+    interferer_on = 1'b0;
+    for (channel = 0; channel < CHANNEL_SLOTS; channel++) begin
+      current_burst[channel] = 0;
+      current_word[channel] = 0;
+      in_burst[channel] = 1'b0;
+      partial_seen[channel] = 1'b0;
+      channel_narrow[channel] = 1'b0;
+      own_channel[channel] = 1'b0;
+      own_count[channel] = 0;
+    end
+    for (index = 0; index < 256; index++) begin
+      coef_known[index] = 4'h0;
+    end
+    for (index = 0; index < 2048; index++) begin
+      taps_known[index] = 4'h0;
+    end
+
+    load_case(name);
+    mac_ts_value = ts_base;
+    mac_ts_tick = 1'b0;
+    watchdog_end = $realtime + 200000.0 + setup_count * 3000.0 + sample_count * ADC_PERIOD_NS * 1.2;
+
+    past_edge();
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
+    rst_adc_n = 1'b1;
+    wait_core_cycles(20);
+    expect_register(REG_ID, ID_VALUE, "ID");
+    read_checked(REG_CONFIG, data);
+    for (channel = 0; channel < CHANNEL_SLOTS; channel++) begin
+      if (burst_count[channel] > 0 && channel >= int'(data[3:0])) begin
+        fail($sformatf("CONFIG gives %0d channels, the case uses channel %0d", data[3:0], channel));
+      end
+    end
+
+    run_setup(1'b0);
+    past_edge();
+    grants_open = 1'b1;
+    stream_on = 1'b1;
+    wait (stream_started);
+    $display("case %s from %0.3f ns", name, $realtime);
+
+    case (name)
+      "slip_queue": run_slip_queue();
+      "slip_window": run_slip_window();
+      "levels_edge": run_levels_edge();
+      default: fail({"unknown case ", name});
+    endcase
+
+    while (!bursts_done() || sample_index < sample_count) begin
+      @(posedge clk_core);
+    end
+    wait_core_cycles(DRAIN_CYCLES);
+
+    check_counters();
+    if (name == "levels_edge") begin
+      check_written_back();
+    end
+  endtask
 
   function automatic string owed_text();
     string text;
@@ -1933,20 +2074,38 @@ module brx_slice_tb;
     return 12'($rtoi(SLIP_AMPLITUDE * carrier * beat));
   endfunction
 
-  // Bursts whose instants slip behind their grant. With the timing loop at full gain, 127 symbols
-  // of the interferer move a burst's last instant about 350 samples late, more than the guard of
-  // five symbols. A one-symbol burst granted at the guard then takes over on that last instant and
-  // has its first symbol on the channel's next sample, a frame later. Both bursts are all preamble,
-  // so each start word is built with the end beat, and the start words must carry their own
-  // modulations.
+  // Bursts that the interferer pulls behind their grant. With the timing loop at full gain, 127
+  // symbols of the interferer would move a burst's last instant about 320 samples late, but the
+  // front end holds every instant within 16 samples of the grant. A one-symbol burst granted at the
+  // guard then starts on its own instant, six symbols after the first burst's last one, and every
+  // burst ends by the close of its scheduler window. Both bursts are all preamble, so each start
+  // word is built with the end beat, and the start words must carry their own modulations.
   //
-  // The first burst's end beat comes after the one-symbol burst's first symbol has reached the
-  // equalizer only if the last update waits behind other jobs. All four channels therefore take
-  // the interferer's bin and the same 127-symbol burst, so that their last symbols arrive in one
-  // frame, and each channel in turn is the one whose burst is followed.
+  // All four channels take the interferer's bin and the same 127-symbol burst, so that their last
+  // symbols arrive in one frame and the last updates wait behind each other's jobs, and each channel
+  // in turn is the one whose burst is followed.
   localparam int SLIP_LENGTH = 127;
   localparam int SLIP_AHEAD_TICKS = 40;
-  localparam int SLIP_TAKEOVER_CYCLES = 100;
+  localparam int SLIP_LIMIT_SAMPLES = 16;
+  localparam int FRAME_SAMPLES = 16;
+  localparam int EQ_WAIT_CYCLES = 53;
+  localparam int WINDOW_DRAIN_SAMPLES = 1024;
+
+  // Distance of two all-preamble bursts' end words on one wide channel, in samples, against the
+  // distance of their last instants as granted. Each end beat follows its last instant by the same
+  // pipeline, give or take a frame and the equalizer's wait, so the distance falls short of the
+  // granted one by the first burst's slip within that allowance.
+  function automatic string slip_miss(input real first_end, input real second_end, input int planned);
+    real distance;
+    real allowance;
+
+    distance = (second_end - first_end) / ADC_PERIOD_NS;
+    allowance = SLIP_LIMIT_SAMPLES + FRAME_SAMPLES + EQ_WAIT_CYCLES * core_period_ns / ADC_PERIOD_NS;
+    if (distance < planned - allowance || distance > planned + allowance) begin
+      return $sformatf("end words %0.1f samples apart, %0d granted, so the first burst's last instant moved more than %0d samples", distance, planned, SLIP_LIMIT_SAMPLES);
+    end
+    return "";
+  endfunction
 
   task automatic check_slipped_bursts();
     int slip_bins [4];
@@ -1954,6 +2113,7 @@ module brx_slice_tb;
     int modulations [2];
     logic [31:0] expected [4][4];
     int counts [4];
+    int closes [4][2];
     logic [31:0] preamble;
     logic [31:0] loops;
     int stretch;
@@ -1962,6 +2122,7 @@ module brx_slice_tb;
     int start;
     int word;
     int cycles;
+    string miss;
 
     slip_bins = '{3, 6, 9, 12};
     if (probe_channel >= 0) begin
@@ -1986,6 +2147,7 @@ module brx_slice_tb;
       own_channel[role] = 1'b1;
       own_count[role] = 0;
     end
+    ready_held = 1'b1;
 
     for (stretch = 0; stretch < SLIP_STRETCHES; stretch++) begin
       slipping = stretch % 4;
@@ -2014,19 +2176,13 @@ module brx_slice_tb;
         if (role != slipping) begin
           offer_own_grant(role, modems[2], SLIP_LENGTH, start, 1);
         end
+        closes[role][0] = start * SAMPLES_PER_TICK + 40 * SLIP_LENGTH + WINDOW_DRAIN_SAMPLES;
       end
       offer_own_grant(slipping, modems[1], 1, start + 4 * (SLIP_LENGTH + 5), modulations[1]);
+      closes[slipping][1] = (start + 4 * (SLIP_LENGTH + 5)) * SAMPLES_PER_TICK + 40 + WINDOW_DRAIN_SAMPLES;
 
-      // The one-symbol burst's start word comes a frame or two after the first burst's end word
-      // only if the slip took place. Otherwise they are five symbols apart.
       while (own_count[slipping] < 2) begin
         @(posedge clk_core);
-      end
-      for (cycles = 0; own_count[slipping] < 3 && cycles < 4000; cycles++) begin
-        @(posedge clk_core);
-      end
-      if (cycles >= SLIP_TAKEOVER_CYCLES) begin
-        fail($sformatf("slip stretch %0d: the one-symbol burst on channel %0d started %0d cycles after the first one ended, so the interferer no longer moves the instants", stretch, slipping, cycles));
       end
       for (role = 0; role < 4; role++) begin
         for (cycles = 0; own_count[role] < counts[role] && cycles < 4000; cycles++) begin
@@ -2045,16 +2201,155 @@ module brx_slice_tb;
             fail($sformatf("slip stretch %0d: channel %0d word %0d is %08h, expected %08h", stretch, role, word, own_words[role][word], expected[role][word]));
           end
         end
+        for (word = 1; word < counts[role]; word += 2) begin
+          if (own_times[role][word] > sample_time(closes[role][word / 2])) begin
+            fail($sformatf("slip stretch %0d: channel %0d sent end word %0d %0.1f samples after its window closed", stretch, role, word, (own_times[role][word] - sample_time(closes[role][word / 2])) / ADC_PERIOD_NS));
+          end
+        end
         own_count[role] = 0;
+      end
+      miss = slip_miss(own_times[slipping][1], own_times[slipping][3], 40 * 6);
+      if (miss != "") begin
+        fail($sformatf("slip stretch %0d: channel %0d %s", stretch, slipping, miss));
       end
     end
 
+    ready_held = 1'b0;
     for (role = 0; role < 4; role++) begin
       own_channel[role] = 1'b0;
     end
     write_checked(REG_PREAMBLE, preamble, 4'hF);
     write_checked(REG_LOOPS, loops, 4'hF);
-    $display("%0d bursts slipped past the guard, each followed by a one-symbol burst with its own modulation", SLIP_STRETCHES);
+    $display("%0d bursts held within %0d samples of their grants, each followed by a one-symbol burst at the guard with its own modulation", SLIP_STRETCHES, SLIP_LIMIT_SAMPLES);
+  endtask
+
+  // The close of a burst's scheduler window, in pin samples. While mac_dec_ready stays high, the
+  // burst's end word is sent by then.
+  function automatic int window_close(input int grant);
+    int spacing;
+
+    spacing = channel_narrow[grant_channel[grant]] ? 80 : 40;
+    return relative_ticks(grant_lines[grant][31:0]) * SAMPLES_PER_TICK + spacing * int'(grant_lines[grant][47:32]) + WINDOW_DRAIN_SAMPLES;
+  endfunction
+
+  // every burst of the case ended by its window's close, judged at each close in turn
+  task automatic check_end_deadlines();
+    int order [MAX_GRANTS];
+    int count;
+    int index;
+    int next;
+    int grant;
+    int channel;
+    int burst;
+    int close;
+
+    count = 0;
+    for (grant = 0; grant < grant_count; grant++) begin
+      if (grant_burst[grant] >= 0) begin
+        order[count] = grant;
+        count = count + 1;
+      end
+    end
+    for (index = 1; index < count; index++) begin
+      for (next = index; next > 0 && window_close(order[next]) < window_close(order[next - 1]); next--) begin
+        grant = order[next];
+        order[next] = order[next - 1];
+        order[next - 1] = grant;
+      end
+    end
+
+    for (index = 0; index < count; index++) begin
+      grant = order[index];
+      channel = grant_channel[grant];
+      burst = grant_burst[grant];
+      close = window_close(grant);
+      while ($realtime < sample_time(close)) begin
+        @(posedge clk_core);
+      end
+      if (burst_result[channel][burst] == RESULT_NONE) begin
+        fail($sformatf("channel %0d burst %0d: no end word by sample %0d, the close of its window, with words still owed on%s", channel, burst, close, owed_text()));
+      end else begin
+        $display("channel %0d burst %0d: end word %0.1f samples before its window closed", channel, burst, (sample_time(close) - burst_end_time[channel][burst]) / ADC_PERIOD_NS);
+      end
+    end
+  endtask
+
+  // A burst that the interferer pulls behind its grant, then one-symbol grants at the closest
+  // spacing. Four of them are marked while the first burst is still in the front end, and a fifth
+  // would be too if the first burst's last instant came more than 208 samples late, with no place
+  // left in the queue. Every burst is all preamble, so each start word is built in its end beat and must carry
+  // the burst's own modem and modulation.
+  localparam int SLIP_FOLLOWERS = 5;
+
+  task automatic run_slip_queue();
+    int first;
+    int second;
+    int previous;
+    int grant;
+    int channel;
+    int symbol_ticks;
+    int followers;
+    string miss;
+
+    first = first_burst_grant();
+    channel = grant_channel[first];
+    symbol_ticks = channel_narrow[channel] ? 8 : 4;
+    if (channel_narrow[channel] || int'(grant_lines[first][47:32]) != preamble_length) begin
+      fail("case error: slip_queue needs an all-preamble burst on a wide channel first");
+    end
+    second = -1;
+    previous = first;
+    followers = 0;
+    for (grant = 0; grant < grant_count; grant++) begin
+      if (grant_channel[grant] == channel && grant_burst[grant] > grant_burst[previous] && grant_lines[grant][47:32] == 16'd1
+          && relative_ticks(grant_lines[grant][31:0]) - relative_ticks(grant_lines[previous][31:0]) == symbol_ticks * (int'(grant_lines[previous][47:32]) + 5)) begin
+        if (second < 0) begin
+          second = grant;
+        end
+        followers = followers + 1;
+        previous = grant;
+      end
+    end
+    if (followers < SLIP_FOLLOWERS) begin
+      fail($sformatf("case error: %0d one-symbol grants at the guard behind the first burst, at least %0d needed", followers, SLIP_FOLLOWERS));
+    end
+
+    ready_held = 1'b1;
+    check_end_deadlines();
+    miss = slip_miss(burst_end_time[channel][grant_burst[first]], burst_end_time[channel][grant_burst[second]], 40 * 6);
+    if (miss != "") begin
+      fail($sformatf("channel %0d: %s", channel, miss));
+    end
+    $display("%0d one-symbol bursts at the guard behind the slipping burst, each with its own start and end word", followers);
+  endtask
+
+  // One long grant on the interferer with nothing else near. Without a bound on its slip, its last
+  // instants would come after its window closed and the bank clock stopped, and the burst would wait
+  // for samples until another grant opened the bank. Its end word must come by the close, and every
+  // regional clock must stop after it.
+  task automatic run_slip_window();
+    int grant;
+    logic [31:0] data;
+
+    grant = first_burst_grant();
+    if (grant_count != 1 || !burst_unlisted[grant_channel[grant]][grant_burst[grant]]) begin
+      fail("case error: slip_window needs one interfered grant with payload and nothing else");
+    end
+
+    ready_held = 1'b1;
+    check_end_deadlines();
+    wait_core_cycles(2000);
+    read_checked(REG_STATUS, data);
+    $display("STATUS 2000 cycles after the window closed %08h", data);
+    if (data[3:0] != 4'd0) begin
+      fail($sformatf("regional clocks still on 2000 cycles after the window closed (STATUS %08h)", data));
+    end
+  endtask
+
+  // 64QAM at the edges of the acquisition range, every word from the model
+  task automatic run_levels_edge();
+    ready_held = 1'b1;
+    check_end_deadlines();
   endtask
 
   // grants, a case that can fill the queue, has a late grant, and sends grants on every channel at
@@ -2480,6 +2775,156 @@ module brx_slice_tb;
     end
 
     check_marker_at_slot_start();
+    check_long_adc_reset();
+  endtask
+
+  // A clk_adc reset that outlasts the window of the burst it breaks. The burst stays in the front end
+  // until the first sample after the reset, so the bank must keep running for that sample, and the
+  // burst then ends with the decisions sent so far and its end word.
+  //
+  // The start word leaves with the first payload decision, and on a narrow channel the next instant
+  // is 80 samples on. The reset falls clear of the frame that carries that instant, before it or
+  // after it, so the number of payload symbols decided before the reset is known.
+  localparam int LONG_RESET_CHANNEL = 2;
+  localparam int LONG_RESET_BIN = 6;
+  localparam int LONG_RESET_SPS = 80;
+  localparam int LONG_RESET_PAYLOAD = 8;
+  localparam int LONG_RESET_AHEAD_TICKS = 40;
+  localparam int LONG_RESET_PAST_SAMPLES = 2048;
+  localparam int LONG_RESET_INSTANT_DELAY = 352;
+  localparam int FIFO_FLUSH_TAIL_CYCLES = 12;
+
+  task automatic check_long_adc_reset();
+    int channel;
+    int modem;
+    int length;
+    int start;
+    int second_instant;
+    int close;
+    int decided;
+    int symbols;
+    int cycles;
+    real release_time;
+    real bound_ns;
+    logic [31:0] preamble;
+    logic [31:0] broken_before;
+    logic [31:0] broken_after;
+    logic [31:0] expected;
+    logic [31:0] last_word;
+    logic [191:0] initial_entry;
+    logic [191:0] entry;
+
+    channel = LONG_RESET_CHANNEL;
+    if (!channel_done(channel) || probe_channel == channel) begin
+      fail($sformatf("case error: the long clk_adc reset needs channel %0d for its own grant", channel));
+    end
+    while (!bursts_done() || grant_next < grant_count) begin
+      @(posedge clk_core);
+    end
+
+    // a fresh entry and one narrow QPSK burst
+    read_checked(REG_PREAMBLE, preamble);
+    read_checked(REG_BURSTS_BROKEN, broken_before);
+    length = int'(preamble[6:0]) + LONG_RESET_PAYLOAD;
+    modem = unused_modem();
+    write_new_entry(modem);
+    read_entry(modem, initial_entry);
+    write_checked(REG_CHAN_CFG + 16'(4 * channel), 32'(3 | (LONG_RESET_BIN << 4)), 4'hF);
+    own_channel[channel] = 1'b1;
+    own_count[channel] = 0;
+    start = relative_ticks(mac_ts_value) + lead_ticks + LONG_RESET_AHEAD_TICKS;
+    second_instant = start * SAMPLES_PER_TICK + LONG_RESET_SPS * (int'(preamble[6:0]) + 1) + LONG_RESET_INSTANT_DELAY;
+    close = start * SAMPLES_PER_TICK + LONG_RESET_SPS * length + 1024;
+    offer_own_grant(channel, modem, length, start);
+
+    // The frame that carries an instant ends up to 16 samples before it. The reset either misses
+    // that frame by 4 samples or comes 8 samples after the instant.
+    while (own_count[channel] == 0) begin
+      @(posedge clk_core);
+      if (sample_index > close) begin
+        fail($sformatf("long clk_adc reset: no start word on channel %0d by the window's close", channel));
+      end
+    end
+    decided = 1;
+    if (sample_index + 4 >= second_instant - 16) begin
+      wait_sample(second_instant + 8);
+      decided = 2;
+    end
+
+    // reset from there to well past the window's close
+    @(posedge clk_adc);
+    past_edge();
+    rst_adc_n = 1'b0;
+    if (own_count[channel] != 1) begin
+      fail($sformatf("long clk_adc reset: %0d words on channel %0d before the reset, expected the start word alone", own_count[channel], channel));
+    end
+    $display("long clk_adc reset from sample %0d to %0d after %0d payload decisions, window of the burst on channel %0d closes at sample %0d", sample_index, close + LONG_RESET_PAST_SAMPLES, decided, channel, close);
+    while (sample_index < close + LONG_RESET_PAST_SAMPLES) begin
+      @(posedge clk_core);
+      if (own_count[channel] != 1) begin
+        fail($sformatf("long clk_adc reset: word %08h on channel %0d during the reset", own_words[channel][own_count[channel] - 1], channel));
+      end
+    end
+    @(posedge clk_adc);
+    past_edge();
+    rst_adc_n = 1'b1;
+    adc_release_sample = sample_index;
+    release_time = $realtime;
+    own_windows_broken = own_windows_broken + 1;
+
+    // Bound from the release: the clk_adc synchronizer (2 samples), the end of the reset reaching
+    // clk_core and the flush tail (3 + 12 cycles), the first pair (2 samples), and the 1024 samples
+    // plus one symbol that a burst's end word may take after its last symbol at the pins.
+    bound_ns = (2 + 2 + LONG_RESET_SPS + 1024) * ADC_PERIOD_NS + (3 + FIFO_FLUSH_TAIL_CYCLES) * core_period_ns;
+    cycles = 0;
+    last_word = own_words[channel][0];
+    while (last_word[31:30] != WORD_END && $realtime - release_time <= bound_ns) begin
+      @(posedge clk_core);
+      cycles = cycles + 1;
+      if (own_count[channel] > 0 && own_count[channel] <= MAX_OWN_WORDS) begin
+        last_word = own_words[channel][own_count[channel] - 1];
+      end
+    end
+    if (last_word[31:30] != WORD_END) begin
+      fail($sformatf("long clk_adc reset: no end word on channel %0d within %0.0f ns of the release (%0d words so far)", channel, bound_ns, own_count[channel]));
+    end else begin
+      $display("long clk_adc reset: end word %0.1f ns (%0d clk_core cycles) after the release, bound %0.1f ns", $realtime - release_time, cycles, bound_ns);
+    end
+
+    // start word, the decisions before the reset in one data word, and the end word
+    wait_core_cycles(200);
+    if (own_count[channel] != 3) begin
+      fail($sformatf("long clk_adc reset: channel %0d sent %0d words (last %08h), expected the start word, one data word and the end word", channel, own_count[channel], last_word));
+    end
+    expected = {WORD_START, 3'(channel), 2'd0, 1'b0, 8'(modem), 16'(LONG_RESET_PAYLOAD)};
+    if (own_words[channel][0] != expected) begin
+      fail($sformatf("long clk_adc reset: start word %08h, expected %08h", own_words[channel][0], expected));
+    end
+    symbols = int'(own_words[channel][1][26:24]) + 1;
+    if (own_words[channel][1][31:27] != {WORD_DATA, 3'(channel)} || (own_words[channel][1][23:0] >> (2 * symbols)) != 24'd0) begin
+      fail($sformatf("long clk_adc reset: data word %08h is not a data word of QPSK symbols on channel %0d", own_words[channel][1], channel));
+    end
+    expected = {WORD_END, 3'(channel), 3'd0, 4'b1001, 4'd0, 16'(symbols)};
+    if (own_words[channel][2] != expected) begin
+      fail($sformatf("long clk_adc reset: end word %08h after a data word of %0d symbols, expected %08h", own_words[channel][2], symbols, expected));
+    end
+
+    // counted as broken, and no write-back
+    read_checked(REG_BURSTS_BROKEN, broken_after);
+    if (broken_after != broken_before + 1) begin
+      fail($sformatf("long clk_adc reset: BURSTS_BROKEN went from %0d to %0d", broken_before, broken_after));
+    end
+    wait_core_cycles(400);
+    read_entry(modem, entry);
+    if (entry != initial_entry) begin
+      fail($sformatf("long clk_adc reset: the broken burst of modem %0d changed its entry from %048h to %048h", modem, initial_entry, entry));
+    end
+
+    // the symbols decided before the reset and no more
+    if (symbols != decided) begin
+      fail($sformatf("long clk_adc reset: data word %08h holds %0d symbols, expected the %0d decided before the reset", own_words[channel][1], symbols, decided));
+    end
+    own_channel[channel] = 1'b0;
   endtask
 
   task automatic adc_reset_pulse();

@@ -5,13 +5,13 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl_dir=${1:-${TIMING_RTL:-$root/build/eco1/src/rtl}}
+rtl_dir=${1:-${TIMING_RTL:-$root/rtl}}
 if [ ! -f "$rtl_dir/fe_timing.sv" ]; then
-  echo "run_timing: no fe_timing.sv in $rtl_dir (make eco_src builds the patched copy)" >&2
+  echo "run_timing: no fe_timing.sv in $rtl_dir" >&2
   exit 1
 fi
 rtl=$(cd "$rtl_dir" && pwd)
-out=${TIMING_OUT:-$root/build/eco1/unit_timing}
+out=${TIMING_OUT:-$root/build/unit_timing}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 

@@ -440,7 +440,7 @@ def expected_steps(records, writes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("out", type=pathlib.Path, nargs="?", default=ROOT / "build" / "eco1" / "unit_timing")
+    parser.add_argument("out", type=pathlib.Path, nargs="?", default=ROOT / "build" / "unit_timing")
     parser.add_argument("--seed", type=int, default=11)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)

@@ -1,21 +1,21 @@
-# Unit checks of release 1.1's patched RTL, included from the top Makefile
+# Unit checks, included from the top Makefile
 .PHONY: unit_timing unit_eq
 
-UNIT_EQ_OUT ?= $(ECO_BUILD)/unit_eq
+UNIT_EQ_OUT ?= $(BUILD)/unit_eq
 
-unit_timing: $(ECO_DESIGN_JSON)
-	TIMING_OUT=$(ECO_BUILD)/unit_timing tests/unit/run_timing.sh $(ECO_SRC)/rtl
+unit_timing:
+	TIMING_OUT=$(BUILD)/unit_timing tests/unit/run_timing.sh rtl
 
-unit_eq: $(ECO_DESIGN_JSON)
-	EQ_OUT=$(UNIT_EQ_OUT) tests/unit/run_eq.sh $(ECO_SRC)/rtl
+unit_eq:
+	EQ_OUT=$(UNIT_EQ_OUT) tests/unit/run_eq.sh rtl
 
 # The fe_timing unit check on each deliberate bug of tests/cases/timing_gain
 # (the gain taken in another cycle than the plan's): each must fail it
 .PHONY: unit_timing_bad
-unit_timing_bad: $(ECO_DESIGN_JSON)
+unit_timing_bad:
 	@for case in tests/cases/timing_gain/*.patch; do \
-	  name=$$(basename $$case .patch); dir=$(ECO_BUILD)/unit_timing_bad/$$name; \
-	  rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_SRC)/rtl $$dir/rtl && \
+	  name=$$(basename $$case .patch); dir=$(BUILD)/unit_timing_bad/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/rtl && \
 	  patch -s -p1 -d $$dir < $$case || exit 1; \
 	  if TIMING_OUT=$$dir/out tests/unit/run_timing.sh $$dir/rtl > $$dir/run.log 2>&1; then \
 	    echo "unit_timing_bad: $$name passed the unit check"; exit 1; \
