@@ -80,9 +80,10 @@ module axi_lite_port (
   assign write_complete = write_addr_full & write_data_full;
   assign core_open = ~core_in_reset & ~csr_pending;
 
-  // hand-over, writes first
+  // hand-over, writes first: a complete write holds back the read also
+  // while it waits for the B channel to take the previous write's response
   assign hand_write = ~handed & ~core_in_reset & write_complete & ~s_axi_bvalid;
-  assign hand_read = ~handed & ~core_in_reset & read_full & ~s_axi_rvalid & ~hand_write;
+  assign hand_read = ~handed & ~core_in_reset & read_full & ~s_axi_rvalid & ~write_complete;
   assign answered = handed & ~core_in_reset & (cresp_toggle == creq_toggle);
 
   // The csr response toggle is not trusted while the core is in reset, since

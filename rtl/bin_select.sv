@@ -3,7 +3,8 @@
 // SLOT_CYCLES cycles, which is the rate the front end's matched filter takes.
 // Each channel also keeps one burst from its scheduler slot and marks the
 // first sample at or after start - MARK_LEAD with it. After a flush, the first
-// sample of every enabled channel is flagged broken.
+// sample of every enabled channel is flagged broken, also when it is picked
+// during a later flush.
 module bin_select
   import brx_pkg::*;
 #(
@@ -40,6 +41,7 @@ module bin_select
   output logic                      sel_first,
   output logic                      sel_broken,
   output burst_t                    sel_burst,
+  output logic                      holding,
   output logic                      idle
 );
 
@@ -184,17 +186,22 @@ module bin_select
     end
   end
 
-  // broken marks after a flush
+  // Broken marks. A flush in progress raises flushing for each channel
+  // enabled during it, and its end turns that into broken, which the
+  // channel's next pick takes. Samples picked while a flush is in progress
+  // were converted before it, so they take only the mark of a flush that has
+  // ended, which a later flush neither hides nor delays.
+  logic [CHANNELS-1:0] flushing;
   logic [CHANNELS-1:0] broken;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (rst) begin
+        flushing[c] <= 1'b0;
         broken[c] <= 1'b0;
-      end else if (flush) begin
-        broken[c] <= broken[c] || chan_enable[c];
-      end else if (pick_valid && pick == CH_W'(c)) begin
-        broken[c] <= 1'b0;
+      end else begin
+        flushing[c] <= flush && (flushing[c] || chan_enable[c]);
+        broken[c] <= (broken[c] && !(pick_valid && pick == CH_W'(c))) || (!flush && flushing[c]);
       end
     end
   end
@@ -208,7 +215,7 @@ module bin_select
     end else begin
       sel_valid <= pick_valid;
       sel_first <= pick_valid && mark;
-      sel_broken <= pick_valid && broken[pick] && !flush;
+      sel_broken <= pick_valid && broken[pick];
     end
   end
 
@@ -222,6 +229,9 @@ module bin_select
     end
   end
 
+  // a burst pending here counts as near for the regional gates, so that the
+  // bank runs until it is marked
+  assign holding = pending != '0;
   assign idle = !sel_valid && (hold_full == '0) && (pending == '0);
 
 endmodule

@@ -387,6 +387,7 @@ module brx_slice
   logic              sel_broken;
   burst_t            sel_burst;
   logic              select_idle;
+  logic              select_holding;
 
   bin_select #(
     .CHANNELS (CHANNELS)
@@ -413,6 +414,7 @@ module brx_slice
     .sel_first    (sel_first),
     .sel_broken   (sel_broken),
     .sel_burst    (sel_burst),
+    .holding      (select_holding),
     .idle         (select_idle)
   );
 
@@ -668,7 +670,7 @@ module brx_slice
     .bank_hold       (bank_hold),
     .bank_idle       (bank_idle & fft_idle),
     .fe_idle         (select_idle & frontend_idle),
-    .fe_holding      (frontend_holding),
+    .fe_holding      (frontend_holding | select_holding),
     .eq_idle         (equalizer_idle & packer_idle),
     .mem_idle        (store_idle),
     .en_bank         (en_bank),

@@ -252,7 +252,11 @@ module decision_packer
       if (decision_valid) begin
         if (decision_first) begin
           lost[decision_channel] <= burst_lost && !end_beat;
-          start_owed[decision_channel] <= !burst_lost && !room;
+          // a burst that is not sent leaves the owed start word of the
+          // burst before it alone
+          if (!burst_lost) begin
+            start_owed[decision_channel] <= !room;
+          end
         end else if (end_beat) begin
           lost[decision_channel] <= 1'b0;
         end

@@ -63,8 +63,11 @@ module fe_context
   typedef logic signed [WHOLE_W-1:0] whole_t;
 
   // A queued burst keeps its countdown in whole samples, because the
-  // fraction of a marked burst is always LEAD_FRACTION.
+  // fraction of a marked burst is always LEAD_FRACTION. A flush breaks the
+  // queued bursts with the current one; each broken entry leaves its broken
+  // event on one of the channel's next samples, oldest first.
   typedef struct packed {
+    logic               broken;
     whole_t             count;
     logic [LEN_W-1:0]   length;
     logic [MODEM_W-1:0] modem;
@@ -88,6 +91,12 @@ module fe_context
 
   logic [CHANNELS-1:0]              step_ready;
   logic signed [STEP_W-1:0]         step [CHANNELS];
+
+  // A burst marked or taken over with its first instant already behind the
+  // sample (a negative countdown) is broken on the channel's next sample
+  // instead of running late. On time, a mark finds that instant about 990
+  // samples ahead.
+  logic [CHANNELS-1:0]              late;
 
   // Countdowns as the channel's next sample will leave them, worked out
   // ahead in every cycle so that the first stage only selects. A context
@@ -133,25 +142,34 @@ module fe_context
   end
 
   // the sample's decisions, taken here for the second stage
+  logic                cut_next;
   logic                due_next;
   logic                finish_next;
   logic                keep_next;
   logic [CHANNELS-1:0] start_next;
   logic [CHANNELS-1:0] requeue_next;
+  logic [CHANNELS-1:0] drain_next;
   logic [CHANNELS-1:0] push_next;
   logic [CHANNELS-1:0] advance_next;
 
   // A burst that ends while others wait hands over to the oldest, and a burst
-  // marked on that same sample joins the queue behind them.
+  // marked on that same sample joins the queue behind them. The current
+  // burst is cut on a broken sample and on the sample after it started too
+  // late. A channel with no current burst takes over its oldest queued burst,
+  // or, if that one is broken, sends its broken event and drops it. A burst
+  // marked on a broken sample is broken with the others, and a mark starts a
+  // burst at once only on a channel with nothing current or queued.
   always_comb begin
-    due_next = current[sel_channel] && !sel_broken && (current_next < count_t'(SAMPLE_STEP));
+    cut_next = sel_broken || late[sel_channel];
+    due_next = current[sel_channel] && !cut_next && (current_next < count_t'(SAMPLE_STEP));
     finish_next = due_next && on_next[sel_channel] && (remaining[sel_channel] <= LEN_W'(1));
-    keep_next = current[sel_channel] && !sel_broken && !finish_next;
+    keep_next = current[sel_channel] && !cut_next && !finish_next;
     for (int c = 0; c < CHANNELS; c++) begin
       logic this_channel;
       this_channel = sel_valid && sel_channel == CH_W'(c);
-      requeue_next[c] = this_channel && finish_next && queued[c][0];
-      start_next[c] = this_channel && sel_first && !keep_next && !requeue_next[c];
+      requeue_next[c] = this_channel && !keep_next && !sel_broken && queued[c][0] && !queue[c][0].broken;
+      drain_next[c] = this_channel && !current[c] && queued[c][0] && queue[c][0].broken;
+      start_next[c] = this_channel && sel_first && !sel_broken && !keep_next && !queued[c][0];
       push_next[c] = this_channel && sel_first && !start_next[c];
       advance_next[c] = this_channel && !start_next[c] && !requeue_next[c] && due_next;
     end
@@ -161,12 +179,14 @@ module fe_context
   logic [CHANNELS-1:0] staged_select;
   logic [CH_W-1:0]    staged_channel;
   logic               staged_broken;
+  logic               staged_cut;
   logic               staged_apply;
   logic               due;
   logic               finish;
   logic               keep_current;
   logic [CHANNELS-1:0] staged_start;
   logic [CHANNELS-1:0] staged_requeue;
+  logic [CHANNELS-1:0] staged_drain;
   logic [CHANNELS-1:0] staged_push;
   logic [CHANNELS-1:0] staged_advance;
   whole_t             staged_start_count;
@@ -193,6 +213,7 @@ module fe_context
       staged_select <= '0;
       staged_start <= '0;
       staged_requeue <= '0;
+      staged_drain <= '0;
       staged_push <= '0;
       staged_advance <= '0;
     end else begin
@@ -202,6 +223,7 @@ module fe_context
       end
       staged_start <= start_next;
       staged_requeue <= requeue_next;
+      staged_drain <= drain_next;
       staged_push <= push_next;
       staged_advance <= advance_next;
     end
@@ -225,6 +247,7 @@ module fe_context
     if (sel_valid) begin
       staged_channel <= sel_channel;
       staged_broken <= sel_broken;
+      staged_cut <= cut_next;
       staged_apply <= apply;
       due <= due_next;
       finish <= finish_next;
@@ -247,6 +270,10 @@ module fe_context
   assign bit_i = context_prbs[6] ^ context_prbs[5];
   assign bit_q = context_prbs[5] ^ context_prbs[4];
 
+  entry_t drained;
+
+  assign drained = queue[staged_channel][0];
+
   always_comb begin
     event_new = '0;
     event_new.channel = CHANNEL_BITS'(staged_channel);
@@ -255,10 +282,17 @@ module fe_context
     if (!context_started) begin
       event_new.length = context_remaining;
     end
-    if (staged_broken && context_current) begin
+    if (staged_cut && context_current) begin
       event_new.kind = EVENT_BROKEN;
       event_new.first = !context_started;
       event_new.last = 1'b1;
+    end else if (staged_drain != '0) begin
+      event_new.kind = EVENT_BROKEN;
+      event_new.first = 1'b1;
+      event_new.last = 1'b1;
+      event_new.length = drained.length;
+      event_new.modem = drained.modem;
+      event_new.modulation = drained.modulation;
     end else if (due) begin
       event_new.kind = EVENT_MID;
       event_new.mu = staged_current_count[COUNT_W-1] ? '0 : staged_current_count[MU_SHIFT +: MU_W];
@@ -276,9 +310,10 @@ module fe_context
   end
 
   // Queue after this sample. The entries move up one place when the oldest
-  // becomes current, every countdown loses a sample's step, and a new burst
-  // takes the first free place. A mark that finds the queue full is dropped,
-  // which only grants closer than the interface allows can cause.
+  // becomes current or is drained, every countdown loses a sample's step, and
+  // a new burst takes the first free place. A broken sample marks every
+  // entry broken, the new one too. A mark that finds the queue full is
+  // dropped, which only grants closer than the interface allows can cause.
   logic [CHANNELS-1:0][QUEUE_DEPTH-1:0] queued_after;
   entry_t                               queue_after [CHANNELS][QUEUE_DEPTH];
   whole_t                               head_count [CHANNELS];
@@ -302,7 +337,7 @@ module fe_context
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         shifted[i] = queue[c][i];
       end
-      if (staged_requeue[c]) begin
+      if (staged_requeue[c] || staged_drain[c]) begin
         moved = {1'b0, queued[c][QUEUE_DEPTH-1:1]};
         for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
           shifted[i] = queue[c][i + 1];
@@ -313,13 +348,15 @@ module fe_context
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue_after[c][i] = shifted[i];
         queue_after[c][i].count = less_step(shifted[i].count);
+        queue_after[c][i].broken = shifted[i].broken || staged_broken;
         if (staged_push[c] && !moved[i] && taken_before[i]) begin
+          queue_after[c][i].broken = staged_broken;
           queue_after[c][i].count = staged_start_count;
           queue_after[c][i].length = staged_length;
           queue_after[c][i].modem = staged_modem;
           queue_after[c][i].modulation = staged_modulation;
         end
-        queued_after[c][i] = !staged_broken && (moved[i] || (staged_push[c] && taken_before[i]));
+        queued_after[c][i] = moved[i] || (staged_push[c] && taken_before[i]);
       end
 
       head_count[c] = less_step(queue[c][0].count);
@@ -331,9 +368,12 @@ module fe_context
       if (rst) begin
         current[c] <= 1'b0;
         queued[c] <= '0;
+        late[c] <= 1'b0;
       end else if (staged_select[c]) begin
         current[c] <= staged_start[c] || staged_requeue[c] || keep_current;
         queued[c] <= queued_after[c];
+        late[c] <= (staged_start[c] && staged_start_count[WHOLE_W-1])
+                   || (staged_requeue[c] && head_count[c][WHOLE_W-1]);
       end
     end
   end
