@@ -457,6 +457,21 @@ def mac_stall():
     return case
 
 
+# With mac_dec_ready low from the start, the 64QAM burst on channel 0 fills the decision buffer, so
+# the start word of burst A on channel 1 is owed, and then its end word. Burst B follows A at the
+# guard and has its only decision while that end word is still owed, so B sends nothing and must
+# leave A's owed start word alone. B's modulation differs from A's, so that B's fields show if they
+# leak into A's start word.
+def owed_start():
+    case = Case("owed_start", ts_base=0x00F0E5D0, seed=28)
+    case.configure(0, 4)
+    case.configure(1, 8)
+    case.burst(0, 160, 600, 0, 2)
+    first = case.burst(1, 660, 45, 1, 0)
+    case.burst(1, case.next_start(first), 20, 2, 1)
+    return case
+
+
 def silent_grant():
     case = Case("silent_grant", ts_base=0x00B1E5E0, seed=24, wb_limit=128)
     layout = ((4, False), (8, False), (11, True), (14, False))
@@ -523,12 +538,76 @@ def levels_edge():
     return case
 
 
+# Pairs of QPSK bursts on one wide channel for the bench's clk_adc resets. The second burst of a pair
+# starts 8 symbols after the first ends, so it is marked while the first still holds the front end.
+QUEUED_LENGTHS = (1, 60)
+
+
+def reset_queued():
+    case = Case("reset_queued", ts_base=0x00A5C0DE, seed=31)
+    case.configure(0, 5)
+    start = 160
+    for position, length in enumerate(QUEUED_LENGTHS):
+        first = case.burst(0, start, 60, 150 + 2 * position, 0)
+        second = case.burst(0, case.next_start(first, guard=8), length, 151 + 2 * position, 0)
+        start = case.next_start(second, guard=60)
+    return case
+
+
+# Bursts whose last instants the bench places between two clk_adc resets. The instants are
+# granted with no timing offset, so that they stay within a sample of where the grant puts them.
+TWICE_BURSTS = ((120, 0), (150, 2))
+
+
+def reset_twice():
+    case = Case("reset_twice", ts_base=0x00B0B0B0, seed=32)
+    case.configure(0, 9)
+    start = 160
+    for position, (length, modulation) in enumerate(TWICE_BURSTS):
+        item = case.burst(0, start, length, 160 + position, modulation, timing_offset=0.0)
+        start = case.next_start(item, guard=60)
+    return case
+
+
+# Bursts whose mark time (start - 640 samples) passes while the bench holds rst_adc_n low, from 100
+# samples before that mark. On channel 0 the reset outlasts the wide burst's window, and the next
+# burst is granted after it with nothing else near. On channel 1 a shorter reset ends inside the
+# narrow burst's window, and the next burst starts seven symbols after that burst ends and is
+# granted only once the reset has ended. The bench holds the same reset lengths.
+MARK_LEAD_SAMPLES = 640
+MARK_RESET_AHEAD = 100
+MARK_RESET_SAMPLES = (9000, 4700)
+MARK_RESET_NEXT = 3000
+MARK_RESET_GRANT_TICKS = 4
+
+
+def reset_mark():
+    case = Case("reset_mark", ts_base=0x00D0E5A0, seed=35)
+    case.configure(0, 5)
+    case.configure(1, 9, narrow=True)
+
+    first = case.burst(0, 160, 60, 1, 0)
+    release = first.start_sample - MARK_LEAD_SAMPLES - MARK_RESET_AHEAD + MARK_RESET_SAMPLES[0]
+    second = case.burst(0, (release + MARK_RESET_NEXT) // channel.SAMPLES_PER_TICK, 120, 2, 2)
+
+    close = second.start_sample + second.sps * second.length + 1024
+    start = (close + MARK_LEAD_SAMPLES + 2 * MARK_RESET_AHEAD) // channel.SAMPLES_PER_TICK + 1
+    first = case.burst(1, start, 60, 3, 0)
+    release = first.start_sample - MARK_LEAD_SAMPLES - MARK_RESET_AHEAD + MARK_RESET_SAMPLES[1]
+    case.burst(1, case.next_start(first, guard=7), 60, 4, 2)
+    case.grants[-1].issue_tick = release // channel.SAMPLES_PER_TICK + MARK_RESET_GRANT_TICKS
+    return case
+
+
 def all_cases():
     return [
         workload(),
         reset_run("reset_core", 0x00123456, 21, ((4, False, 2), (7, True, 1), (10, False, 0), (12, False, 2))),
         reset_axi(),
         reset_run("reset_adc", 0x00777777, 23, ((3, False, 2), (6, False, 1))),
+        reset_queued(),
+        reset_twice(),
+        reset_mark(),
         axi_windows(),
         grants(),
         back_to_back(),
@@ -536,6 +615,7 @@ def all_cases():
         neighbours(),
         impulse(),
         mac_stall(),
+        owed_start(),
         silent_grant(),
         slip_queue(),
         slip_window(),

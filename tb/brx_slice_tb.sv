@@ -1498,6 +1498,7 @@ module brx_slice_tb;
     end
     if (test_name == "axi_windows") begin
       check_short_grants();
+      check_read_behind_write();
     end
     if (test_name == "grants" && queue_full_seen == 0) begin
       fail("the grant queue was never seen full");
@@ -1512,6 +1513,14 @@ module brx_slice_tb;
     end
     if (test_name == "modulations") begin
       play_case("levels_edge");
+    end
+    if (test_name == "mac_stall") begin
+      play_case("owed_start");
+    end
+    if (test_name == "reset_adc") begin
+      play_case("reset_queued");
+      play_case("reset_twice");
+      play_case("reset_mark");
     end
 
     if (symbol_errors > 0) begin
@@ -1613,6 +1622,10 @@ module brx_slice_tb;
       "slip_queue": run_slip_queue();
       "slip_window": run_slip_window();
       "levels_edge": run_levels_edge();
+      "owed_start": run_owed_start();
+      "reset_queued": run_reset_queued();
+      "reset_twice": run_reset_twice();
+      "reset_mark": run_reset_mark();
       default: fail({"unknown case ", name});
     endcase
 
@@ -2352,6 +2365,118 @@ module brx_slice_tb;
     check_end_deadlines();
   endtask
 
+  // With mac_dec_ready low from the start, channel 0's words fill the 16 places of the decision
+  // buffer. Burst A on channel 1 then owes its start word, and after its end beat its end word too.
+  // Burst B follows A at the guard and has its only decision while A's end word is still owed, so B
+  // sends nothing, and once mac_dec_ready returns A's start word must still go ahead of A's end
+  // word. The run judges the words of both channels itself.
+  localparam int DECISION_PLACES = 16;
+  localparam int OWED_RELEASE_SAMPLES = 2000;
+  localparam logic [31:0] STATUS_DROPPED = 32'h0040_0000;
+
+  function automatic string own_text(input int channel);
+    string text;
+    int word;
+
+    text = "";
+    for (word = 0; word < own_count[channel] && word < MAX_OWN_WORDS; word++) begin
+      text = {text, (word > 0) ? " " : "", $sformatf("%08h", own_words[channel][word])};
+    end
+    return text;
+  endfunction
+
+  task automatic run_owed_start();
+    logic [31:0] expected [2][DECISION_PLACES + 1];
+    int counts [2];
+    int channel;
+    int word;
+    int delivered;
+    int release_sample;
+    int dropped;
+    logic [31:0] last_word;
+    logic [31:0] overflows;
+
+    for (channel = 2; channel < CHANNEL_SLOTS; channel++) begin
+      if (burst_count[channel] > 0) begin
+        fail($sformatf("case error: owed_start has a burst on channel %0d", channel));
+      end
+    end
+    if (burst_count[0] != 1 || expect_count[0] <= DECISION_PLACES + 1) begin
+      fail($sformatf("case error: owed_start needs one burst on channel 0 with more than %0d words", DECISION_PLACES + 1));
+    end
+    if (burst_count[1] != 2 || expect_words[MAX_WORDS + burst_first_word[1][0]][15:0] == 16'd0
+        || expect_words[MAX_WORDS + burst_first_word[1][1]][15:0] != 16'd0) begin
+      fail("case error: owed_start needs a burst with payload and then one without on channel 1");
+    end
+
+    // channel 0: the words that fit, then its end word with status bit 2 and the symbols sent
+    delivered = 0;
+    for (word = 0; word < DECISION_PLACES; word++) begin
+      expected[0][word] = expect_words[word];
+      if (word > 0) begin
+        delivered = delivered + int'(expected[0][word][26:24]) + 1;
+      end
+    end
+    last_word = end_word(0, 0);
+    expected[0][DECISION_PLACES] = {last_word[31:16], 16'(delivered)} | STATUS_DROPPED;
+    counts[0] = DECISION_PLACES + 1;
+
+    // channel 1: A's start word, then its end word with status bit 2 and nothing sent
+    expected[1][0] = expect_words[MAX_WORDS + burst_first_word[1][0]];
+    last_word = end_word(1, 0);
+    expected[1][1] = {last_word[31:16], 16'd0} | STATUS_DROPPED;
+    counts[1] = 2;
+
+    for (channel = 0; channel < 2; channel++) begin
+      own_channel[channel] = 1'b1;
+      own_count[channel] = 0;
+    end
+    if (words_epoch != 0) begin
+      fail("case error: a decision word left before mac_dec_ready was held low");
+    end
+    past_edge();
+    mac_stall = 1'b1;
+    release_sample = grant_end_sample(burst_grant[1][1]) + OWED_RELEASE_SAMPLES;
+    wait_sample(release_sample);
+    past_edge();
+    mac_stall = 1'b0;
+    $display("mac_dec_ready held low from the start of the case to sample %0d", release_sample);
+
+    while (sample_index < sample_count) begin
+      @(posedge clk_core);
+    end
+    wait_core_cycles(200);
+
+    for (channel = 0; channel < 2; channel++) begin
+      if (own_count[channel] != counts[channel]) begin
+        fail($sformatf("owed start: channel %0d sent %0d words (%s), expected %0d from %08h to %08h", channel, own_count[channel], own_text(channel), counts[channel], expected[channel][0], expected[channel][counts[channel] - 1]));
+      end
+      for (word = 0; word < counts[channel]; word++) begin
+        if (own_words[channel][word] != expected[channel][word]) begin
+          fail($sformatf("owed start: channel %0d word %0d is %08h, expected %08h", channel, word, own_words[channel][word], expected[channel][word]));
+        end
+      end
+    end
+    if (own_times[1][0] < own_times[0][DECISION_PLACES - 1]) begin
+      fail("owed start: channel 1's start word overtook words already in the decision buffer");
+    end
+
+    // Every listed word that was not sent is a drop. The counter is cleared after the check, so
+    // that the case's own counter check covers only what follows.
+    dropped = expect_count[0] + expect_count[1] - own_count[0] - own_count[1];
+    read_checked(REG_DEC_OVERFLOWS, overflows);
+    if (overflows != 32'(dropped)) begin
+      fail($sformatf("owed start: DEC_OVERFLOWS reads %0d, %0d words were dropped", overflows, dropped));
+    end
+    write_checked(REG_DEC_OVERFLOWS, 32'd0, 4'hF);
+    $display("owed start: channel 1 sent %s, channel 0 its first %0d words and %08h, %0d words dropped", own_text(1), DECISION_PLACES, own_words[0][DECISION_PLACES], dropped);
+
+    for (channel = 0; channel < 2; channel++) begin
+      own_channel[channel] = 1'b0;
+      current_burst[channel] = burst_count[channel];
+    end
+  endtask
+
   // grants, a case that can fill the queue, has a late grant, and sends grants on every channel at
   // the closest spacing
   task automatic run_grants();
@@ -2581,6 +2706,131 @@ module brx_slice_tb;
     end
     if (!failed) begin
       $display("%0d one-symbol grants on channel %0d, each with its start and end word", short_count, SHORT_CHANNEL);
+    end
+  endtask
+
+  // A write that completes in the port while the B channel still holds the previous write's
+  // response, and a read of the same register 2 to 40 cycles behind it. The write must be handed
+  // over first, so the read waits until bready lets both write responses go and then returns the
+  // value just written.
+  localparam int BEHIND_FIRST_CYCLES = 2;
+  localparam int BEHIND_LAST_CYCLES = 40;
+  localparam int BREADY_HOLD_CYCLES = 40;
+
+  // address and data of a write, held until the port takes both, with bready left as it is
+  task automatic axi_write_offer(input logic [15:0] address, input logic [31:0] data);
+    int cycles;
+    bit address_done;
+    bit data_done;
+
+    past_edge();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    cycles = 0;
+    while (!(address_done && data_done)) begin
+      @(posedge clk_axi);
+      cycles = cycles + 1;
+      address_done = address_done || (s_axi_awvalid && s_axi_awready);
+      data_done = data_done || (s_axi_wvalid && s_axi_wready);
+      past_edge();
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+      if (cycles > AXI_TIMEOUT_CYCLES) begin
+        fail($sformatf("AXI write of %04h never accepted", address));
+      end
+    end
+  endtask
+
+  task automatic check_read_behind_write();
+    logic [31:0] loops;
+    logic [31:0] lead;
+    logic [31:0] previous;
+    logic [31:0] value;
+    int offset;
+    int cycles;
+    int responses;
+    bit accepted;
+    bit answered;
+
+    read_checked(REG_LOOPS, loops);
+    read_checked(REG_LEAD, lead);
+    for (offset = BEHIND_FIRST_CYCLES; offset <= BEHIND_LAST_CYCLES; offset++) begin
+      read_checked(REG_LEAD, previous);
+      value = 32'h5A5A_0000 | 32'(offset);
+
+      // LOOPS rewritten unchanged and its response held
+      past_edge();
+      s_axi_bready = 1'b0;
+      axi_write_offer(REG_LOOPS, loops);
+      cycles = 0;
+      while (!s_axi_bvalid) begin
+        @(posedge clk_axi);
+        cycles = cycles + 1;
+        if (cycles > AXI_TIMEOUT_CYCLES) begin
+          fail("AXI write of LOOPS never answered");
+        end
+      end
+
+      // LEAD into the holding registers, then the read
+      axi_write_offer(REG_LEAD, value);
+      repeat (offset - 1) @(posedge clk_axi);
+      past_edge();
+      s_axi_araddr = REG_LEAD;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+
+      // both write responses must come first, and only once bready is high
+      responses = 0;
+      accepted = 1'b0;
+      answered = 1'b0;
+      cycles = 0;
+      while (!answered || responses < 2) begin
+        @(posedge clk_axi);
+        cycles = cycles + 1;
+        accepted = accepted || (s_axi_arvalid && s_axi_arready);
+        if (s_axi_bvalid && s_axi_bready) begin
+          if (s_axi_bresp != RESP_OKAY) begin
+            fail($sformatf("write response %0d of 2 answered %0d with the read of LEAD behind it", responses + 1, s_axi_bresp));
+          end
+          responses = responses + 1;
+        end
+        if (s_axi_rvalid && s_axi_rready) begin
+          answered = 1'b1;
+          if (s_axi_rresp != RESP_OKAY) begin
+            fail($sformatf("read of LEAD %0d cycles behind its write answered %0d", offset, s_axi_rresp));
+          end
+          if (s_axi_rdata == previous) begin
+            fail($sformatf("read of LEAD %0d cycles behind its write of %08h returned %08h, the value before that write, after %0d of 2 write responses", offset, value, s_axi_rdata, responses));
+          end
+          if (s_axi_rdata != value) begin
+            fail($sformatf("read of LEAD %0d cycles behind its write returned %08h, expected %08h", offset, s_axi_rdata, value));
+          end
+          if (responses != 2) begin
+            fail($sformatf("read of LEAD %0d cycles behind its write answered after %0d of 2 write responses", offset, responses));
+          end
+        end
+        past_edge();
+        if (accepted) begin
+          s_axi_arvalid = 1'b0;
+        end
+        if (cycles == BREADY_HOLD_CYCLES) begin
+          s_axi_bready = 1'b1;
+        end
+        if (cycles > AXI_TIMEOUT_CYCLES) begin
+          fail($sformatf("read of LEAD %0d cycles behind its write never answered", offset));
+        end
+      end
+    end
+
+    write_checked(REG_LEAD, lead, 4'hF);
+    expect_register(REG_LEAD, lead, "LEAD restored");
+    if (!failed) begin
+      $display("reads of LEAD %0d to %0d cycles behind a write waiting for bready returned the new value after both write responses", BEHIND_FIRST_CYCLES, BEHIND_LAST_CYCLES);
     end
   endtask
 
@@ -2927,11 +3177,11 @@ module brx_slice_tb;
     own_channel[channel] = 1'b0;
   endtask
 
-  task automatic adc_reset_pulse();
+  task automatic adc_reset_pulse(input int cycles = ADC_RESET_CYCLES);
     @(posedge clk_adc);
     past_edge();
     rst_adc_n = 1'b0;
-    repeat (ADC_RESET_CYCLES) @(posedge clk_adc);
+    repeat (cycles) @(posedge clk_adc);
     past_edge();
     rst_adc_n = 1'b1;
     adc_release_sample = sample_index;
@@ -3073,6 +3323,270 @@ module brx_slice_tb;
       end
     end
     $display("%0d bursts broken one frame after their first symbol, each with its start and end word", MARKER_STRETCHES);
+  endtask
+
+  // Bursts queued behind a burst that a clk_adc reset breaks. Each pair of grants in the case is a
+  // burst and a second one marked while the first still holds the front end. The reset falls
+  // after that mark and at least 200 samples before the first burst's last instant, so both bursts
+  // are broken. The second is broken before its first decision and must send its start word and an
+  // end word with status 9, and nothing else.
+  localparam int QUEUED_PAIRS = 2;
+  localparam int QUEUED_AFTER_MARK [QUEUED_PAIRS] = '{409, 250};
+  localparam int QUEUED_RESET_CYCLES [QUEUED_PAIRS] = '{6, 100};
+  localparam int QUEUED_END_SAMPLES = 2000;
+
+  task automatic run_reset_queued();
+    int pair;
+    int first;
+    int second;
+    int channel;
+    int burst;
+    int modem;
+    int index;
+    int last_instant;
+    int reset_sample;
+    int release_sample;
+    bit known;
+    string sent;
+    logic [31:0] broken_before;
+    logic [31:0] broken_after;
+    logic [31:0] start_word;
+    logic [191:0] initial_entry;
+    logic [191:0] entry;
+
+    if (grant_count != 2 * QUEUED_PAIRS) begin
+      fail($sformatf("case error: reset_queued needs %0d pairs of grants", QUEUED_PAIRS));
+    end
+    for (pair = 0; pair < QUEUED_PAIRS; pair++) begin
+      first = 2 * pair;
+      second = first + 1;
+      channel = grant_channel[first];
+      last_instant = symbol_sample(first, int'(grant_lines[first][47:32]) - 1 - preamble_length) + FRONT_END_DELAY;
+      reset_sample = grant_mark_sample(second) + QUEUED_AFTER_MARK[pair];
+      if (grant_burst[first] < 0 || grant_burst[second] < 0 || grant_channel[second] != channel || reset_sample > last_instant - 200) begin
+        fail($sformatf("case error: grants %0d and %0d are no pair whose second burst is marked 200 samples before the first burst's last instant", first, second));
+      end
+      burst_rule[channel][grant_burst[first]] = RULE_MUST_BREAK;
+      burst_rule[channel][grant_burst[second]] = RULE_MUST_BREAK;
+
+      read_checked(REG_BURSTS_BROKEN, broken_before);
+      if (sample_index >= reset_sample) begin
+        fail($sformatf("case error: pair %0d comes too soon after the one before", pair));
+      end
+      wait_sample(reset_sample);
+      adc_reset_pulse(QUEUED_RESET_CYCLES[pair]);
+      release_sample = sample_index;
+
+      // the second burst's words, which release 1.1 lost
+      burst = grant_burst[second];
+      while (burst_result[channel][burst] == RESULT_NONE) begin
+        @(posedge clk_core);
+        if (sample_index > release_sample + QUEUED_END_SAMPLES) begin
+          sent = (current_burst[channel] == burst && in_burst[channel]) ? "its start word only" : "no word";
+          fail($sformatf("channel %0d burst %0d, queued behind the burst that the clk_adc reset at sample %0d broke, sent %s by %0d samples after the release",
+                         channel, burst, reset_sample, sent, QUEUED_END_SAMPLES));
+        end
+      end
+      if (burst_result[channel][grant_burst[first]] != RESULT_BROKEN || burst_result[channel][burst] != RESULT_BROKEN) begin
+        fail($sformatf("channel %0d bursts %0d and %0d did not both end broken", channel, grant_burst[first], burst));
+      end
+      if (burst_delivered[channel][burst] != 0) begin
+        fail($sformatf("channel %0d burst %0d, broken before its first decision, sent %0d payload symbols", channel, burst, burst_delivered[channel][burst]));
+      end
+
+      // Both bursts fall in one window of the channel, which BURSTS_BROKEN counts once.
+      wait_core_cycles(400);
+      read_checked(REG_BURSTS_BROKEN, broken_after);
+      if (broken_after != broken_before + 1) begin
+        fail($sformatf("BURSTS_BROKEN went from %0d to %0d over the clk_adc reset of pair %0d, expected one more for the channel's window", broken_before, broken_after, pair));
+      end
+      own_windows_broken = own_windows_broken - 1;
+
+      // no write-back from either burst
+      for (index = first; index <= second; index++) begin
+        modem = int'(grant_lines[index][55:48]);
+        initial_entry = setup_entry(modem, known);
+        if (!known) begin
+          fail($sformatf("case error: setup.hex leaves the entry of modem %0d unwritten", modem));
+        end
+        read_entry(modem, entry);
+        if (entry != initial_entry) begin
+          fail($sformatf("broken burst of modem %0d changed its entry from %048h to %048h", modem, initial_entry, entry));
+        end
+      end
+
+      start_word = expect_words[channel * MAX_WORDS + burst_first_word[channel][burst]];
+      $display("clk_adc reset of %0d cycles at sample %0d, %0d after the mark of burst %0d: burst %0d ended after %0d payload symbols, burst %0d sent %08h and %08h",
+               QUEUED_RESET_CYCLES[pair], reset_sample, QUEUED_AFTER_MARK[pair], burst, grant_burst[first], burst_delivered[channel][grant_burst[first]], burst,
+               start_word, {WORD_END, 3'(channel), 3'd0, 4'b1001, 20'd0});
+    end
+  endtask
+
+  // A clk_adc reset shortly before a burst's last instant, and a second one a few frames after the
+  // first ends. The samples converted between the two reach bin selection during the second flush,
+  // and the first of them must still carry the first flush's broken flag. The burst then ends with
+  // status 9 after the decisions made before the first reset, and writes no taps back.
+  //
+  // The gap is the unusual value here. The second flush must start while the first frame after the
+  // first reset is already in the bank or the FFT, so that the frame is picked during the flush.
+  // Release 1.1 ended these bursts unbroken for gaps of 58 to 66 samples on the first burst and 44
+  // to 64 on the second, and the gaps below sit in the middle of those ranges.
+  localparam int TWICE_BURSTS = 2;
+  localparam int TWICE_BEFORE_LAST [TWICE_BURSTS] = '{40, 28};
+  localparam int TWICE_FIRST_CYCLES [TWICE_BURSTS] = '{50, 1500};
+  localparam int TWICE_GAP_SAMPLES [TWICE_BURSTS] = '{62, 52};
+  localparam int TWICE_SECOND_CYCLES [TWICE_BURSTS] = '{200, 400};
+  localparam int TWICE_END_SAMPLES = 2000;
+
+  task automatic run_reset_twice();
+    int grant;
+    int channel;
+    int burst;
+    int modem;
+    int payload;
+    int reset_sample;
+    int release_sample;
+    bit known;
+    logic [31:0] broken_before;
+    logic [31:0] broken_after;
+    logic [191:0] initial_entry;
+    logic [191:0] entry;
+
+    if (grant_count != TWICE_BURSTS) begin
+      fail($sformatf("case error: reset_twice needs %0d grants", TWICE_BURSTS));
+    end
+    for (grant = 0; grant < TWICE_BURSTS; grant++) begin
+      channel = grant_channel[grant];
+      burst = grant_burst[grant];
+      modem = int'(grant_lines[grant][55:48]);
+      reset_sample = symbol_sample(grant, int'(grant_lines[grant][47:32]) - 1 - preamble_length) + FRONT_END_DELAY - TWICE_BEFORE_LAST[grant];
+      burst_rule[channel][burst] = RULE_MUST_BREAK;
+      initial_entry = setup_entry(modem, known);
+      if (!known) begin
+        fail($sformatf("case error: setup.hex leaves the entry of modem %0d unwritten", modem));
+      end
+
+      read_checked(REG_BURSTS_BROKEN, broken_before);
+      if (sample_index >= reset_sample) begin
+        fail($sformatf("case error: burst %0d comes too soon after the one before", burst));
+      end
+      wait_sample(reset_sample);
+      adc_reset_pulse(TWICE_FIRST_CYCLES[grant]);
+      wait_sample(sample_index + TWICE_GAP_SAMPLES[grant]);
+      adc_reset_pulse(TWICE_SECOND_CYCLES[grant]);
+      release_sample = sample_index;
+
+      while (burst_result[channel][burst] == RESULT_NONE) begin
+        @(posedge clk_core);
+        if (sample_index > release_sample + TWICE_END_SAMPLES) begin
+          fail($sformatf("channel %0d burst %0d: no end word by %0d samples after the second clk_adc reset", channel, burst, TWICE_END_SAMPLES));
+        end
+      end
+      if (burst_result[channel][burst] != RESULT_BROKEN) begin
+        fail($sformatf("channel %0d burst %0d did not end broken", channel, burst));
+      end
+      payload = int'(expect_words[channel * MAX_WORDS + burst_first_word[channel][burst]][15:0]);
+      if (burst_delivered[channel][burst] >= payload) begin
+        fail($sformatf("channel %0d burst %0d sent all %0d payload symbols, although its last instant came after the first clk_adc reset", channel, burst, payload));
+      end
+
+      wait_core_cycles(400);
+      read_entry(modem, entry);
+      if (entry != initial_entry) begin
+        fail($sformatf("channel %0d burst %0d, broken by the first clk_adc reset, wrote taps back to modem %0d: %048h, setup wrote %048h", channel, burst, modem, entry, initial_entry));
+      end
+      read_checked(REG_BURSTS_BROKEN, broken_after);
+      if (broken_after != broken_before + 1) begin
+        fail($sformatf("BURSTS_BROKEN went from %0d to %0d over two clk_adc resets in one window", broken_before, broken_after));
+      end
+
+      $display("clk_adc resets of %0d and %0d cycles, %0d samples apart, the first %0d samples before the last instant: burst %0d ended with %08h, entry of modem %0d unchanged",
+               TWICE_FIRST_CYCLES[grant], TWICE_SECOND_CYCLES[grant], TWICE_GAP_SAMPLES[grant], TWICE_BEFORE_LAST[grant], burst,
+               {WORD_END, 3'(channel), 3'd0, 4'b1001, 4'd0, 16'(burst_delivered[channel][burst])}, modem);
+    end
+  endtask
+
+  // A clk_adc reset from 100 samples before a burst's mark time, so that the burst is still waiting
+  // in bin selection when its mark passes. On channel 0 the reset outlasts the wide burst's window
+  // and nothing else is near when it ends. On channel 1 it ends inside the narrow burst's window.
+  // Either way the burst must end broken within the reset's bound, with its start word and an end
+  // word of status 9 and nothing else. The next burst on the channel, granted after the reset, must
+  // then decode as the model has it and end by the close of its window.
+  localparam int MARK_RESETS = 2;
+  localparam int MARK_RESET_AHEAD = 100;
+  localparam int MARK_RESET_CYCLES [MARK_RESETS] = '{9000, 4700};
+
+  task automatic run_reset_mark();
+    int channel;
+    int first;
+    int second;
+    int grant;
+    int reset_sample;
+    int release_sample;
+    int spacing;
+    int close;
+    real release_time;
+    real bound_ns;
+    string sent;
+
+    ready_held = 1'b1;
+    for (channel = 0; channel < MARK_RESETS; channel++) begin
+      first = burst_grant[channel][0];
+      second = burst_grant[channel][1];
+      spacing = channel_narrow[channel] ? 80 : 40;
+      reset_sample = grant_mark_sample(first) - MARK_RESET_AHEAD;
+      release_sample = reset_sample + MARK_RESET_CYCLES[channel];
+      if (burst_count[channel] != 2 || int'(grant_lines[second][79:64]) * SAMPLES_PER_TICK <= release_sample) begin
+        fail($sformatf("case error: channel %0d needs two bursts, the second granted after the clk_adc reset ends at sample %0d", channel, release_sample));
+      end
+      if (channel == 0) begin
+        for (grant = 0; grant < grant_count; grant++) begin
+          if (grant_channel[grant] != channel && window_close(grant) >= reset_sample && (relative_ticks(grant_lines[grant][31:0]) - lead_ticks) * SAMPLES_PER_TICK <= release_sample) begin
+            fail($sformatf("case error: grant %0d is near when the clk_adc reset on channel %0d ends", grant, channel));
+          end
+        end
+      end
+      burst_rule[channel][0] = RULE_MUST_BREAK;
+
+      if (sample_index >= reset_sample) begin
+        fail($sformatf("case error: the clk_adc reset on channel %0d comes too soon after the bursts before it", channel));
+      end
+      wait_sample(reset_sample);
+      adc_reset_pulse(MARK_RESET_CYCLES[channel]);
+      release_time = $realtime;
+
+      // the interface's bound for the end word of a burst broken by a clk_adc reset
+      bound_ns = (spacing + 1028) * ADC_PERIOD_NS + 15 * core_period_ns;
+      while (burst_result[channel][0] == RESULT_NONE) begin
+        @(posedge clk_core);
+        if ($realtime - release_time > bound_ns) begin
+          sent = "no word";
+          if (in_burst[channel]) begin
+            sent = "its start word only";
+          end
+          fail($sformatf("channel %0d burst 0, whose mark time passed during a clk_adc reset of %0d cycles, sent %s by %0.0f ns after the release",
+                         channel, MARK_RESET_CYCLES[channel], sent, bound_ns));
+        end
+      end
+      if (burst_result[channel][0] != RESULT_BROKEN || burst_delivered[channel][0] != 0) begin
+        fail($sformatf("channel %0d burst 0, whose mark time passed during a clk_adc reset, sent %0d payload symbols, expected its start word and an end word of status 9 alone",
+                       channel, burst_delivered[channel][0]));
+      end
+
+      // The flush started before the mark, so BURSTS_BROKEN does not count this burst.
+      own_windows_broken = own_windows_broken - 1;
+
+      close = window_close(second);
+      while (burst_result[channel][1] == RESULT_NONE) begin
+        @(posedge clk_core);
+        if ($realtime > sample_time(close)) begin
+          fail($sformatf("channel %0d burst 1: no end word by sample %0d, the close of its window, with words still owed on%s", channel, close, owed_text()));
+        end
+      end
+      $display("clk_adc reset of %0d cycles from %0d samples before the mark of channel %0d burst 0: it ended %0.1f samples after the release with %08h, burst 1 decoded %0.1f samples before its window closed",
+               MARK_RESET_CYCLES[channel], MARK_RESET_AHEAD, channel, (burst_end_time[channel][0] - release_time) / ADC_PERIOD_NS,
+               {WORD_END, 3'(channel), 3'd0, 4'b1001, 20'd0}, (sample_time(close) - burst_end_time[channel][1]) / ADC_PERIOD_NS);
+    end
   endtask
 
   // clk_core reset in mid-burst, while a decision word waits at the MAC and a coefficient read is in flight
