@@ -15,6 +15,7 @@ module bin_select
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      flush,
+  input  logic [TIME_W-1:0]         now_time,
 
   input  logic [CHANNELS-1:0]       chan_enable,
   input  logic [CHANNELS-1:0][4:0]  chan_bin,
@@ -39,6 +40,7 @@ module bin_select
   output logic [BIN_W-1:0]          sel_im,
   output logic [TIME_W-1:0]         sel_time,
   output logic                      sel_first,
+  output logic                      sel_first_broken,
   output logic                      sel_broken,
   output burst_t                    sel_burst,
   output logic                      holding,
@@ -170,6 +172,20 @@ module bin_select
 
   assign mark = pending[pick] && !before_mark[pick];
 
+  // A pending burst whose mark time passes while the FIFO is flushed has
+  // lost the samples it would be marked on, so it is marked broken.
+  logic [CHANNELS-1:0] flushed;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rst || (slot_valid[c] && !pending[c])) begin
+        flushed[c] <= 1'b0;
+      end else if (flush && pending[c] && !short_of_mark(now_time, pending_burst[c].start)) begin
+        flushed[c] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (rst) begin
@@ -211,10 +227,12 @@ module bin_select
     if (rst) begin
       sel_valid <= 1'b0;
       sel_first <= 1'b0;
+      sel_first_broken <= 1'b0;
       sel_broken <= 1'b0;
     end else begin
       sel_valid <= pick_valid;
       sel_first <= pick_valid && mark;
+      sel_first_broken <= pick_valid && mark && flushed[pick];
       sel_broken <= pick_valid && broken[pick];
     end
   end

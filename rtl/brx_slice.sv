@@ -384,6 +384,7 @@ module brx_slice
   logic [BIN_W-1:0]  sel_im;
   logic [TIME_W-1:0] sel_time;
   logic              sel_first;
+  logic              sel_first_broken;
   logic              sel_broken;
   burst_t            sel_burst;
   logic              select_idle;
@@ -395,6 +396,7 @@ module brx_slice
     .clk          (clk_fe),
     .rst          (rst_fe),
     .flush        (adc_flush),
+    .now_time     (now_time),
     .chan_enable  (cfg_chan_enable),
     .chan_bin     (cfg_chan_bin),
     .chan_narrow  (cfg_chan_narrow),
@@ -412,6 +414,7 @@ module brx_slice
     .sel_im       (sel_im),
     .sel_time     (sel_time),
     .sel_first    (sel_first),
+    .sel_first_broken (sel_first_broken),
     .sel_broken   (sel_broken),
     .sel_burst    (sel_burst),
     .holding      (select_holding),
@@ -453,6 +456,7 @@ module brx_slice
     .sel_im         (sel_im),
     .sel_time       (sel_time),
     .sel_first      (sel_first),
+    .sel_first_broken (sel_first_broken),
     .sel_broken     (sel_broken),
     .sel_burst      (sel_burst),
     .car_valid      (car_valid),

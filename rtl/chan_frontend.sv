@@ -27,6 +27,7 @@ module chan_frontend
   input  logic [BIN_W-1:0]          sel_im,
   input  logic [TIME_W-1:0]         sel_time,
   input  logic                      sel_first,
+  input  logic                      sel_first_broken,
   input  logic                      sel_broken,
   input  burst_t                    sel_burst,
 
@@ -93,6 +94,7 @@ module chan_frontend
     .sel_channel   (sel_channel),
     .sel_time      (sel_time),
     .sel_first     (sel_first),
+    .sel_first_broken (sel_first_broken),
     .sel_broken    (sel_broken),
     .sel_burst     (sel_burst),
     .step_valid    (step_valid),

@@ -23,6 +23,7 @@ module fe_context
   input  logic [CH_W-1:0]          sel_channel,
   input  logic [TIME_W-1:0]        sel_time,
   input  logic                     sel_first,
+  input  logic                     sel_first_broken,
   input  logic                     sel_broken,
   input  burst_t                   sel_burst,
 
@@ -156,9 +157,9 @@ module fe_context
   // marked on that same sample joins the queue behind them. The current
   // burst is cut on a broken sample and on the sample after it started too
   // late. A channel with no current burst takes over its oldest queued burst,
-  // or, if that one is broken, sends its broken event and drops it. A burst
-  // marked on a broken sample is broken with the others, and a mark starts a
-  // burst at once only on a channel with nothing current or queued.
+  // or, if that one is broken, sends its broken event and drops it. A mark
+  // starts a burst at once only on a channel with nothing current or queued,
+  // and a burst marked broken always joins the queue.
   always_comb begin
     cut_next = sel_broken || late[sel_channel];
     due_next = current[sel_channel] && !cut_next && (current_next < count_t'(SAMPLE_STEP));
@@ -169,7 +170,7 @@ module fe_context
       this_channel = sel_valid && sel_channel == CH_W'(c);
       requeue_next[c] = this_channel && !keep_next && !sel_broken && queued[c][0] && !queue[c][0].broken;
       drain_next[c] = this_channel && !current[c] && queued[c][0] && queue[c][0].broken;
-      start_next[c] = this_channel && sel_first && !sel_broken && !keep_next && !queued[c][0];
+      start_next[c] = this_channel && sel_first && !sel_first_broken && !keep_next && !queued[c][0];
       push_next[c] = this_channel && sel_first && !start_next[c];
       advance_next[c] = this_channel && !start_next[c] && !requeue_next[c] && due_next;
     end
@@ -179,6 +180,7 @@ module fe_context
   logic [CHANNELS-1:0] staged_select;
   logic [CH_W-1:0]    staged_channel;
   logic               staged_broken;
+  logic               staged_first_broken;
   logic               staged_cut;
   logic               staged_apply;
   logic               due;
@@ -247,6 +249,7 @@ module fe_context
     if (sel_valid) begin
       staged_channel <= sel_channel;
       staged_broken <= sel_broken;
+      staged_first_broken <= sel_first_broken;
       staged_cut <= cut_next;
       staged_apply <= apply;
       due <= due_next;
@@ -312,7 +315,7 @@ module fe_context
   // Queue after this sample. The entries move up one place when the oldest
   // becomes current or is drained, every countdown loses a sample's step, and
   // a new burst takes the first free place. A broken sample marks every
-  // entry broken, the new one too. A mark that finds the queue full is
+  // entry broken, and a new one is broken if it was marked broken. A mark that finds the queue full is
   // dropped, which only grants closer than the interface allows can cause.
   logic [CHANNELS-1:0][QUEUE_DEPTH-1:0] queued_after;
   entry_t                               queue_after [CHANNELS][QUEUE_DEPTH];
@@ -350,7 +353,7 @@ module fe_context
         queue_after[c][i].count = less_step(shifted[i].count);
         queue_after[c][i].broken = shifted[i].broken || staged_broken;
         if (staged_push[c] && !moved[i] && taken_before[i]) begin
-          queue_after[c][i].broken = staged_broken;
+          queue_after[c][i].broken = staged_first_broken;
           queue_after[c][i].count = staged_start_count;
           queue_after[c][i].length = staged_length;
           queue_after[c][i].modem = staged_modem;

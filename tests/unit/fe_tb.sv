@@ -39,6 +39,7 @@ module fe_tb;
   logic [BIN_W-1:0]  sel_im;
   logic [TIME_W-1:0] sel_time;
   logic              sel_first;
+  logic              sel_first_broken;
   logic              sel_broken;
   burst_t            sel_burst;
   logic              select_idle;
@@ -49,6 +50,7 @@ module fe_tb;
     .clk         (clk),
     .rst         (rst),
     .flush       (flush),
+    .now_time    (bin_time),
     .chan_enable (4'b1111),
     .chan_bin    (CHAN_BIN),
     .chan_narrow (CHAN_NARROW),
@@ -66,8 +68,10 @@ module fe_tb;
     .sel_im      (sel_im),
     .sel_time    (sel_time),
     .sel_first   (sel_first),
+    .sel_first_broken (sel_first_broken),
     .sel_broken  (sel_broken),
     .sel_burst   (sel_burst),
+    .holding     (),
     .idle        (select_idle)
   );
 
@@ -105,6 +109,7 @@ module fe_tb;
     .sel_im         (sel_im),
     .sel_time       (sel_time),
     .sel_first      (sel_first),
+    .sel_first_broken (sel_first_broken),
     .sel_broken     (sel_broken),
     .sel_burst      (sel_burst),
     .car_valid      (car_valid),
