@@ -573,18 +573,28 @@ def reset_twice():
 # samples before that mark. On channel 0 the reset outlasts the wide burst's window, and the next
 # burst is granted after it with nothing else near. On channel 1 a shorter reset ends inside the
 # narrow burst's window, and the next burst starts seven symbols after that burst ends and is
-# granted only once the reset has ended. The bench holds the same reset lengths.
+# granted only once the reset has ended. On channel 2 the reset ends shortly before a burst's mark
+# time, and the burst is decoded as usual. On channel 3 the reset covers the mark times of a short
+# burst and of the next one at the guard, whose grant waits in the scheduler's slot meanwhile, and
+# it ends 400 samples after that burst's start. A third burst is granted after it. The bench holds
+# the same reset lengths.
 MARK_LEAD_SAMPLES = 640
 MARK_RESET_AHEAD = 100
 MARK_RESET_SAMPLES = (9000, 4700)
 MARK_RESET_NEXT = 3000
 MARK_RESET_GRANT_TICKS = 4
+MARK_CLEAR_AHEAD = 200
+BEHIND_FIRST_LENGTH = 12
+BEHIND_LENGTH = 48
+BEHIND_RELEASE_AFTER_START = 400
 
 
 def reset_mark():
     case = Case("reset_mark", ts_base=0x00D0E5A0, seed=35)
     case.configure(0, 5)
     case.configure(1, 9, narrow=True)
+    case.configure(2, 12)
+    case.configure(3, 3)
 
     first = case.burst(0, 160, 60, 1, 0)
     release = first.start_sample - MARK_LEAD_SAMPLES - MARK_RESET_AHEAD + MARK_RESET_SAMPLES[0]
@@ -594,7 +604,21 @@ def reset_mark():
     start = (close + MARK_LEAD_SAMPLES + 2 * MARK_RESET_AHEAD) // channel.SAMPLES_PER_TICK + 1
     first = case.burst(1, start, 60, 3, 0)
     release = first.start_sample - MARK_LEAD_SAMPLES - MARK_RESET_AHEAD + MARK_RESET_SAMPLES[1]
-    case.burst(1, case.next_start(first, guard=7), 60, 4, 2)
+    second = case.burst(1, case.next_start(first, guard=7), 60, 4, 2)
+    case.grants[-1].issue_tick = release // channel.SAMPLES_PER_TICK + MARK_RESET_GRANT_TICKS
+
+    # a reset that ends shortly before the mark time, which the burst must not notice
+    close = second.start_sample + second.sps * second.length + 1024
+    start = (close + MARK_LEAD_SAMPLES + MARK_CLEAR_AHEAD + 200) // channel.SAMPLES_PER_TICK + 1
+    after = case.burst(2, start, 60, 5, 2)
+
+    # a reset over two mark times, the second grant waiting in the scheduler's slot
+    close = after.start_sample + after.sps * after.length + 1024
+    start = (close + MARK_LEAD_SAMPLES + MARK_RESET_AHEAD + 200) // channel.SAMPLES_PER_TICK + 1
+    first = case.burst(3, start, BEHIND_FIRST_LENGTH, 6, 0)
+    behind = case.burst(3, case.next_start(first), BEHIND_LENGTH, 7, 0)
+    release = behind.start_sample + BEHIND_RELEASE_AFTER_START
+    case.burst(3, case.next_start(behind), 60, 8, 2)
     case.grants[-1].issue_tick = release // channel.SAMPLES_PER_TICK + MARK_RESET_GRANT_TICKS
     return case
 

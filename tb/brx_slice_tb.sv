@@ -3587,6 +3587,109 @@ module brx_slice_tb;
                MARK_RESET_CYCLES[channel], MARK_RESET_AHEAD, channel, (burst_end_time[channel][0] - release_time) / ADC_PERIOD_NS,
                {WORD_END, 3'(channel), 3'd0, 4'b1001, 20'd0}, (sample_time(close) - burst_end_time[channel][1]) / ADC_PERIOD_NS);
     end
+
+    check_mark_after_reset();
+    check_mark_behind();
+  endtask
+
+  // A reset that ends 18 samples before the mark time of the burst on channel 2. The channel's first
+  // sample after the flush marks the burst, but its mark time did not pass during the flush, so it
+  // must start as usual and decode as the model has it. The flush outlasts the reset pin by about 10
+  // samples, and the first frame after it carries samples up to about 24 samples after the release,
+  // so the mark time lies between the two.
+  localparam int CLEAR_CHANNEL = 2;
+  localparam int CLEAR_AHEAD = 200;
+  localparam int CLEAR_CYCLES = 182;
+
+  task automatic check_mark_after_reset();
+    int grant;
+    int reset_sample;
+    int close;
+
+    grant = burst_grant[CLEAR_CHANNEL][0];
+    reset_sample = grant_mark_sample(grant) - CLEAR_AHEAD;
+    if (burst_count[CLEAR_CHANNEL] != 1 || sample_index >= reset_sample) begin
+      fail($sformatf("case error: channel %0d needs one burst, with its mark time after sample %0d", CLEAR_CHANNEL, sample_index + CLEAR_AHEAD));
+    end
+    wait_sample(reset_sample);
+    adc_reset_pulse(CLEAR_CYCLES);
+
+    close = window_close(grant);
+    while (burst_result[CLEAR_CHANNEL][0] == RESULT_NONE) begin
+      @(posedge clk_core);
+      if ($realtime > sample_time(close)) begin
+        fail($sformatf("channel %0d burst 0, marked %0d samples after a clk_adc reset ended, sent no end word by sample %0d, the close of its window",
+                       CLEAR_CHANNEL, CLEAR_AHEAD - CLEAR_CYCLES, close));
+      end
+    end
+    $display("clk_adc reset of %0d cycles ending %0d samples before the mark of channel %0d burst 0: it decoded as the model has it",
+             CLEAR_CYCLES, CLEAR_AHEAD - CLEAR_CYCLES, CLEAR_CHANNEL);
+  endtask
+
+  // Channel 3 has a short burst and a second one at the guard behind it. The second grant waits in
+  // the scheduler's slot while the first burst waits for its mark, and a reset from 100 samples
+  // before the first mark time to 400 samples after the second burst's start covers both mark
+  // times. The first burst is then marked broken on the channel's first sample after the flush. The
+  // second is marked on the next sample with its first instant already behind, so it must be cut
+  // when it takes over from the queue. Both must send their start word and an end word of status 9
+  // alone. The third burst is granted after the reset and must decode as the model has it.
+  localparam int BEHIND_CHANNEL = 3;
+  localparam int BEHIND_RELEASE_AFTER_START = 400;
+  localparam int BEHIND_END_SAMPLES = 2000;
+
+  task automatic check_mark_behind();
+    int first;
+    int behind;
+    int next;
+    int burst;
+    int reset_sample;
+    int release_sample;
+    int close;
+    string sent;
+
+    first = burst_grant[BEHIND_CHANNEL][0];
+    behind = burst_grant[BEHIND_CHANNEL][1];
+    next = burst_grant[BEHIND_CHANNEL][2];
+    reset_sample = grant_mark_sample(first) - MARK_RESET_AHEAD;
+    release_sample = relative_ticks(grant_lines[behind][31:0]) * SAMPLES_PER_TICK + BEHIND_RELEASE_AFTER_START;
+    if (burst_count[BEHIND_CHANNEL] != 3 || sample_index >= reset_sample
+        || (relative_ticks(grant_lines[behind][31:0]) - lead_ticks) * SAMPLES_PER_TICK >= release_sample
+        || int'(grant_lines[next][79:64]) * SAMPLES_PER_TICK <= release_sample) begin
+      fail($sformatf("case error: channel %0d needs two bursts granted before the clk_adc reset ending at sample %0d and one after it", BEHIND_CHANNEL, release_sample));
+    end
+    for (burst = 0; burst < 2; burst++) begin
+      burst_rule[BEHIND_CHANNEL][burst] = RULE_MUST_BREAK;
+    end
+    wait_sample(reset_sample);
+    adc_reset_pulse(release_sample - reset_sample);
+
+    while (burst_result[BEHIND_CHANNEL][1] == RESULT_NONE) begin
+      @(posedge clk_core);
+      if (sample_index > release_sample + BEHIND_END_SAMPLES) begin
+        sent = (current_burst[BEHIND_CHANNEL] == 1 && in_burst[BEHIND_CHANNEL]) ? "its start word only" : "no end word";
+        fail($sformatf("channel %0d burst 1, whose first instant passed during a clk_adc reset, sent %s by %0d samples after the release",
+                       BEHIND_CHANNEL, sent, BEHIND_END_SAMPLES));
+      end
+    end
+    for (burst = 0; burst < 2; burst++) begin
+      if (burst_result[BEHIND_CHANNEL][burst] != RESULT_BROKEN || burst_delivered[BEHIND_CHANNEL][burst] != 0) begin
+        fail($sformatf("channel %0d burst %0d, whose mark time passed during a clk_adc reset, sent %0d payload symbols, expected its start word and an end word of status 9 alone",
+                       BEHIND_CHANNEL, burst, burst_delivered[BEHIND_CHANNEL][burst]));
+      end
+    end
+
+    // The flush started before both marks, so BURSTS_BROKEN counts neither burst.
+    own_windows_broken = own_windows_broken - 2;
+
+    close = window_close(next);
+    while (burst_result[BEHIND_CHANNEL][2] == RESULT_NONE) begin
+      @(posedge clk_core);
+      if ($realtime > sample_time(close)) begin
+        fail($sformatf("channel %0d burst 2: no end word by sample %0d, the close of its window", BEHIND_CHANNEL, close));
+      end
+    end
+    $display("clk_adc reset of %0d cycles over the mark times of channel %0d bursts 0 and 1, ending %0d samples after burst 1's start: both ended with %08h, burst 2 decoded",
+             release_sample - reset_sample, BEHIND_CHANNEL, BEHIND_RELEASE_AFTER_START, {WORD_END, 3'(BEHIND_CHANNEL), 3'd0, 4'b1001, 20'd0});
   endtask
 
   // clk_core reset in mid-burst, while a decision word waits at the MAC and a coefficient read is in flight
