@@ -96,11 +96,21 @@ POWER_BAD_RUN = NETLIST=$(BAD_DIR)/power_gates_open.v POWER_DB=$(POWER_DB) SPEF=
 CLOCK_BAD_RUN = CLOCK_DB=$(PLACE_DB) CLOCK_PARASITICS=placement CLOCK_REPORT=$(BAD_DIR)/clock.rpt \
   THREADS=$(CHECKS_THREADS) $(OPENROAD) scripts/clock_report.tcl
 
+# the checked database with clk_axi 1 ns late at its pin, over three times
+# the crossing target
+$(BAD_DIR)/clock_axi_late.sdc: $(SDC)
+	@mkdir -p $(@D)
+	printf '%s\n' 'source $(SDC)' 'set_clock_latency -source 1.0 [get_clocks clk_axi]' > $@
+
+CLOCK_LATE_RUN = CLOCK_DB=$(STAGE_DB) SDC=$(BAD_DIR)/clock_axi_late.sdc CLOCK_REPORT=$(BAD_DIR)/clock_axi_late.rpt \
+  THREADS=$(CHECKS_THREADS) $(OPENROAD) scripts/clock_report.tcl
+
 check_bad_inputs: $(BAD_DIR)/scan_order.v $(BAD_DIR)/scan_open.v $(BAD_DIR)/utilization.odb \
-    $(BAD_DIR)/power_gates_open.v $(UTILIZATION_START_DB) $(POWER_DB) $(PLACE_DB)
+    $(BAD_DIR)/power_gates_open.v $(UTILIZATION_START_DB) $(POWER_DB) $(PLACE_DB) $(BAD_DIR)/clock_axi_late.sdc $(STAGE_DB)
 	$(call expect_failure,scan_order,$(SCAN_ORDER_RUN),^SCAN_SHIFT MISMATCH chain)
 	$(call expect_failure,scan_open,$(SCAN_OPEN_RUN),^SCAN_SHIFT MISMATCH scan_out)
 	$(call expect_failure,reset_x,$(RESET_X_BAD_RUN),^RESET_X X s_axi_bvalid)
 	$(call expect_failure,utilization,$(UTILIZATION_BAD_RUN),^UTILIZATION FAIL the final database has)
 	$(call expect_failure,power_ratio,$(POWER_BAD_RUN),^POWER_RATIO FAIL ratio)
 	$(call expect_failure,clock_report,$(CLOCK_BAD_RUN),FLW-0083)
+	$(call expect_failure,clock_crossing,$(CLOCK_LATE_RUN),^CLOCK_REPORT FAIL clk_axi against clk_core)

@@ -32,8 +32,10 @@ def read_clock_report(path):
         "region": re.compile(r"^(\w+)\s+(\d+) sinks\s+insertion ([\d.]+) to ([\d.]+) ns, mean ([\d.]+)$"),
         "target": re.compile(r"^(insertion|skew), (\w+)\s+([\d.]+) ns\s+limit\s+([\d.]+)\s+(met|MISSED)$"),
         "all": re.compile(r"^skew, all clk_core sinks\s+([\d.]+) ns\s+limit\s+([\d.]+)\s+(met|MISSED)$"),
-        "axi": re.compile(r"^clk_axi (\d+) sinks mean ([\d.]+) ns, clk_core at u_csr (\d+) sinks mean ([\d.]+) ns$"),
-        "axi_target": re.compile(r"^clk_axi against clk_core, mean arrivals\s+([\d.]+) ns\s+limit\s+([\d.]+)\s+(met|MISSED)$"),
+        "axi": re.compile(r"^clk_axi (\d+) sinks insertion ([\d.]+) to ([\d.]+) ns$"),
+        "axi_pairs": re.compile(r"^crossing pairs (\d+) from (\d+) clk_axi registers, (\d+) from (\d+) clk_core registers$"),
+        "axi_worst": re.compile(r"^worst pair (\S+) \((clk_\w+)\) ([\d.]+) ns to (\S+) \((clk_\w+)\) ([\d.]+) ns$"),
+        "axi_target": re.compile(r"^clk_axi against clk_core, worst pair\s+([\d.]+) ns\s+limit\s+([\d.]+)\s+(met|MISSED)$"),
         "adc": re.compile(r"^clk_adc (\d+) sinks insertion ([\d.]+) to ([\d.]+) ns$"),
         "missed": re.compile(r"^(\d+) targets missed$"),
     }
@@ -59,7 +61,7 @@ def read_clock_report(path):
             report["target"][(values[0], values[1])] = values[2:]
         else:
             report[kind] = values
-    for key in ["matching", "all", "axi", "axi_target", "adc", "missed"]:
+    for key in ["matching", "all", "axi", "axi_pairs", "axi_worst", "axi_target", "adc", "missed"]:
         if key not in report:
             fail(f"{path}: no {key} line")
     for region in REGIONS:
@@ -89,10 +91,11 @@ def clock_table(run, report):
     high = max(float(report["region"][region][2]) for region in REGIONS)
     rows.append(["clk_core, all sinks", str(sinks), f"{low:.3f} to {high:.3f}", "", report["all"][0],
                  f"{report['all'][1].rstrip('0')} ns skew"])
-    axi_sinks, axi_mean, core_sinks, core_mean = report["axi"]
-    rows.append(["clk_axi against clk_core at u_csr", f"{axi_sinks} and {core_sinks}", "",
-                 f"{axi_mean} and {core_mean}", report["axi_target"][0],
-                 f"means within {report['axi_target'][1].rstrip('0')} ns"])
+    axi_sinks, axi_low, axi_high = report["axi"]
+    pairs = int(report["axi_pairs"][0]) + int(report["axi_pairs"][2])
+    rows.append(["clk_axi, and against clk_core at the crossing pairs", f"{axi_sinks}, and {pairs} pairs",
+                 f"{axi_low} to {axi_high}", "", report["axi_target"][0],
+                 f"{report['axi_target'][1].rstrip('0')} ns between the two registers of every pair"])
     adc_sinks, adc_low, adc_high = report["adc"]
     rows.append(["clk_adc", adc_sinks, f"{adc_low} to {adc_high}", "", report["target"][("skew", "clk_adc")][0],
                  f"{report['target'][('insertion', 'clk_adc')][1].rstrip('0')} ns insertion, "
@@ -100,6 +103,11 @@ def clock_table(run, report):
     missed = int(report["missed"][0])
     lines = list_table(f"Clock tree of {run} (make clock_report)",
                        ["Tree", "Sinks", "Insertion (ns)", "Mean (ns)", "Skew (ns)", "Target"], rows)
+    launch, launch_clock, launch_time, capture, capture_clock, capture_time = report["axi_worst"]
+    worst = (f"Of the {report['axi_pairs'][0]} pairs from clk_axi to clk_core and the {report['axi_pairs'][2]} "
+             f"from clk_core to clk_axi, the worst runs from ``{launch}`` ({launch_clock}, {launch_time} ns) to "
+             f"``{capture}`` ({capture_clock}, {capture_time} ns).")
+    lines += [""] + textwrap.wrap(worst, 76, break_on_hyphens=False)
     lines += ["", "Every target is met." if missed == 0 else f"{missed} targets are missed."]
     return lines
 
