@@ -261,9 +261,12 @@ clk_core and clk_axi are timed together, and the paths between them are
 checked as single-cycle paths at 7.299 ns with 0.22 ns of uncertainty. The
 constraints take both as arriving at our pins with no skew between them, so
 any skew that the chip leaves between the two pins is taken from those
-paths. Inside the block clk_axi reaches its crossing flops within 0.3 ns of
-clk_core. clk_adc crosses into clk_core only through the sample FIFO's Gray
-pointers and the reset and flush synchronizers.
+paths. Inside the block the target is 0.3 ns between the clock arrivals at
+the two registers of every crossing pair. Such a pair is a register together
+with a register on the other clock that feeds its D input through logic
+alone. The clock report below gives the worst pair at the slow corner.
+clk_adc crosses into clk_core only through the sample FIFO's Gray pointers
+and the reset and flush synchronizers.
 
 The chip must route clk_adc with adc_data and adc_valid so that the data
 still changes 1.0 to 4.4 ns after the clock's rising edge at our pins. Inside
@@ -280,7 +283,9 @@ arrival at our registers.
 
 .. include:: clock_report.rst
 
-clk_core and clk_adc must both run whenever the slice works. A core reset
+clk_core and clk_adc must both run whenever the slice works. clk_adc may
+stop only while STATUS reads 0 and no reset is in progress, and must run
+again from ``lead_ticks`` before the next grant's start. A core reset
 clears the FIFO's write side through a synchronizer on clk_adc, and a clk_adc
 reset reaches the core through one on clk_core, so a reset of either domain
 is complete only with both clocks running.

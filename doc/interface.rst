@@ -53,7 +53,9 @@ Ports
      - in
      - 1
      - clk_adc
-     - sample present; normally high every cycle
+     - sample present; must be high in every cycle from a grant's acceptance
+       until its end word, because each cycle with it low delays the later
+       symbol instants of every running burst by one sample
    * - mac_grant_valid, mac_grant_ready
      - in, out
      - 1
@@ -160,7 +162,9 @@ when its modulation is 3, when the enable bit in CTRL is 0, or when its
 start is less than ``late_ticks`` ahead. Otherwise it goes to its channel
 once its start is at most ``lead_ticks`` ahead and the channel has taken its
 previous burst, and GRANTS_ACCEPTED counts it. Until then it holds the head
-and the grants behind it wait.
+and the grants behind it wait. The head is judged again in every cycle until
+it leaves, so a grant waiting there is dropped once the enable bit in CTRL is
+cleared. Bursts already handed to a channel run to their end.
 
 Decision words
 ==============
@@ -188,7 +192,7 @@ Decision words
 Unlisted bits are zero. A data word carries 4 (64QAM), 6 (16QAM) or 8 (QPSK)
 symbols of 6, 4 or 2 bits, fewer in a burst's last word. Payload symbols are
 the burst's symbols after the preamble. End status bits are: 0 broken by a
-clk_adc reset, 1 aborted, 2 decisions dropped for lack of buffer, 3 taps not
+clk_adc reset or by a late start (below), 1 aborted, 2 decisions dropped for lack of buffer, 3 taps not
 written back. Words of different channels interleave; within a channel they
 keep their order, and a channel's end word always follows its data.
 
@@ -197,6 +201,15 @@ preamble length in PREAMBLE when the burst's first symbol reached the
 equalizer, or zero when the length is not larger. The payload symbols
 delivered in an end word count the symbols of the data words that were
 sent. A burst with no payload symbols sends its start and end words only.
+
+A burst whose first symbol instant has already passed when the front end
+marks it, or takes it over from its queue, does not run late. It sends its
+start word and its end word only, with status bits 0 and 3. On time the
+front end marks a burst about 990 samples ahead of its first instant. A long
+gap in the samples (adc_valid low, or clk_adc stopped) can cause this, and so
+can a clk_adc reset that covers the first instants of a burst that waits
+behind the channel's oldest burst not yet marked (see rst_adc_n under
+"Resets").
 
 Every accepted burst whose grant keeps the spacing rule ends with its end
 word by the close of its window, ``start + SPS x length + 1024`` samples of
@@ -219,8 +232,10 @@ dropped, and so are the later data words of its burst, whose end word then
 carries status bit 2. A start or end word that finds no room waits and is
 sent later, and while a start word waits the data words of its burst are
 dropped. A burst whose first decision comes while its channel still waits to
-send the previous burst's end word sends no words at all. Every dropped word
-counts once in DEC_OVERFLOWS.
+send the previous burst's end word sends no words at all, and each word it
+would have sent, start and end words included, counts in DEC_OVERFLOWS. The
+previous burst's owed words are still sent, its start word before its end
+word. Every dropped word counts once in DEC_OVERFLOWS.
 
 Registers
 =========
@@ -282,7 +297,7 @@ to the value in the table, and the windows' memories keep their contents.
      - CHAN_CFG[c]
      - RW
      - 0
-     - 0 enable; 1 narrow (1.6 MHz); 8:4 bin
+     - 0 enable; 1 narrow (1.6 MHz); 8:4 bin, 0 to 16
    * - 0x0040
      - GRANTS_ACCEPTED
      - RW0C
@@ -353,6 +368,20 @@ start word's, with moved instants or, with the enable cleared, with no end
 word, and the end word's deadline under "Decision words" does not hold for
 it.
 
+A bin above 16 is not allowed. The FFT makes bins 0 to 16 only, so a
+channel set to a higher bin gets no samples. Its grants are accepted and
+never send a word, the grants behind them wait until they are late, and the
+bank never stops.
+
+A grant goes to its channel once its start is at most ``lead_ticks`` ahead,
+and at once if it reaches the head later than that. A grant that wakes a
+stopped slice is decoded only if it goes to its channel at least 66 ticks
+before its start, because the bank's first two frames after its clock starts
+hold samples from before the stop (plan, "Regional clock gates"). With
+``late_ticks`` at 66 or more, such a grant is dropped and counted as late
+instead. With a smaller ``late_ticks`` (the bench's cases use 8) the MAC must
+send its grants early enough itself.
+
 A read or write of an unlisted address answers DECERR. SNAP_CTRL armed
 captures the 32 branch outputs of the next whole frame.
 
@@ -374,7 +403,10 @@ for each channel whose burst window has passed its mark time
 (``start - 640`` samples) when a flush starts, once for each burst. The
 window runs to ``start + SPS * length + 1024`` samples, with ``SPS`` 40 on a
 wide channel and 80 on a narrow one, so a wide burst that ends just before a
-flush can still be counted.
+flush can still be counted. Only the burst that a channel was last handed
+has a window, so a flush counts at most one burst a channel. Bursts queued
+behind it, and a burst whose mark time comes after the flush starts, end
+broken without being counted.
 
 A COEF half ``h`` holds taps ``2h`` and ``2h+1`` of the branch, tap ``2h`` in
 the low 16 bits. A TAPS word ``w`` is bits ``32w+31:32w`` of the 192-bit
@@ -420,8 +452,11 @@ Requests that meet
        wait too. It is dropped as late if its start comes within
        ``late_ticks`` meanwhile.
    * - AXI write and AXI read both complete in the port
-     - The write is handed to the registers first, and the read follows
-       once the write is answered.
+     - The write is handed to the registers first. A complete write waiting
+       in the port holds back a complete read, also while the B channel
+       still holds the previous write's response because bready is low. The
+       read is handed over only after that write has been handed over and
+       answered.
    * - Register write to a counter and an event of that counter in the
        same cycle
      - The counter is cleared and the event is counted, so it reads 1.
@@ -465,16 +500,26 @@ Resets
        handed over is still pending.
    * - rst_adc_n
      - Empties the sample FIFO, restarts the pairing of samples, and breaks
-       every burst in progress: each ends with status bit 0 and writes no
-       taps back. Its end word also carries status bit 3. The burst's data
-       words hold the decisions made before the reset, and a burst broken
-       before its first decision sends its start word and its end word
-       only. The end word follows the first sample after the reset, within
-       ``SPS + 1028`` samples and 15 clk_core cycles of the reset's end
-       however long the reset lasted, while mac_dec_ready is high. The FIFO
-       stays empty until 12 clk_core cycles after the end of the reset
-       reaches clk_core, and BURSTS_BROKEN counts as stated under
-       "Registers".
+       every burst in progress and every burst queued behind it in the front
+       end. A broken burst ends with status bits 0 and 3 and writes no taps
+       back. The data words of the burst in progress hold the decisions made
+       before the reset, and a burst broken before its first decision sends
+       its start word and its end word only. The channel's oldest
+       burst that waits for its mark is broken as well if its mark time
+       passes while the FIFO is flushed: it sends its start word and its end
+       word only, with status bits 0 and 3. A later burst whose mark time
+       also passed during the flush, and a burst whose mark time comes after
+       the flush has ended, is decoded as usual if its first symbol instant
+       is still ahead when it is marked, and broken in the same way if
+       not. The end word of the
+       burst in progress follows the channel's first sample after the reset,
+       within ``SPS + 1028`` samples and 15 clk_core cycles of the reset's
+       end however long the reset lasted, while mac_dec_ready is high. The
+       other broken bursts end on the channel's following samples, one a
+       sample (16 samples apart) and oldest first, before any later burst
+       starts. The FIFO stays empty until 12 clk_core cycles after the end
+       of the reset reaches clk_core, and BURSTS_BROKEN counts as stated
+       under "Registers".
 
 The first access after any reset ends is accepted normally, in its first
 cycle.

@@ -50,6 +50,23 @@ instants of the model's cases fell about 5 samples late in the bench and the
 64QAM bursts failed. We then set it to 1, which puts the instants of every
 case on time.
 
+This fixes the phase of the timestamp against the converter's samples. The
+sample at the adc pins at the first clk_core edge at which the pins show
+``mac_ts_value = T``, with ``mac_ts_tick`` high, has pin time ``10T``. The
+testbench changes mac_ts_value on the first clk_core edge after the clk_adc
+edge that puts sample ``10T`` on the pins, so the slice registers ``T`` one
+edge later, with sample ``10T`` or ``10T + 1`` at the pins.
+
+The timing loop pulls the instants in during the preamble, so bursts are
+decoded within a little of this phase. We measured how little by moving the
+testbench's timestamp against its samples in the modulations run, which
+plays levels_edge after its own case. Every payload symbol was right with
+mac_ts_value changing up to 2 samples earlier or 1.25 samples later than
+usual. At 2.25 samples earlier and at 1.5 samples later the first wrong
+symbols appeared, in the 64QAM burst at -3 dB, and at 3 samples either way
+whole 64QAM bursts failed. The MAC must therefore hold the phase above
+within one sample (9.8 ns).
+
 DOCSIS upstream symbol clocks are locked to the timestamp, so a symbol of a
 burst that starts at slice time ``S`` arrives at the pins at
 ``S + k * SPS`` where ``SPS`` is 40 samples (2.56 Msym/s, wide channel) or 80
@@ -65,7 +82,9 @@ ADC capture and sample FIFO
 ``adc_capture`` registers ``adc_data`` (two's complement) and ``adc_valid``
 at the pins on clk_adc and packs two valid samples into one 24-bit word, the
 older sample in bits 11:0. The first valid sample after a clk_adc reset is
-the older half. A cycle with ``adc_valid`` low adds nothing, and the pairing
+the older half. This is the sample at the third rising edge of clk_adc at
+which rst_adc_n is high, or the fourth when the release comes too close to
+an edge for the synchronizer. A cycle with ``adc_valid`` low adds nothing, and the pairing
 goes on with the next valid sample.
 
 ``sample_fifo`` holds 16 words with Gray pointers, and its read data
@@ -95,7 +114,9 @@ The prototype has 128 taps ``h[0..127]`` (16-bit signed, Q1.15). Sample
 ``acc_b = sum over t = 0..3 of h[b + 32t] * x[N - b - 32t]``
 
 in 30 bits, and the branch output is ``v_b = (acc_b + 2048) >>> 12``, an
-18-bit signed value (no saturation is needed).
+18-bit signed value (no saturation is needed). Frames 0 to 6 after a reset
+or flush also read samples from before it, so their outputs, and a snapshot
+of them, are not defined.
 
 The ring holds 2048 samples in ``u_ring0`` to ``u_ring3``. Sample ``n`` is in
 SRAM ``(n / 32) mod 4`` at word ``16 * ((n / 128) mod 16) + (n / 2) mod 16``.
@@ -207,10 +228,22 @@ still 3 to 4 us from the equalizer when the timestamp reaches it. A pending
 burst whose mark time has already passed is marked on the channel's next
 sample.
 
-When a clk_adc reset flushes the FIFO, the next sample of every enabled
-channel carries ``sel_broken``, and every burst that is marked but not ended
-is broken. The flag goes on the first sample after the flush of each
-channel that was enabled during it.
+When a clk_adc reset flushes the FIFO, every channel that was enabled at any
+time during the flush gets ``sel_broken`` on its first sample picked after
+the flush ends. The flag breaks the channel's burst in progress and every
+burst queued behind it in the front end. While the flush lasts, bin selection compares
+``now_time`` with the mark time of each pending burst. A pending burst whose
+mark time passes while the FIFO is flushed is marked broken
+(``sel_first_broken``) and is broken as well: it sends its start word and its
+end word only, with status bits 0 and 3. A burst still in the scheduler's
+slot behind it, and a burst whose mark time comes after the flush has ended,
+is marked as usual, also on the first sample after the flush. It runs if
+its first instant is still ahead and is cut as late if not (front end,
+below). The flag of a finished flush is kept apart from
+that of a flush in progress. Samples picked during a flush were converted
+before it and carry no flag of their own, but the first sample picked after
+a flush still takes that flush's flag when a later flush is already in
+progress.
 
 Front end
 ---------
@@ -253,14 +286,20 @@ instant at the fraction ``mu`` (10 bits of a bin sample). Instants alternate
 on-time and mid-symbol, half a symbol apart, starting on-time. A marked
 sample starts the countdown at ``S - t + 351.5`` samples plus 2/256, where
 ``t`` is the sample's frame time, so that the truncation of ``mu`` rounds.
-A mark up to about 990 samples late therefore still finds the first instant
-ahead.
+On time, a mark therefore finds the first instant about 990 samples ahead.
+A burst marked, or taking over from the queue, with its first instant
+already behind that sample (a negative countdown) does not run late. It is
+broken on the channel's next sample, as a flush breaks a burst (below), and
+sends its start word and its end word only, with status bits 0 and 3. Only
+a mark delayed by some 990 samples, as after a long stop of the samples,
+meets a negative countdown.
 
 Each channel's context holds the burst in progress and a queue of up to four
-marked bursts behind it, oldest first. A mark that arrives while a burst is in
-progress joins the queue. The oldest queued burst takes over on the sample
-that carries the last instant of the burst before it, with its countdown as
-if it had been marked on that sample, and a mark on that same sample joins
+marked bursts behind it, oldest first. A mark starts its burst at once only
+on a channel with no burst in progress or queued, and otherwise joins the
+queue. The oldest queued burst takes over on the sample that carries the
+last instant of the burst before it, or on the sample on which that burst
+is cut as late, with its countdown as if it had been marked on that sample, and a mark on that same sample joins
 the queue behind the others. The depth is derived from the closest grants
 that the interface allows, under "Front-end burst queue" below. A mark that
 finds the queue full is dropped without a word, which only grants closer than
@@ -268,7 +307,9 @@ the interface allows can cause.
 
 The first ``preamble_len`` symbols are the preamble: QPSK symbols from the
 PRBS ``x^7 + x^6 + 1`` seeded with ``preamble_seed`` at the burst start, two
-bits a symbol, the first for I. They are flagged ``sym_train`` with their
+bits a symbol, the first for I. The register shifts left, and each new
+bit, bit 6 xor bit 5, enters at bit 0 and is also the output bit. The
+preamble symbols are flagged ``sym_train`` with their
 reference ``sym_ref``. The last symbol is flagged ``sym_last``. The
 preamble length and seed are taken from the registers when the burst starts
 in the front end. A new modem's entry starts with the main tap at 1.0 (1024)
@@ -338,7 +379,7 @@ progress, which its first on-time interpolant clears. A step that would take
 the slip past 16 samples either way (4096 in 1/256 sample) is cut so that
 the slip stops at the limit, and then only steps back toward zero move the
 instants. A burst's instants therefore never lie more than 16 samples from
-where its grant puts them, except a burst that takes over on a sample that
+where its grant puts them, except a burst that starts on a sample that
 a converter flush broke while the last step of the burst before it was in
 flight: that step can move it by up to 4 samples more (design review,
 RV15). A modem that ranging has placed needs far less
@@ -383,7 +424,13 @@ release 1.1 makes it as an ECO on the routed block.
 If a sample carrying ``sel_broken`` reaches a channel with a burst in
 progress, that burst ends at once with one more symbol, flagged broken and
 last (and first if no symbol has left yet). It is interpolated at
-``mu = 0`` and means nothing.
+``mu = 0`` and means nothing. A burst cut as late ends the same way on the
+channel's next sample. The flag also breaks every queued burst of the
+channel, and a burst marked broken joins the queue broken. Each
+broken queued burst leaves on one of the channel's following samples,
+oldest first, as a single symbol flagged broken, first and last, so it
+sends its start word and its end word only, with status bits 0 and 3. A
+later burst starts only once they have all left.
 
 Equalizer and slicer
 --------------------
@@ -469,8 +516,11 @@ data words are dropped too. A start or end word that finds no place is owed
 by its channel and goes in a later cycle with no decision, start words
 before end words and the lowest channel first. While a burst's start word is
 owed, its data words are dropped. A burst whose first decision arrives while
-its channel still owes the previous burst's end word is not sent at all.
-Every dropped word, of either kind, adds one to the overflow count. A burst
+its channel still owes the previous burst's end word is not sent at all,
+and each word it would have sent, start and end words included, counts as
+dropped. It leaves the owed words of the burst before it alone, so an owed
+start word is still sent before that burst's end word. Every dropped word,
+of either kind, adds one to the overflow count. A burst
 with no payload symbols sends its start and end words.
 
 Control
@@ -520,18 +570,19 @@ The four regional gate enables are flops in the scheduler. A region is
 opened ``lead_ticks`` before the first burst that needs it, while the
 registers ask for its clock, and throughout a reset. It is closed only when
 it reports itself idle, with nothing in flight and no valid held at an
-output, and no grant is within ``lead_ticks``. The lead time must be long
-enough for the bank to refill its ring and for the pipeline to fill, and the
-model's cases use 128 ticks.
+output, and no grant is within ``lead_ticks``. The lead time must cover the
+bank's wake-up, which sets the smallest lead derived at the end of this
+section, and the model's cases use 128 ticks.
 
 A burst is near when the head grant is valid and due, when any slot holds a
-burst, when any channel's window is open, or while the front end holds a
-burst in progress or queued. The last term matters only when a burst
-outlives its window. A clk_adc reset that lasts past the window's close, for
-example, leaves the broken burst in the front end until the first sample
-after the reset, and without the term the bank would stop before that sample
-arrived. Release 1.0 lacked it (design review, RV8). Every enable is on during a
-core reset and while ``adc_flush`` is high, and otherwise:
+burst, when any channel's window is open, while bin selection holds a burst
+taken from its slot and not yet marked, or while the front end holds a burst
+in progress or queued. The last two terms matter only when a burst outlives
+its window. A clk_adc reset that lasts past the window's close, for example,
+leaves the broken burst in the front end, or a burst waiting for its mark in
+bin selection, until the channel's first sample after the reset, and without
+these terms the bank would stop before that sample arrived. Every enable is
+on during a core reset and while ``adc_flush`` is high, and otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -566,10 +617,36 @@ reset. The bank then stops at the next frame boundary, finishes the frame in
 hand and reports idle together with the FFT, after which ``en_bank`` falls.
 While the bank clock is stopped the FIFO stays full and every word that the
 ADC writes is dropped, so FIFO_OVERRUNS grows by one for every two samples.
-The workload run checks this rate in its idle stretch. When the region
-opens again, the bank first reads the 17 words left in the FIFO (two frames
-and one pair), which hold samples from before the stop under a current
-stamp. The lead time covers them together with the ring refill.
+The workload run checks this rate in its idle stretch.
+
+When the region opens again, the bank first reads the 17 words left in the
+FIFO (two frames and one pair), which hold samples from the time it stopped.
+It takes them at about one pair a cycle, so these two old frames are stamped
+about 8 and 14 samples after the grant's dispatch, and the third frame, the
+first of new samples, is stamped within a sample of its right time. A burst
+must not be marked on an old frame, because its countdown would start from a
+time that the next frames do not continue. In the bench such marks put the
+instants 8 to 18 samples early, which 64QAM does not survive. Both old frames
+must therefore be stamped before the mark time ``start - 640``, so a grant
+that wakes a stopped slice needs a lead of at least (640 + 14) / 10 ticks,
+which is 66 ticks. That a mark up to about 990 samples late still finds its
+first instant ahead does not help here, because the first samples after the
+wake-up are the old ones. The ring refill needs no more time. The eight
+frames after the old ones read ring words from before the stop, and at the
+shortest lead the last of them is stamped about 520 samples before the
+start, while the first symbol's matched filter and interpolator reach back
+only about 340 samples. A grant that reaches the head less than
+``lead_ticks`` ahead of its start is dispatched at once, so ``late_ticks``
+sets the shortest lead that an accepted grant gets. At 66 ticks or more it
+turns every grant that would come too late for a stopped slice into a late
+grant. The bench's cases keep ``late_ticks`` at 8 and send every grant well
+ahead of its start.
+
+The modulations run of the bench, with levels_edge after it, wakes a stopped
+slice with the first grant of each case. With ``lead_ticks`` set to 66 ticks
+or more every payload symbol was right. At 65 ticks the first burst of
+levels_edge (64QAM at -3 dB) was marked on the second old frame and failed
+throughout, and at 64 ticks and below whole bursts failed, QPSK included.
 
 Registers and AXI port
 ----------------------
@@ -585,7 +662,10 @@ store does not use that SRAM, and first ask for the region's clock.
 The port has its own holding register for a write address, write data and a
 read, so write address and data can come in either order and a read can wait
 behind a write. When both a write and a read are complete, the write is
-handed over first. ``csr_regs`` copies an access in the cycle after the
+handed over first. A complete write waiting in the port holds back a
+complete read, also while the B channel still holds the previous write's
+response because bready is low. The read is handed over only after that
+write has been handed over and answered. ``csr_regs`` copies an access in the cycle after the
 toggle flips and decodes it in the next. A register access is answered
 there. The register selects are decoded as the access is copied, so the
 decode cycle only ORs the selected words, in a balanced tree. A window
@@ -668,10 +748,12 @@ with its test enable driven by ``scan_mode``.
 
 The targets are a trunk latency of at most 1.1 ns to every gate, with the
 gates within 0.2 ns of each other, and an insertion delay of at most 2.7 ns
-with 0.6 ns of skew over every clk_core flop and SRAM clock pin. clk_axi
-reaches its crossing flops within 0.3 ns of clk_core there, and clk_adc has
-at most 1.5 ns of insertion and 0.5 ns of skew. The routed block's clock
-report measures all of these.
+with 0.6 ns of skew over every clk_core flop and SRAM clock pin. Between
+clk_axi and clk_core the target is taken pair by pair. A crossing pair is a
+register and a register on the other clock that feeds its D input through
+logic alone, and the clock arrivals at the two must be within 0.3 ns of each
+other. clk_adc has at most 1.5 ns of insertion and 0.5 ns of skew. The
+routed block's clock report measures all of these at the slow corner.
 
 clk_core enters in the middle of the south edge. The scan mux drives only a
 sg13g2_buf_16 root buffer beside it. A stem of sg13g2_buf_16 repeaters, at
@@ -823,10 +905,16 @@ clk_core's insertion was 1.999 to 2.590 ns with 0.591 ns of skew.
 
 The ungated tree skips the gate (0.22 ns) and the clk_axi tree skips the
 hub buffer and the gate, so both are trimmed as below. After the tree,
-sg13g2_buf_4 stages of about 0.14 ns go between a gate and its tap, before
-the ungated tap, and before clk_axi's root buffer, until every region's mean
-arrival is within one stage of the latest, and clk_axi's mean is within one
-stage of clk_core's at the registers that the AXI port talks to.
+sg13g2_buf_4 stages of about 0.14 ns go between a gate and its tap and
+before the ungated tap, until every region's mean arrival is within one
+stage of the latest. The clk_core registers of the crossing pairs hang off
+leaves all over the ungated tree, about 0.35 ns apart at the placement
+estimates, which no single clk_axi arrival can meet within 0.3 ns. So each
+leaf that drives one of them gets stages in front of it, up to the latest of
+them, and clk_axi gets the number of stages in front of its root buffer
+that gives the smallest worst difference over the pairs. A trial of this
+balance on run R16's clock tree database took the worst pair from 0.445 to
+0.176 ns at the placement estimates, with 83 leaf stages on 54 leaves.
 
 In shift mode ``scan_clk`` reaches all three roots through the scan muxes.
 clk_adc keeps the tree builder's own tree (436 sinks, about 1.4 ns in the
@@ -1030,8 +1118,8 @@ are in the context. The grants run of the bench sends such grants on all four
 channels and fills every channel's queue to four.
 
 An entry holds a 13-bit countdown in whole samples (the fraction of a marked
-burst is always the same), the length, the modem index and the modulation,
-and with its valid bit it takes 40 flops, 640 at four channels. Synthesized
+burst is always the same), the length, the modem index, the modulation and a
+broken flag, and with its valid bit it takes 41 flops, 656 at four channels. Synthesized
 alone (flow/unit_synth.tcl, synthesis only), the front end gained 346 flops
 and 2,467 cells, buffers and ties aside, over the single queued burst that it
 had before.
