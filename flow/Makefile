@@ -137,7 +137,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 
 $(BUILD)/final/inputs.sha: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl,$(FINAL_VARS))
+	$(call stamp,$(ECO_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/pin_stubs.tcl $(FLOW_DIR)/report.tcl,$(FINAL_VARS))
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha
 	THREADS=$(PLACE_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/final/final.log

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/report.tcl
 read_db $::env(BUILD)/eco/$::env(DESIGN).odb
 design_settings
+source $::env(FLOW_DIR)/pin_stubs.tcl
 
 check_antennas -report_file $::env(BUILD)/final/antenna.rpt
 write_db $::env(BUILD)/final/$::env(DESIGN).odb
