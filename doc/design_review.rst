@@ -328,12 +328,12 @@ Findings
        of mac_grant_desc), whose 0.6 by 0.2 um pin shapes have no wire
        joined to them. Sign-off's release bars leave these rules out above
        10,000 cells, so release 1.0 never ran them.
-     - The ECO's layout stages add a metal stub, on the pin's own layer
-       and reaching inward from the die edge, to each pin whose merged
-       shape is under its layer's minimum area. The pin shapes themselves
-       stay as they are.
-     - The extra rules are run once on release 1.1's GDS (release 1.1
-       record).
+     - The final stage adds a metal stub, on the pin's own layer and
+       reaching inward from the die edge, to each pin whose merged shape is
+       under its layer's minimum area (flow/pin_stubs.tcl; release 1.1 did
+       it in its ECO routing stage). The pin shapes themselves stay as
+       they are.
+     - The extra rules on release 1.2's GDS (release 1.2 record).
    * - RV15
      - low
      - A channel's samples are not always a frame apart. With four

@@ -960,12 +960,17 @@ Size
 The slice is planned at about 127,000 cells with ``CHANNELS`` at 4, which
 is what the RTL synthesized to at the freeze (127,083 cells and 19,646
 flops, buffers, ties and SRAMs aside). The RTL changed after the freeze
-(the four-deep burst queue among other changes) and synthesizes to 130,784
-cells and 19,993 flops in R13. The first estimate of 31,000 cells came
-before the units were written and was about four times too small. Four
-channels are kept, because the specification describes a four-channel slice
-and its throughput and power targets are for four channels. The size check
-allows twice the planned count, 254,000 cells.
+(the four-deep burst queue, release 1.1's step pipeline and the port fixes
+of release 1.2 among other changes) and synthesizes to 132,992 cells and
+20,166 flops in R17. The requirements give about 31,000 cells, an estimate
+made before the units were written, and the slice misses it by a factor of
+4.3. Fewer channels do not close the gap, because the filter bank, the FFT
+and the shared front end and equalizer pipelines do not scale with them: at
+``CHANNELS`` = 2 the RTL synthesizes to 110,352 cells and 15,606 flops
+(trial synthesis T2). Four channels are kept, because the specification
+describes a four-channel slice and its throughput and power targets are for
+four channels. The size check allows twice the planned count, 254,000
+cells.
 
 The table gives each unit's share in the frozen RTL, before the four-deep
 burst queue, from a synthesis that keeps the hierarchy (``make
