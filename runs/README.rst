@@ -310,3 +310,33 @@ tool lines and the diagnosis are beside this file.
      - 1.0 final +0.210 as R15; 712 release 1.0 nets moved (E8: 694); two closure buffers on release 1.0 nets; own checks all passed, skew 0.596 against 0.60; not signed off
      -
      - release_1_1.rst
+   * - R16
+     - da999bc (clean clone)
+     - release 1.2's first layout: synthesis 132,313 cells; placement, clock tree, global route; stopped in detailed routing once the clk_axi pairs missed and fix (c) changed
+     - -0.232 placed; -0.031 clock tree; -0.442 global route
+     -
+     -
+     - none
+     -
+     - clk_axi worst crossing pair 0.445 ns on the clock tree database (placement estimates)
+     - release_1_2.rst
+   * - T2
+     - da999bc
+     - trial synthesis at CHANNELS = 2: 110,352 cells, 15,606 flops
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2.rst
+   * - R17
+     - a10fbf0 (clean clone), clock tree from c9b93e5, final from 56b3647
+     - release 1.2's layout: synthesis 132,992 cells, 20,166 flops; placement, clock tree, global route, detailed route, ECO stage (running at this commit)
+     - -0.235 placed (TNS -1.0); -0.029 clock tree; -0.283 global route (TNS -11.3); no setup violation on the extracted route
+     -
+     -
+     - none, 23.86%
+     - 0 after detailed route (65 minutes at 12 threads)
+     - 55.9% placed, 58.0% after global route; clk_axi worst pair 0.122 ns on the clock tree database
+     - release_1_2.rst

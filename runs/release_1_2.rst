@@ -1,0 +1,237 @@
+=========================================================
+Release 1.2: five port defects fixed, laid out in one pass
+=========================================================
+
+Release 1.2 is release 1.1's design with five defects at the ports fixed,
+laid out anew from synthesis in one pass (run R17) rather than as a second
+ECO. Release 1.1's RTL and bench patches (eco/) are folded into rtl/ and
+tb/, so the whole flow now lays out the current RTL, and the ECO stages of
+release 1.1 stay in eco/ outside the build and CI; they run at commit
+eb62aa6. The same pass changes how clk_axi is balanced against clk_core,
+because the clock report now measures that target pair by pair and the old
+balance missed it. At this commit R17 had routed the block and was in its ECO stage, so release 1.2 has no final database, GDS or sign-off yet.
+
+The defects
+===========
+
+Each defect was seen at the ports of release 1.1's RTL with legal input.
+For each, a bench case was written from the rule, seen to fail on release
+1.1's RTL (commit 8f6b689, the patches folded in) and seen to pass on the
+fixed RTL, with every other run still passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause
+     - Fix
+     - Bench case
+   * - An owed start word lost when the channel's next burst is not sent
+     - decision_packer set ``start_owed`` from ``!burst_lost && !room`` on
+       every first decision, so a burst that is not sent cleared the owed
+       start word of the burst before it
+     - the owed flag is written only by a burst that is sent
+     - owed_start, after mac_stall
+   * - An AXI read overtaking a complete write held by the B channel
+     - ``hand_read`` was held back by ``hand_write`` alone, which needs the
+       B channel free
+     - a complete write in the port holds back the read
+     - reads of LEAD 2 to 40 clk_axi cycles behind a write, in axi_windows
+   * - A queued burst lost without a word at a clk_adc reset
+     - fe_context emptied the channel's queue on a broken sample, and only
+       the burst in progress left a broken event
+     - the queue is kept and flagged broken; each entry leaves a broken
+       event, start and end word with status 0x9, on the channel's next
+       samples, oldest first
+     - reset_queued, after reset_adc (resets of 6 and 100 cycles)
+   * - A burst ending unbroken when a second clk_adc reset follows within a
+       few frames
+     - bin_select neither sent nor cleared the broken flag while a flush
+       was high, so samples converted between the resets and picked during
+       the second flush passed unflagged
+     - the flag of a finished flush is kept apart from that of a flush in
+       progress and goes on the channel's next pick even during a later
+       flush
+     - reset_twice, after reset_adc (second reset 62 and 52 samples after
+       the first)
+   * - A burst whose mark time passes during a clk_adc reset running late and
+       corrupting the next burst
+     - (a) a mark's countdown was clamped at -1,024 samples and the late
+       burst ran its instants on consecutive samples, (b) a burst pending in
+       bin selection did not count as near, so the bank stopped with it
+       unmarked, (c) nothing said what happens to such a burst
+     - (a) a burst marked or taken over with its first instant already
+       behind is cut on the next sample, (b) a pending burst keeps the
+       bank running, (c) a pending burst whose mark time passes during the
+       flush is marked broken
+     - reset_mark, after reset_adc (9,000-cycle reset over a wide burst's
+       mark time, 4,700-cycle over a narrow one's, a reset ending 18
+       samples before a mark time, and a reset that leaves the burst
+       behind with its first instant passed)
+
+Failures on release 1.1's RTL, one line each (the run stops at its first
+failure; the later points of reset_adc were seen failing in bench copies
+that skip the earlier ones):
+
+.. code-block:: text
+
+   BENCH FAIL owed start: channel 1 sent 1 words (c8400000), expected 2 from 4801000d to c8400000 (test mac_stall, case owed_start)
+   BENCH FAIL read of LEAD 2 cycles behind its write of 5a5a0002 returned 00080080, the value before that write, after 0 of 2 write responses (test axi_windows)
+   BENCH FAIL channel 0 burst 1, queued behind the burst that the clk_adc reset at sample 4089 broke, sent no word by 2000 samples after the release (test reset_adc, case reset_queued)
+   BENCH FAIL channel 0 burst 0 ended normally although the clk_adc reset hit it (test reset_adc, case reset_twice)
+   BENCH FAIL channel 0 burst 0, whose mark time passed during a clk_adc reset of 9000 cycles, sent no word by 10539 ns after the release (test reset_adc, case reset_mark)
+
+With the first-burst checks of reset_mark lifted, release 1.1's RTL ended
+the 9,000-cycle case's first burst 3,690 samples after the release and got
+88 of the next burst's 88 payload decisions wrong. Each of the two
+defects in the packer and the AXI port was also seen failing on the fixed
+RTL with only that one module taken back to release 1.1.
+
+The first version of fix (c) (commit da999bc) broke every burst marked on
+the first sample after a flush. That also broke a burst whose mark time
+came just after a short reset ended, which release 1.1 decoded: a reset
+ending 0 to 25 samples before a narrow burst's mark time gave
+``c8900000`` in place of the model's words. Commit a10fbf0 marks a burst
+broken only when bin selection sees its mark time pass while ``adc_flush``
+is high, and reset_mark's 18-sample point fails on da999bc
+(``got d0900000, expected 93e177fe``) and passes now. The check of (a)
+fails with the two late flags forced to 0 (``channel 3 burst 1 ended
+normally although the clk_adc reset hit it``). Rule (a) is reached with
+legal input: a clk_adc reset over the mark times of a pending burst and of
+the burst behind it in the scheduler's slot, ending after the second one's
+first instant. Marking a burst directly with a negative countdown needs
+input outside the interface's rules.
+
+The bench after the change (CI on 9d2f26e): design 14 of 14 items, bench
+18 of 18 items; reset_adc runs to about 1.6 ms of simulated time instead
+of 0.79 ms, mac_stall to 482 us instead of 182 us.
+
+Specification gaps
+==================
+
+Ten gaps in the interface and the plan are closed with the words the
+design's behaviour gives. Two needed figures, which were measured on the
+bench with private copies of the testbench (not committed):
+
+- The timestamp's phase. Shifting ``mac_ts_value`` against the samples on
+  the modulations run (with levels_edge after it), every payload symbol
+  was right from 2 samples early to 1.25 samples late, and 64QAM failed
+  beyond (2 wrong symbols at 2.25 samples early, 1 at 1.5 samples late,
+  over 80 at 3 samples either way). The plan asks the MAC to hold the
+  phase within one sample.
+- The smallest lead for a grant that wakes a stopped slice. The bank first
+  reads the 17 words left in the FIFO, two frames of samples from before
+  the stop, so both must be stamped before the mark time: 66 ticks. With
+  ``lead_ticks`` overridden, 66 to 128 ticks passed, 65 failed one burst
+  throughout (133 wrong symbols) and 64 and below failed whole bursts.
+
+The bench's cases keep ``late_ticks`` at 8 and send every grant well ahead
+of its start, so a grant that goes to a stopped slice with less than 66
+ticks of lead is not exercised except by those override runs. The
+interface now says so and gives 66 ticks as the setting that turns such
+grants into late grants.
+
+clk_axi against clk_core
+========================
+
+The clock report compared the mean arrival of all clk_axi sinks with the
+mean of every clk_core sink in u_csr, which does not bound the difference
+at a crossing pair. It now finds the register pairs that cross between the
+clocks from the timing graph (2,293 from clk_axi to clk_core and 187 back
+on R16's netlist, from the 66 and 38 registers that the RTL's handover
+widths give) and reports the worst difference of clock arrival over them
+against 0.3 ns. On R16's clock tree database (placement estimates, the old
+balance) it was 0.445 ns, from ``creq_wdata[21]_reg`` (clk_axi, 2.234 ns)
+to ``cacc_wdata[21]_reg`` (clk_core, 2.679 ns): the crossing clk_core
+registers hang off leaves across the ungated tree, 0.35 ns apart, which
+no single clk_axi arrival can meet.
+
+The clock tree stage now gives each leaf that drives a crossing clk_core
+register buf_4 stages up to the latest of them, then gives clk_axi the
+stage count that makes the worst pair smallest. On R17's clock tree
+database:
+
+.. code-block:: text
+
+   clk_core crossing registers 162 on 57 leaves, latest 2.636 ns, 49 stages in front of the leaves
+   clk_axi 119 sinks, 2480 pairs with clk_core, worst difference 0.746 ns
+   clk_axi 5 stages, 0.176 ns expected
+   clk_axi worst difference 0.122 ns after
+
+The routed figure comes from the clock report on R17's final database, which did not exist at this commit.
+
+Size
+====
+
+The requirements describe the slice as about 31,000 cells and nine SRAMs.
+R17's synthesis has 132,992 cells (buffers, ties and SRAMs aside) and
+20,166 flops at ``CHANNELS`` = 4, 4.3 times that figure. A trial synthesis
+at ``CHANNELS`` = 2 (run T2, commit da999bc) gave 110,352 cells and 15,606
+flops, 3.6 times, because the filter bank, the FFT and the shared front
+end and equalizer pipelines do not scale with the channels. No channel
+count from 2 to 5 comes near 31,000 cells. The plan ("Sizes and margins",
+"Size") argues for keeping four channels. This is a miss against the
+requirements, for the customer to accept or to answer with a channel
+count.
+
+Layout run R17
+==============
+
+A clean clone of commit a10fbf0, with the build folder empty, ``make gds``
+at the pinned thread counts (8 for placement and the clock tree, 12 for
+routing). The clock tree stage was started again after commit c9b93e5
+changed flow/balance.tcl; make's content stamps kept synthesis, floorplan,
+power grid and placement.
+
+The stages so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 132,992 cells (buffers, ties and SRAMs aside), 20,166 flops
+   * - Floorplan
+     - core 2827.20 x 2173.50 um, 53.4%
+   * - Placement
+     - WNS -0.235 ns, TNS -1.0 ns, 55.9%; eight chains of 2,519 to 2,521 flops
+   * - Clock tree
+     - WNS -0.029 ns after repair; clk_axi worst pair 0.122 ns
+   * - Global route
+     - no overflow, 23.86% of the routing resource; WNS -0.283 ns, TNS -11.3 ns
+   * - Detailed route
+     - 0 violations after 65 minutes at 12 threads
+   * - ECO, shift session
+     - shift hold -0.127 ns after the scan legs, +0.030 ns after 33 cells
+   * - ECO, func session
+     - no setup violation on the extracted route; 49 buffers for slew,
+       capacitance and fanout; 6 hold buffers (hold -0.254 ns to +0.032
+       ns); every net routed again (running at this commit)
+
+Sign-off
+========
+
+Not run at this commit.
+
+Run R16
+=======
+
+R16 was the first layout of the fixed RTL (commit da999bc) and was
+stopped in detailed routing, once the clock report had shown the clk_axi
+miss on its clock tree database and fix (c) had changed. Its placement
+(WNS -0.232 ns) and global route (WNS -0.442 ns, no overflow) were in line
+with R15's.
+
+CI
+==
+
+``.ci/run`` on a clean clone with an empty HOME exited 0 on 7f91a34 in 2,510 s and on 9d2f26e in 2,952 s, both beside the layout run (the second at lower priority). Mutants passed with survivors 18, 90, 93, 107 and 110, as in release 1.1.
+
+What is open
+============
+
+- R17's ECO stage, final stage, GDS, sign-off, own checks and the
+  record row; the hand-off views and the extra DRC rules on release 1.2's
+  GDS.
+- The items under Status in the README.
