@@ -14,22 +14,17 @@ The figures below come from run R15, the release run of release 1.0: one
 3be849a (runs/release_1_0.rst), and ``make views`` on its final database.
 What R15 leaves open stands in the release record.
 
-Release 1.1, an ECO on release 1.0's routed database, is not released yet
-and its views have not been written (``make eco_views``), so every figure
-here is release 1.0's. The ECO keeps the ports, pins, pin order, outline
-and the clock trunk, and adds metal stubs inside the die at the 31 unread
-input pins (design review, RV14). From the change itself, before any view
-is written:
-
-- The netlist, DEF, GDS and SPEF change: about 1,940 cells are added and
-  648 removed, all inside the front end and the scheduler's enables.
-- The LEF abstract keeps its pins and outline; its obstructions change
-  only if the abstract draws internal metal, by the 31 stubs.
-- No port joins the changed logic directly (the change list has no port
-  among the new cells' inputs), so the Liberty views' port arcs should move
-  only by the rerouted nets near the ports. That is to be read from the
-  views once written, corner by corner in sessions of their own, and
-  compared with release 1.0's.
+Release 1.2 is laid out anew from synthesis (run R17, runs/release_1_2.rst),
+and ``make views`` has not run on its final database yet, so every figure
+and view here is still release 1.0's. Against release 1.0, every view
+changes: the netlist, DEF, GDS and SPEF (about 2,200 more cells, placed and
+routed anew), the Liberty models' arcs and the port budgets, and the LEF
+abstract's obstructions. The ports, the outline, the core and the pin
+plan stay as they are (the floorplan stage and its pin placement did not
+change), and the 31 unread
+input pins carry metal stubs inside the die (design review, RV14). The
+clk_axi tree is now balanced against clk_core at the crossing registers
+("Clocks").
 
 The die is 2850.36 by
 2196.18 um, a core of 2827.20 by 2173.50 um with a margin of 11.34 to 11.64
