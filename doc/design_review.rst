@@ -516,10 +516,16 @@ stage alone" describes in its section "Runs".
      - medium
      - clk_axi is matched to clk_core on mean arrivals, while the target
        applies at the crossing flops, where the two trees share nothing.
-     - Not changed. The clock report measures the mean arrivals.
-     - Open. ``make clock_report`` compares mean arrivals only (0.141 ns in
-       R13), and no pair-by-pair figure is reported. Sign-off's slack check
-       times the crossing paths themselves as single-cycle paths.
+     - The clock report finds every register pair that crosses between
+       the clocks and reports the worst difference of clock arrival against
+       0.3 ns. The clock tree stage gives the leaves of the crossing
+       clk_core registers stages up to the latest of them and clk_axi the
+       stage count that makes the worst pair smallest.
+     - Closed. ``make clock_report`` on R17's final database: 0.134 ns over
+       2,480 pairs (0.445 ns on R16's clock tree with the mean balance).
+       The check was seen failing with clk_axi made 1 ns late (the
+       clock_crossing case of ``make check_bad_inputs``, run on R16's clock
+       tree database).
    * - CT6
      - medium
      - In shift, scan_clk runs 2.3 mm to the clk_adc mux on the west edge,

@@ -332,11 +332,11 @@ tool lines and the diagnosis are beside this file.
      - release_1_2.rst
    * - R17
      - a10fbf0 (clean clone), clock tree from c9b93e5, final from 56b3647
-     - release 1.2's layout: synthesis 132,992 cells, 20,166 flops; placement, clock tree, global route, detailed route, ECO stage (running at this commit)
-     - -0.235 placed (TNS -1.0); -0.029 clock tree; -0.283 global route (TNS -11.3); no setup violation on the extracted route
-     -
-     -
+     - release 1.2's layout: synthesis 132,992 cells, 20,166 flops; placement, clock tree, global route, detailed route, ECO stage, final, GDS; own checks and sign-off (running at this commit)
+     - -0.235 placed (TNS -1.0); -0.029 clock tree; -0.283 global route (TNS -11.3); no setup violation on the extracted route; -0.004 final (one endpoint)
+     - -0.004 final
+     - +0.032 (ECO repair); shift +0.030
      - none, 23.86%
-     - 0 after detailed route (65 minutes at 12 threads)
-     - 55.9% placed, 58.0% after global route; clk_axi worst pair 0.122 ns on the clock tree database
+     - 0 after detailed route (65 minutes at 12 threads); 0 after the ECO stage's route and two antenna rounds
+     - 55.9% placed, 58.0% after global route; clk_axi worst pair 0.122 ns on the clock tree database; 58.0% final; clk_axi worst pair 0.134 ns and clk_core skew 0.330 ns routed
      - release_1_2.rst

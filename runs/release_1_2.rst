@@ -9,7 +9,7 @@ tb/, so the whole flow now lays out the current RTL, and the ECO stages of
 release 1.1 stay in eco/ outside the build and CI; they run at commit
 eb62aa6. The same pass changes how clk_axi is balanced against clk_core,
 because the clock report now measures that target pair by pair and the old
-balance missed it. At this commit R17 had routed the block and was in its ECO stage, so release 1.2 has no final database, GDS or sign-off yet.
+balance missed it. R17 reached a final database and GDS with every clock target met, clk_axi's worst crossing pair at 0.134 ns, but routed setup misses by 0.004 ns on one path, so release 1.2 is not signed off. Its sign-off run was still running at this commit.
 
 The defects
 ===========
@@ -138,7 +138,7 @@ The clock report compared the mean arrival of all clk_axi sinks with the
 mean of every clk_core sink in u_csr, which does not bound the difference
 at a crossing pair. It now finds the register pairs that cross between the
 clocks from the timing graph (2,293 from clk_axi to clk_core and 187 back
-on R16's netlist, from the 66 and 38 registers that the RTL's handover
+on R17's final netlist, from the 66 and 38 registers that the RTL's handover
 widths give) and reports the worst difference of clock arrival over them
 against 0.3 ns. On R16's clock tree database (placement estimates, the old
 balance) it was 0.445 ns, from ``creq_wdata[21]_reg`` (clk_axi, 2.234 ns)
@@ -158,7 +158,11 @@ database:
    clk_axi 5 stages, 0.176 ns expected
    clk_axi worst difference 0.122 ns after
 
-The routed figure comes from the clock report on R17's final database, which did not exist at this commit.
+On R17's final database (extracted, slow corner) the worst pair is
+0.134 ns, from ``creq_wdata[31]_reg`` (clk_axi, 2.222 ns) to
+``cacc_wdata[31]_reg`` (clk_core, 2.356 ns), with clk_axi's sinks at 2.217
+to 2.288 ns. The leaf stages also narrowed the whole clk_core tree: its
+skew is 0.330 ns over all sinks, against 0.579 ns on R15.
 
 Size
 ====
@@ -183,8 +187,6 @@ routing). The clock tree stage was started again after commit c9b93e5
 changed flow/balance.tcl; make's content stamps kept synthesis, floorplan,
 power grid and placement.
 
-The stages so far:
-
 .. list-table::
    :header-rows: 1
 
@@ -197,22 +199,46 @@ The stages so far:
    * - Placement
      - WNS -0.235 ns, TNS -1.0 ns, 55.9%; eight chains of 2,519 to 2,521 flops
    * - Clock tree
-     - WNS -0.029 ns after repair; clk_axi worst pair 0.122 ns
+     - WNS -0.029 ns after repair; clk_axi worst pair 0.122 ns (placement
+       estimates), 49 leaf stages and 5 on clk_axi
    * - Global route
-     - no overflow, 23.86% of the routing resource; WNS -0.283 ns, TNS -11.3 ns
+     - no overflow, 23.86% of the routing resource (runs/r17/congestion.txt);
+       WNS -0.283 ns, TNS -11.3 ns
    * - Detailed route
      - 0 violations after 65 minutes at 12 threads
    * - ECO, shift session
      - shift hold -0.127 ns after the scan legs, +0.030 ns after 33 cells
+       (runs/r17/eco.txt)
    * - ECO, func session
      - no setup violation on the extracted route; 49 buffers for slew,
-       capacitance and fanout; 6 hold buffers (hold -0.254 ns to +0.032
-       ns); every net routed again (running at this commit)
+       capacitance and fanout; 6 hold buffers (hold -0.254 to +0.032 ns);
+       every net routed again (0 violations), 60 nets over the antenna
+       ratio, 4 after the first round of diodes and 0 after the second
+   * - Final, GDS
+     - setup WNS -0.004 ns, TNS -0.004 ns on u_eq.queue_count[1] to
+       taps_wdata[79] (the next endpoint +0.005 ns; runs/r17/worst_setup.txt);
+       31 pin stubs; 58.0% final
+
+The ECO stage's repair saw no setup violation on the extracted routes, so
+the path lost its last picoseconds in the stage's second full route and its
+antenna diodes, which came after the repair. Release 1.0's flow met R15 by
++0.210 ns. A closure stage on the routed database, like release 1.1's
+eco/closure.tcl (a buffer beside the weak driver of a failing path's
+longest net, then a route of the changed nets alone), is the fix, and it
+was not written for this flow in the time left.
+
+The own checks on the final database, run by ``make signoff`` beside
+sign-off: scan_shift passed (eight chains of 2,519 to 2,521 flops, 6
+lockup latches, 0 bits wrong), reset_x passed, utilization 58.0% (reported
+only). The clock report (runs/r17/clock.rpt, the check's script run on the
+final database) met every target: trunk 0.664 ns to each gate, insertion
+2.035 to 2.366 ns and skew 0.330 ns over all 19,630 clk_core sinks, clk_adc
+1.087 ns and 0.064 ns. power_ratio and make's own clock_report were still running at this commit.
 
 Sign-off
 ========
 
-Not run at this commit.
+``make signoff SIGNOFF_FLAGS=--record`` was running at this commit.
 
 Run R16
 =======
@@ -226,12 +252,16 @@ with R15's.
 CI
 ==
 
-``.ci/run`` on a clean clone with an empty HOME exited 0 on 7f91a34 in 2,510 s and on 9d2f26e in 2,952 s, both beside the layout run (the second at lower priority). Mutants passed with survivors 18, 90, 93, 107 and 110, as in release 1.1.
+``.ci/run`` on a clean clone with an empty HOME exited 0 on 7f91a34 in 2,510 s and on 9d2f26e in 2,952 s, both beside the layout run (the second at lower priority). Mutants passed with survivors 18, 90, 93, 107 and 110, as in release 1.1. Later commits change documents, records and the final stage's pin stubs.
 
 What is open
 ============
 
-- R17's ECO stage, final stage, GDS, sign-off, own checks and the
-  record row; the hand-off views and the extra DRC rules on release 1.2's
-  GDS.
+- Routed setup at the slow corner: -0.004 ns on one path; a closure
+  stage on the routed database is to be written and run, then sign-off
+  again.
+- R17's sign-off verdict, the power_ratio own check and the record row.
+- The hand-off views of R17 (``make views``) and the integration notes'
+  figures, which are release 1.0's; a release run from a clean checkout
+  with the release bars.
 - The items under Status in the README.

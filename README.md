@@ -11,10 +11,10 @@ coefficients and the converged taps of 256 modems. clk_core runs on a planned
 trunk to four regional clock gates (bank, fe, eq, mem) so that an idle port
 stops most of its clock tree.
 
-![Routed slice of release 1.0, run R15](runs/routed_r15.png)
+![Routed slice, run R17](runs/routed_r17.png)
 
 Release 1.2 is release 1.1's design with five defects at the ports fixed,
-laid out anew from synthesis in one pass, run R17. Its stages up to detailed routing are done and its ECO stage was running at this commit, so release 1.2 has no final database, GDS or sign-off here yet. The fixes: a
+laid out anew from synthesis in one pass, run R17. R17 reached a final database and GDS, but its routed setup slack misses by 0.004 ns on one path at the slow corner, so release 1.2 is not signed off. Its whole sign-off run was still running at this commit. The fixes: a
 start word owed at a full decision buffer is no longer lost when the
 channel's next burst is not sent; an AXI read no longer overtakes a
 complete write that waits for the B channel; a clk_adc reset breaks the
@@ -40,7 +40,7 @@ the review findings with their tests in doc/design_review.rst.
 The figures come from run R17 (runs/release_1_2.rst): a clean clone of
 commit a10fbf0 laid out with `make gds` from an empty build folder, the
 clock tree stage and the stages after it started again at commits c9b93e5
-and 56b3647 (make's content stamps kept the stages before), then the ECO stage (running at this commit).
+and 56b3647 (make's content stamps kept the stages before), then `make signoff SIGNOFF_FLAGS=--record` on that build (sign-off with `-j 11` beside the own checks).
 The MER comes from the reference model (R0). runs/README.rst lists every run
 with its commit.
 
@@ -51,17 +51,17 @@ with its commit.
 | Bench runs | all pass | 12 of 12 (18 of 18 items), with the five port defects' cases | CI on 9d2f26e |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors 18, 90, 93, 107, 110 as in release 1.1 | CI on 9d2f26e |
 | Size | about 31,000 cells and nine SRAMs | **missed**: 132,992 cells (4.3 times), 20,166 flops, nine SRAMs, CHANNELS = 4; 110,352 cells at CHANNELS = 2 (T2). The plan's "Sizes and margins", "Size", argues for keeping four channels; the customer may accept it or ask for fewer channels | R17 |
-| Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um, 53.4% at floorplan, 58.0% after global route | R17 |
+| Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um, 53.4% at floorplan, 58.0% final | R17 |
 | Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.235 ns, TNS -1.0 ns | R17 |
 | Global route | no overflow | none, 23.86% of the routing resource | R17 |
-| Detailed route | no violation | none after the route stage | R17 |
-| Routed setup and hold, every mode and corner | not negative | not yet measured; no setup violation on the extracted route before the ECO stage's repair | R17 |
-| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | not yet measured on the routed design | R17 |
-| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.122 ns on the clock tree database (placement estimates); the routed figure is open | R17 |
-| Idle standard-cell power | at most 15% of full load | not yet measured | R17 |
-| Power at full load, typical corner; static IR drop | reported; 3% | not yet measured | R17 |
-| DRC, LVS, antenna, electrical | clean | not yet run | R17 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | not yet run | R17 |
+| Detailed route | no violation | none after the route stage and after the ECO stage's route (60 nets over the antenna ratio, 0 after two rounds of diodes) | R17 |
+| Routed setup and hold, every mode and corner | not negative | **missed**: setup -0.004 ns at the slow corner on one endpoint (u_eq.queue_count[1] to taps_wdata[79], final stage's extraction; the next +0.005 ns); hold +0.032 ns after the ECO stage's repair, shift hold +0.030 ns | R17 |
+| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.664 ns to each gate (matched to 0.001 ns); insertion 2.035 to 2.366 ns, skew 0.330 ns over all 19,630 clk_core sinks; clk_adc 1.087 ns, 0.064 ns | R17 |
+| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.134 ns over 2,480 pairs (creq_wdata[31] to cacc_wdata[31]); clk_axi 2.217 to 2.288 ns | R17 |
+| Idle standard-cell power | at most 15% of full load | not yet measured (own check running at this commit) | R17 |
+| Power at full load, typical corner; static IR drop | reported; 3% | sign-off running at this commit | R17 |
+| DRC, LVS, antenna, electrical | clean | sign-off running at this commit | R17 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | running at this commit; the slack check will fail on the -0.004 ns path | R17 |
 
 ## Building and testing
 
@@ -78,7 +78,7 @@ which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage
 then the unit checks `make unit_timing unit_timing_bad unit_eq`, the flow
 through global placement, the placed-design check (scripts/check_placed.tcl)
 and `signoff run --early` on the placed database. `.ci/run` installs what a
-fresh machine lacks and calls it. On a clean clone of 9d2f26e with an empty HOME it exited 0 in 2,952 s, with design, bench (18 of 18 items), coverage, mutants, the unit checks and the early sign-off passed.
+fresh machine lacks and calls it. On a clean clone of 9d2f26e with an empty HOME it exited 0 in 2,952 s, beside the layout run at lower priority, with design, bench (18 of 18 items), coverage, mutants, the unit checks and the early sign-off passed.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees with the clk_axi balance
@@ -135,11 +135,13 @@ Closed on this commit:
   Later commits change documents, records and the final stage's pin stubs,
   which CI does not run.
 
-
+- Release 1.2's layout, run R17: placement, clock tree, routing with no violation, the ECO stage, final database and GDS with the 31 pin stubs; every clock target met on the routed design, clk_axi's worst crossing pair 0.134 ns; scan_shift (eight chains of 2,519 to 2,521 flops, 6 lockup latches), reset_x and utilization passed on the final database.
 
 Open:
 
-- Release 1.2's layout (run R17) had reached the ECO stage at this commit: no final database, GDS, sign-off, own checks, record row of runs/signoff.csv, hand-off views or extra DRC rules yet. doc/integration.rst's figures and views are release 1.0's (R15).
+- Routed setup misses by 0.004 ns on u_eq.queue_count[1] to taps_wdata[79] at the slow corner. The ECO stage's repair on the extracted routes found no setup violation; the path lost its slack in the stage's second full route and antenna diodes. The fix is a closure stage on the routed database, as release 1.1's eco/closure.tcl does for the ECO flow, which was not written for this flow in the time left.
+- Sign-off of R17 (running at this commit), the power_ratio and clock_report own checks in make signoff, the record row of runs/signoff.csv (still R15's figures), and the kit's extra DRC rules on R17's GDS (running).
+- The hand-off views of R17 are not written, so doc/integration.rst gives release 1.0's figures and views; no release run from a clean checkout with the release bars has run for release 1.2.
 - Size: the requirements' 31,000 cells are missed by a factor of 4.3, and
   no channel count from 2 to 5 meets them (targets table).
 - The fe unit check `tests/unit/run_fe.sh` fails: 129 of its 217 symbols
