@@ -9,7 +9,7 @@ tb/, so the whole flow now lays out the current RTL, and the ECO stages of
 release 1.1 stay in eco/ outside the build and CI; they run at commit
 eb62aa6. The same pass changes how clk_axi is balanced against clk_core,
 because the clock report now measures that target pair by pair and the old
-balance missed it. R17 reached a final database and GDS with every clock target met, clk_axi's worst crossing pair at 0.134 ns, but routed setup misses by 0.004 ns on one path, so release 1.2 is not signed off. Its sign-off run was still running at this commit.
+balance missed it. R17 reached a final database and GDS with every clock target met, clk_axi's worst crossing pair at 0.134 ns, but routed setup misses by 0.004 ns on one path, so release 1.2 is not signed off. Sign-off's DRC also finds one Metal2 spacing error that the router did not report.
 
 The defects
 ===========
@@ -233,12 +233,27 @@ lockup latches, 0 bits wrong), reset_x passed, utilization 58.0% (reported
 only). The clock report (runs/r17/clock.rpt, the check's script run on the
 final database) met every target: trunk 0.664 ns to each gate, insertion
 2.035 to 2.366 ns and skew 0.330 ns over all 19,630 clk_core sinks, clk_adc
-1.087 ns and 0.064 ns. power_ratio and make's own clock_report were still running at this commit.
+1.087 ns and 0.064 ns. power_ratio passed: idle 28.75 mW against 234.0 mW busy, 12.3%.
 
 Sign-off
 ========
 
-``make signoff SIGNOFF_FLAGS=--record`` was running at this commit.
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11`` on R17's build. The
+run's lines when this record was written (the timing, power and IR checks
+were still running, and slack cannot pass at -0.004 ns):
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, placement, coverage, equiv,
+         antenna, gatesim (24 of 24), crossings, mutants, grid, rtl, lvs (12 of 12),
+         routing (6 of 6), macros (15 of 15)
+   FAIL  drc          3 of 4 items passed, 3730 s
+         fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (1921.44, 1501.33) in brx_slice
+
+Mutant survivors are 18, 90, 93, 107 and 110, as in release 1.1. The DRC
+error is at a spot the router's checker passed after the ECO stage's route
+and its antenna rounds. The record row of runs/signoff.csv stays R15's,
+because a failing run's figures are not the release's.
 
 Run R16
 =======
@@ -260,7 +275,8 @@ What is open
 - Routed setup at the slow corner: -0.004 ns on one path; a closure
   stage on the routed database is to be written and run, then sign-off
   again.
-- R17's sign-off verdict, the power_ratio own check and the record row.
+- Sign-off's M2.b error at (1921.44, 1501.33), then sign-off again; the
+  record row; the kit's extra DRC rules on the GDS (started, not finished).
 - The hand-off views of R17 (``make views``) and the integration notes'
   figures, which are release 1.0's; a release run from a clean checkout
   with the release bars.

@@ -14,7 +14,7 @@ stops most of its clock tree.
 ![Routed slice, run R17](runs/routed_r17.png)
 
 Release 1.2 is release 1.1's design with five defects at the ports fixed,
-laid out anew from synthesis in one pass, run R17. R17 reached a final database and GDS, but its routed setup slack misses by 0.004 ns on one path at the slow corner, so release 1.2 is not signed off. Its whole sign-off run was still running at this commit. The fixes: a
+laid out anew from synthesis in one pass, run R17. R17 reached a final database and GDS, but its routed setup slack misses by 0.004 ns on one path at the slow corner and sign-off's DRC finds one Metal2 spacing error, so release 1.2 is not signed off. Its whole sign-off run had passed 18 checks and failed DRC when this was written, with the timing checks still running. The fixes: a
 start word owed at a full decision buffer is no longer lost when the
 channel's next burst is not sent; an AXI read no longer overtakes a
 complete write that waits for the B channel; a clk_adc reset breaks the
@@ -58,10 +58,10 @@ with its commit.
 | Routed setup and hold, every mode and corner | not negative | **missed**: setup -0.004 ns at the slow corner on one endpoint (u_eq.queue_count[1] to taps_wdata[79], final stage's extraction; the next +0.005 ns); hold +0.032 ns after the ECO stage's repair, shift hold +0.030 ns | R17 |
 | clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.664 ns to each gate (matched to 0.001 ns); insertion 2.035 to 2.366 ns, skew 0.330 ns over all 19,630 clk_core sinks; clk_adc 1.087 ns, 0.064 ns | R17 |
 | clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.134 ns over 2,480 pairs (creq_wdata[31] to cacc_wdata[31]); clk_axi 2.217 to 2.288 ns | R17 |
-| Idle standard-cell power | at most 15% of full load | not yet measured (own check running at this commit) | R17 |
-| Power at full load, typical corner; static IR drop | reported; 3% | sign-off running at this commit | R17 |
-| DRC, LVS, antenna, electrical | clean | sign-off running at this commit | R17 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | running at this commit; the slack check will fail on the -0.004 ns path | R17 |
+| Idle standard-cell power | at most 15% of full load | 12.3% (28.75 mW idle, 234.0 mW busy; the ungated part is 28.5 mW of the idle) | R17 |
+| Power at full load, typical corner; static IR drop | reported; 3% | sign-off's power and IR checks had not finished when this was written | R17 |
+| DRC, LVS, antenna, electrical | clean | **missed**: DRC 3 of 4 items, one M2.b (Metal2 space or notch, 0.21 um) at (1921.44, 1501.33) that the router's checker did not report; LVS 12 of 12; antenna 1 of 1; routing 6 of 6 | R17 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | **not signed off**: DRC failed (above); slack, which cannot pass at -0.004 ns, and the other timing checks had not finished when this was written. Passed: lock, design, size, bench, structure, placement, coverage, equiv, antenna, gatesim, crossings, mutants, grid, rtl, lvs, routing, macros | R17 |
 
 ## Building and testing
 
@@ -135,12 +135,12 @@ Closed on this commit:
   Later commits change documents, records and the final stage's pin stubs,
   which CI does not run.
 
-- Release 1.2's layout, run R17: placement, clock tree, routing with no violation, the ECO stage, final database and GDS with the 31 pin stubs; every clock target met on the routed design, clk_axi's worst crossing pair 0.134 ns; scan_shift (eight chains of 2,519 to 2,521 flops, 6 lockup latches), reset_x and utilization passed on the final database.
+- Release 1.2's layout, run R17: placement, clock tree, routing with no violation, the ECO stage, final database and GDS with the 31 pin stubs; every clock target met on the routed design, clk_axi's worst crossing pair 0.134 ns; scan_shift (eight chains of 2,519 to 2,521 flops, 6 lockup latches), reset_x, utilization and power_ratio passed on the final database.
 
 Open:
 
 - Routed setup misses by 0.004 ns on u_eq.queue_count[1] to taps_wdata[79] at the slow corner. The ECO stage's repair on the extracted routes found no setup violation; the path lost its slack in the stage's second full route and antenna diodes. The fix is a closure stage on the routed database, as release 1.1's eco/closure.tcl does for the ECO flow, which was not written for this flow in the time left.
-- Sign-off of R17 (running at this commit), the power_ratio and clock_report own checks in make signoff, the record row of runs/signoff.csv (still R15's figures), and the kit's extra DRC rules on R17's GDS (running).
+- Sign-off's DRC finds one Metal2 spacing or notch error at (1921.44, 1501.33) on R17's GDS, which the router's own checker passed; it is to be read and fixed on the routed database with the setup path, then sign-off run again. The record row of runs/signoff.csv is still R15's: R17's sign-off ran with `--record` but failed, so its figures are not committed. The kit's extra DRC rules on R17's GDS were started and had not finished.
 - The hand-off views of R17 are not written, so doc/integration.rst gives release 1.0's figures and views; no release run from a clean checkout with the release bars has run for release 1.2.
 - Size: the requirements' 31,000 cells are missed by a factor of 4.3, and
   no channel count from 2 to 5 meets them (targets table).
