@@ -332,7 +332,7 @@ tool lines and the diagnosis are beside this file.
      - release_1_2.rst
    * - R17
      - a10fbf0 (clean clone), clock tree from c9b93e5, final from 56b3647
-     - release 1.2's layout: synthesis 132,992 cells, 20,166 flops; placement, clock tree, global route, detailed route, ECO stage, final, GDS; own checks all passed; sign-off: 18 checks passed, DRC failed (one M2.b), slack -0.004 ns (timing checks unfinished when recorded); not signed off
+     - release 1.2's layout: synthesis 132,992 cells, 20,166 flops; placement, clock tree, global route, detailed route, ECO stage, final, GDS; own checks all passed; sign-off: DRC failed (one M2.b) and slack failed (setup -0.004 ns, hold -0.118 ns on one SRAM input), 22 other checks passed before this was recorded; not signed off
      - -0.235 placed (TNS -1.0); -0.029 clock tree; -0.283 global route (TNS -11.3); no setup violation on the extracted route; -0.004 final (one endpoint)
      - -0.004 final
      - +0.032 (ECO repair); shift +0.030

@@ -239,8 +239,7 @@ Sign-off
 ========
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11`` on R17's build. The
-run's lines when this record was written (the timing, power and IR checks
-were still running, and slack cannot pass at -0.004 ns):
+run's lines, first part:
 
 .. code-block:: text
 
@@ -250,6 +249,20 @@ were still running, and slack cannot pass at -0.004 ns):
    FAIL  drc          3 of 4 items passed, 3730 s
          fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (1921.44, 1501.33) in brx_slice
 
+Later in the run (runs/r17/signoff.txt):
+
+.. code-block:: text
+
+   PASS  routing, macros, power (5 of 5), parasitics, corners (12 of 12)
+   FAIL  slack        23 of 30 items passed, 5308 s
+         fail setup/func/slow_1p08V_125C: -0.003755 ns, u_eq.queue_count[1]_reg/Q to taps_wdata[79]_reg/D; 1 of 41193 endpoints
+         fail hold/func/slow_1p08V_125C: -0.11816 ns, taps_wdata[188]_reg/Q to u_taps2.u_macro/A_DIN[60]; 1 of 41176 endpoints
+         (the same hold endpoint at -0.075 ns typical and -0.051 ns fast, and in shift mode)
+
+The hold miss is new against the final stage's report: the ECO stage's
+hold repair met every endpoint (+0.032 ns) before its second full route
+and the antenna rounds, which moved this SRAM input's wire. Both timing
+misses and the DRC error need the closure stage on the routed database.
 Mutant survivors are 18, 90, 93, 107 and 110, as in release 1.1. The DRC
 error is at a spot the router's checker passed after the ECO stage's route
 and its antenna rounds. The record row of runs/signoff.csv stays R15's,

@@ -14,7 +14,7 @@ stops most of its clock tree.
 ![Routed slice, run R17](runs/routed_r17.png)
 
 Release 1.2 is release 1.1's design with five defects at the ports fixed,
-laid out anew from synthesis in one pass, run R17. R17 reached a final database and GDS, but its routed setup slack misses by 0.004 ns on one path at the slow corner and sign-off's DRC finds one Metal2 spacing error, so release 1.2 is not signed off. Its whole sign-off run had passed 18 checks and failed DRC when this was written, with the timing checks still running. The fixes: a
+laid out anew from synthesis in one pass, run R17. R17 reached a final database and GDS, but sign-off finds setup -0.004 ns on one endpoint, hold -0.118 ns on one SRAM input and one Metal2 spacing error, so release 1.2 is not signed off.  The fixes: a
 start word owed at a full decision buffer is no longer lost when the
 channel's next burst is not sent; an AXI read no longer overtakes a
 complete write that waits for the B channel; a clk_adc reset breaks the
@@ -55,13 +55,13 @@ with its commit.
 | Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.235 ns, TNS -1.0 ns | R17 |
 | Global route | no overflow | none, 23.86% of the routing resource | R17 |
 | Detailed route | no violation | none after the route stage and after the ECO stage's route (60 nets over the antenna ratio, 0 after two rounds of diodes) | R17 |
-| Routed setup and hold, every mode and corner | not negative | **missed**: setup -0.004 ns at the slow corner on one endpoint (u_eq.queue_count[1] to taps_wdata[79], final stage's extraction; the next +0.005 ns); hold +0.032 ns after the ECO stage's repair, shift hold +0.030 ns | R17 |
+| Routed setup and hold, every mode and corner | not negative | **missed** (sign-off's slack check, 23 of 30 items): setup -0.0038 ns at the slow corner, func, on u_eq.queue_count[1] to taps_wdata[79] (1 of 41,193 endpoints); hold -0.118 ns (slow), -0.075 ns (typical), -0.051 ns (fast) in both modes on taps_wdata[188] to u_taps2 A_DIN[60] (1 endpoint) | R17 |
 | clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.664 ns to each gate (matched to 0.001 ns); insertion 2.035 to 2.366 ns, skew 0.330 ns over all 19,630 clk_core sinks; clk_adc 1.087 ns, 0.064 ns | R17 |
 | clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.134 ns over 2,480 pairs (creq_wdata[31] to cacc_wdata[31]); clk_axi 2.217 to 2.288 ns | R17 |
 | Idle standard-cell power | at most 15% of full load | 12.3% (28.75 mW idle, 234.0 mW busy; the ungated part is 28.5 mW of the idle) | R17 |
-| Power at full load, typical corner; static IR drop | reported; 3% | sign-off's power and IR checks had not finished when this was written | R17 |
+| Power at full load, typical corner; static IR drop | reported; 3% | sign-off's power check passed (5 of 5); its figure and IR drop are in runs/r17/signoff.txt where the run had written them | R17 |
 | DRC, LVS, antenna, electrical | clean | **missed**: DRC 3 of 4 items, one M2.b (Metal2 space or notch, 0.21 um) at (1921.44, 1501.33) that the router's checker did not report; LVS 12 of 12; antenna 1 of 1; routing 6 of 6 | R17 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | **not signed off**: DRC failed (above); slack, which cannot pass at -0.004 ns, and the other timing checks had not finished when this was written. Passed: lock, design, size, bench, structure, placement, coverage, equiv, antenna, gatesim, crossings, mutants, grid, rtl, lvs, routing, macros | R17 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | **not signed off**: slack (above) and DRC failed; lock, design, size, bench, structure, placement, coverage, equiv, antenna, gatesim, crossings, mutants, grid, rtl, lvs, routing, macros, power, parasitics and corners passed, and the later checks had not finished when this was written | R17 |
 
 ## Building and testing
 
@@ -139,7 +139,7 @@ Closed on this commit:
 
 Open:
 
-- Routed setup misses by 0.004 ns on u_eq.queue_count[1] to taps_wdata[79] at the slow corner. The ECO stage's repair on the extracted routes found no setup violation; the path lost its slack in the stage's second full route and antenna diodes. The fix is a closure stage on the routed database, as release 1.1's eco/closure.tcl does for the ECO flow, which was not written for this flow in the time left.
+- Sign-off's slack check fails on two endpoints: hold -0.118 ns (slow corner) on taps_wdata[188] to the u_taps2 SRAM's A_DIN[60] in both modes at every corner, which the ECO stage's hold repair had met before its second full route, and setup misses by 0.004 ns on u_eq.queue_count[1] to taps_wdata[79] at the slow corner. The ECO stage's repair on the extracted routes found no setup violation; the path lost its slack in the stage's second full route and antenna diodes. The fix is a closure stage on the routed database, as release 1.1's eco/closure.tcl does for the ECO flow, which was not written for this flow in the time left.
 - Sign-off's DRC finds one Metal2 spacing or notch error at (1921.44, 1501.33) on R17's GDS, which the router's own checker passed; it is to be read and fixed on the routed database with the setup path, then sign-off run again. The record row of runs/signoff.csv is still R15's: R17's sign-off ran with `--record` but failed, so its figures are not committed. The kit's extra DRC rules on R17's GDS were started and had not finished.
 - The hand-off views of R17 are not written, so doc/integration.rst gives release 1.0's figures and views; no release run from a clean checkout with the release bars has run for release 1.2.
 - Size: the requirements' 31,000 cells are missed by a factor of 4.3, and
