@@ -296,3 +296,51 @@ proc gather_strays {region} {
   }
   return [list [llength $strays] [llength $leaves]]
 }
+
+# The tree builder's clk_adc tree may hang more than CTS_FANOUT branches on
+# one buffer (R17: clkbuf_0_clk_adc_root drove 16, over the kit's fanout
+# limit of 8, which sign-off's electrical check rejects). Each such net
+# gets one more level: its loads are cut into parts of at most CTS_FANOUT,
+# each behind a CTS_ROOT_BUF at the part's mean. Every load of the net
+# gains the same stage, so the tree stays balanced below it.
+proc limit_tree_fanout {net_name} {
+  set block [ord::get_db_block]
+  set nets [list [$block findNet $net_name]]
+  set split 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_point $iterm] x y
+      lappend points [list $x $y $iterm]
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    if {[llength $points] <= $::env(CTS_FANOUT)} continue
+    set parts [expr {int(ceil(double([llength $points]) / $::env(CTS_FANOUT)))}]
+    if {$parts > $::env(CTS_FANOUT)} {
+      utl::error FLW 47 "[$net getName] has [llength $points] loads, more than one level can take"
+    }
+    set index 0
+    foreach group [split_points $points $parts $::env(CTS_FANOUT)] {
+      lassign [mean_point $group] x y
+      lassign [clear_of_macros $x $y] x y
+      set name [$net getName]_split$index
+      set pins [lmap point $group {set iterm [lindex $point 2]; \
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      incr index
+    }
+    utl::info FLW 48 "[$net getName]: [llength $points] loads split behind $index buffers"
+    incr split
+  }
+  return $split
+}

@@ -39,6 +39,7 @@ clock_tree_synthesis -clk_nets [get_full_name [get_nets -of_objects [get_pins u_
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr none
+limit_tree_fanout [get_full_name [get_nets -of_objects [get_pins u_cmux_adc.u_mux/X]]]
 detailed_placement
 write_db $::env(BUILD)/cts/$::env(DESIGN)_tree.odb
 
