@@ -14,7 +14,7 @@ export PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCA
 export TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PITCH CTS_LEVELS CTS_FANOUT CTS_TREE_CELL CTS_LEAF_CELL CTS_BRANCH_SPACING CTS_LEAF_REACH CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
 export CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS DRT_END_ITER
-export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS
+export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SETUP_MARGIN ECO_ROUTE_TRIES ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES = $(SDC) $(wildcard $(dir $(SDC))*.tcl)
@@ -32,7 +32,7 @@ CTS_VARS := $(VIEW_VARS) MACRO_HALO TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PI
 GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
   SETUP_REPAIR_MOVES HOLD_MARGIN
 ROUTE_VARS := $(VIEW_VARS) FILL_CELLS DRT_END_ITER
-ECO_VARS := $(VIEW_VARS) SHIFT_SDC BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
+ECO_VARS := $(VIEW_VARS) SHIFT_SDC BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SETUP_MARGIN ECO_ROUTE_TRIES ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_VARS := $(VIEW_VARS) EXTRACTION_RULES WORST_PATHS IMAGE_RESOLUTION
 
@@ -130,11 +130,16 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 $(BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna_repair.tcl $(FLOW_DIR)/report.tcl,$(ECO_VARS))
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/antenna_repair.tcl $(FLOW_DIR)/report.tcl,$(ECO_VARS))
 
+# the shift session, then two ECO rounds
 $(ECO_DB): $(BUILD)/eco/inputs.sha
 	THREADS=$(PLACE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco_shift.tcl 2>&1 | tee $(BUILD)/eco/eco_shift.log
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+	ECO_IN=$(BUILD)/eco/$(DESIGN)_shift.odb ECO_OUT=$(BUILD)/eco/$(DESIGN)_round1.odb ECO_STAGE=eco/round1 \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/round1.log
+	ECO_IN=$(BUILD)/eco/$(DESIGN)_round1.odb ECO_OUT=$(ECO_DB) ECO_STAGE=eco/round2 \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/round2.log
+	@cat $(BUILD)/eco/shift.rpt $(BUILD)/eco/round1/round.rpt $(BUILD)/eco/round2/round.rpt
 
 $(BUILD)/final/inputs.sha: $(ECO_DB) FORCE
 	$(call stamp,$(ECO_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/pin_stubs.tcl $(FLOW_DIR)/report.tcl,$(FINAL_VARS))

@@ -10,9 +10,11 @@
 # scan data pins and the synchronizers' first stages are not timed in func
 # (scan_mode and scan_en low, asynchronous crossings), so the added cells
 # cost func nothing. They go into free sites with every other cell held
-# where it is, and the func ECO that follows routes the whole design again.
+# where it is, and the nets that they change lose their wires, for the func
+# ECO rounds that follow to route.
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/clock_procs.tcl
+source $::env(FLOW_DIR)/eco_procs.tcl
 read_db $::env(BUILD)/route/$::env(DESIGN).odb
 design_settings
 set ::clock_tree_built 1
@@ -24,21 +26,19 @@ if {!$::env(ECO_REPAIR)} {
   exit
 }
 
-extract_corners $::env(BUILD)/eco/shift.spef
+extract_apart $::env(BUILD)/route/$::env(DESIGN).odb $::env(BUILD)/eco/shift.spef
 set report [open $::env(BUILD)/eco/shift.rpt w]
 puts $report "shift hold wns before [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 report_checks -path_delay min -group_path_count 5 > $::env(BUILD)/eco/shift_hold_before.rpt
 
 set block [ord::get_db_block]
 remove_fillers
-# The new cells' nets need global routes of their own: the func ECO routes
-# every wire again from the global routes, and a net without one is left
-# unrouted (R13: 50 opens at sign-off's LVS, one for each cell added here).
+# The new cells' nets need global routes of their own: the router routes
+# only nets with one, and leaves a net without one open (R13: 50 opens at
+# sign-off's LVS, one for each cell added here).
 global_route -start_incremental
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set masters [cell_masters]
+set signatures [net_signatures]
 
 # scan legs of the clk_adc and clk_axi muxes, as in the tree stage; the new
 # stages' nets have no wires yet, so their delay reads a little short
@@ -68,36 +68,20 @@ puts $report "shift hold wns after the scan legs [sta::format_time [sta::worst_s
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 
 # only the new cells move
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
+set locked [lock_unchanged $masters]
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+unlock $locked
+set changed [clear_changed_wires $signatures]
 global_route -end_incremental
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-# every net with a load has its global route
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  utl::error FLW 99 "$unguided nets without a global route after the shift hold repair"
-}
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+check_guides
 set violations [check_placement -verbose -report_file_name $::env(BUILD)/eco/check_placement_shift.rpt]
 if {$violations > 0} {
   utl::error FLW 98 "$violations placement violations after the shift hold repair"
 }
 global_connect
 puts $report "cells added $added"
+puts $report "nets to route again [llength $changed]"
 puts $report "shift hold wns after [sta::format_time [sta::worst_slack_cmd min] 3] ns (new nets without wires)"
 close $report
 write_db $out

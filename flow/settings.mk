@@ -146,9 +146,15 @@ ANTENNA_MARGIN := 30
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 DRT_END_ITER := 64
 
-# ECO on the routed database (flow/eco.tcl); 0 passes the database on
+# ECO rounds on the routed database (flow/eco.tcl); 0 passes the database on
 ECO_REPAIR := 1
 ECO_REPAIR_ITERATIONS := 100
+# Setup margin of the ECO rounds' repair, for the nets that a round routes
+# after judging them on estimates (R17: -0.004 ns at the slow corner on one
+# endpoint after the route that followed a repair with no margin).
+ECO_SETUP_MARGIN := 0.03
+# detailed routes of a round that may stop on a pin without access (DRT-1231)
+ECO_ROUTE_TRIES := 4
 # slew and capacitance margins (percent) of the ECO's repair_design
 ECO_SLEW_MARGIN := 20
 ECO_CAP_MARGIN := 20
