@@ -173,20 +173,45 @@ proc route_apart {in out folder} {
     set fd [open $log]
     set text [read $fd]
     close $fd
-    if {![regexp {Pin (\S+) does not have access point} $text - pin]} {
-      utl::error FLW 114 "detailed route failed, and not on a pin without access, see $log"
+    set names [stopping_nets $text]
+    if {[llength $names] == 0} {
+      utl::error FLW 114 "detailed route failed, and not on a pin without access or an open net, see $log"
     }
+    utl::warn FLW 115 "try $try stopped on [llength $names] nets ([lrange $names 0 4]), which are routed again in the next"
+    set fd [open $cleared a]
+    foreach name $names {
+      puts $fd $name
+    }
+    close $fd
+  }
+  utl::error FLW 116 "detailed route stopped $::env(ECO_ROUTE_TRIES) times"
+}
+
+# Nets that stopped a try: the net of a pin without an access point
+# (DRT-1231), and the nets that the router's last connectivity check found
+# open (DRT-0206; R18's second round: 35 clock tree nets, ripped up to make
+# room and not joined again). Its lines interleave from several threads, so
+# every word of them that names a net counts.
+proc stopping_nets {text} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     # the log names cells as the database does, brackets escaped
     set slash [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       utl::error FLW 117 "no cell of pin $pin in the database"
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    utl::warn FLW 115 "try $try stopped: no access point at $pin, net [$net getName] is routed again in the next"
-    set fd [open $cleared a]
-    puts $fd [$net getName]
-    close $fd
+    lappend names [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
   }
-  utl::error FLW 116 "detailed route stopped on pins without access $::env(ECO_ROUTE_TRIES) times"
+  foreach line [split $text \n] {
+    if {[string first "pin not visited" $line] < 0} continue
+    foreach word [regexp -all -inline {\S+} $line] {
+      set net [$block findNet $word]
+      if {$net ne "NULL"} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
 }

@@ -340,3 +340,13 @@ tool lines and the diagnosis are beside this file.
      - 0 after detailed route (65 minutes at 12 threads); 0 after the ECO stage's route and two antenna rounds
      - 55.9% placed, 58.0% after global route; clk_axi worst pair 0.122 ns on the clock tree database; 58.0% final; clk_axi worst pair 0.134 ns and clk_core skew 0.330 ns routed
      - release_1_2.rst
+   * - R18
+     - 2fdccd0 (empty build folder), second ECO round's route with the retry of the next commit
+     - release 1.2's layout again: clk_adc root fanout split; ECO stage in two rounds routing only changed nets; final, GDS; own checks all passed; sign-off FAIL: 26 checks passed (slack 30 of 30, drc, electrical), routing, lvs and parasitics failed on three open clock tree nets and one short from the second ECO round; not signed off
+     - -0.235 placed; -0.283 global route; +0.131 final
+     - 0 final
+     - met at sign-off (30 of 30 slack items)
+     - none
+     - 0 after route (26 minutes) and after each ECO round; sign-off DRC 3 of 3
+     - 58.0% final; clk_axi worst pair 0.144 ns, clk_core skew 0.332 ns routed
+     - release_1_2.rst

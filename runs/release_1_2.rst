@@ -268,6 +268,48 @@ error is at a spot the router's checker passed after the ECO stage's route
 and its antenna rounds. The record row of runs/signoff.csv stays R15's,
 because a failing run's figures are not the release's.
 
+Layout run R18
+==============
+
+The machine was replaced after R17, so R18 laid the block out again from
+an empty build folder: ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=11`` at commit 2fdccd0, the second ECO round's route with
+the retry on open nets of the commit after it. Two flow changes against
+R17:
+
+- The clock tree stage splits any clk_adc tree net with more than 8 loads
+  (aee00d7). R18: clknet_0_clk_adc_root's 16 loads went behind 2 buffers;
+  sign-off's electrical check passed (19 of 19), which failed in R17.
+- The ECO stage runs two rounds that route only the nets their repair
+  changed (2fdccd0), with extraction and routing in processes of their
+  own. Round 1 (runs/r18/eco.txt): slow corner before setup -0.063 ns,
+  hold -0.251 ns; 108 diodes, 64 buffers, 6 hold buffers; the first route
+  try stopped on a pin without access (DRT-1231), the second routed to 0
+  violations, one antenna round took 16 nets to 0. Round 2: before setup
+  +0.115 ns, hold -0.095 ns (slow) and -0.043 ns (fast); 8 buffers and 6
+  hold buffers; two route tries stopped on clock tree nets that the router
+  ripped up and could not join again (DRT-0206: 36 nets, then 5), the
+  third routed to 0 violations.
+
+Synthesis, placement (WNS -0.235 ns) and global route (WNS -0.283 ns, no
+overflow) equal R17's. The route stage took 26 minutes at 12 threads, 0
+violations. Final stage: WNS +0.131 ns, TNS 0 (runs/r18/worst_setup.txt).
+Own checks on the final database: scan_shift, reset_x, utilization (58.0%)
+and power_ratio (0.1231) passed; the clock report met every target
+(runs/r18/clock.rpt: trunk 0.662 to 0.663 ns, clk_core skew 0.332 ns,
+clk_axi worst pair 0.144 ns, clk_adc 1.046 to 1.115 ns).
+
+Sign-off (runs/r18/signoff.txt): SIGNOFF FAIL. 26 checks passed, among them
+slack (30 of 30), drc (3 of 3), electrical, clocks, antenna, gatesim,
+equiv, rtl, mutants, power and ir. routing, lvs and parasitics failed on
+the same fault: u_ctree_bank_2_clk, u_ctree_fe_4_clk and u_ctree_mem_1_clk
+are open (with Metal4 and Metal5 minimum-area errors on two of them), and
+_025432_ is shorted to _026086_ near (1790, 1264) um. The router's own
+connectivity check passed the third try, so these came from the second
+round's rip-up of kept clock nets. Not done: a route of those four nets on
+R18's ECO database, or ECO rounds that keep clock nets out of the rip-up,
+then sign-off again. The record row stays R15's.
+
 Run R16
 =======
 

@@ -11,10 +11,14 @@ coefficients and the converged taps of 256 modems. clk_core runs on a planned
 trunk to four regional clock gates (bank, fe, eq, mem) so that an idle port
 stops most of its clock tree.
 
-![Routed slice, run R17](runs/routed_r17.png)
+![Routed slice, run R18](runs/routed_r18.png)
 
 Release 1.2 is release 1.1's design with five defects at the ports fixed,
-laid out anew from synthesis in one pass, run R17. R17 reached a final database and GDS, but sign-off finds setup -0.004 ns on one endpoint, hold -0.118 ns on one SRAM input and one Metal2 spacing error, so release 1.2 is not signed off.  The fixes: a
+laid out anew from synthesis in one pass, run R18 (R17 before it). R18 meets
+every timing, clock, DRC and electrical check of sign-off, but its ECO
+stage's second round left three clock tree nets open and one short, so
+sign-off fails routing, LVS and parasitics and release 1.2 is not signed
+off. The fixes: a
 start word owed at a full decision buffer is no longer lost when the
 channel's next burst is not sent; an AXI read no longer overtakes a
 complete write that waits for the B channel; a clk_adc reset breaks the
@@ -37,12 +41,12 @@ the review findings with their tests in doc/design_review.rst.
 
 ## Targets and results
 
-The figures come from run R17 (runs/release_1_2.rst): a clean clone of
-commit a10fbf0 laid out with `make gds` from an empty build folder, the
-clock tree stage and the stages after it started again at commits c9b93e5
-and 56b3647 (make's content stamps kept the stages before), then `make signoff SIGNOFF_FLAGS=--record` on that build (sign-off with `-j 11` beside the own checks).
-The MER comes from the reference model (R0). runs/README.rst lists every run
-with its commit.
+The layout figures come from run R18 (runs/release_1_2.rst, "Layout run
+R18"): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11` from an empty
+build folder at commit 2fdccd0, with the ECO routing retry of the commit
+after it (flow/eco_procs.tcl) used from the second ECO round on. Rows that
+name R17 are from the run before it. The MER comes from the reference
+model (R0). runs/README.rst lists every run with its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,14 +58,14 @@ with its commit.
 | Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um, 53.4% at floorplan, 58.0% final | R17 |
 | Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.235 ns, TNS -1.0 ns | R17 |
 | Global route | no overflow | none, 23.86% of the routing resource | R17 |
-| Detailed route | no violation | none after the route stage and after the ECO stage's route (60 nets over the antenna ratio, 0 after two rounds of diodes) | R17 |
-| Routed setup and hold, every mode and corner | not negative | **missed** (sign-off's slack check, 23 of 30 items): setup -0.0038 ns at the slow corner, func, on u_eq.queue_count[1] to taps_wdata[79] (1 of 41,193 endpoints); hold -0.118 ns (slow), -0.075 ns (typical), -0.051 ns (fast) in both modes on taps_wdata[188] to u_taps2 A_DIN[60] (1 endpoint) | R17 |
-| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.664 ns to each gate (matched to 0.001 ns); insertion 2.035 to 2.366 ns, skew 0.330 ns over all 19,630 clk_core sinks; clk_adc 1.087 ns, 0.064 ns | R17 |
-| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.134 ns over 2,480 pairs (creq_wdata[31] to cacc_wdata[31]); clk_axi 2.217 to 2.288 ns | R17 |
-| Idle standard-cell power | at most 15% of full load | 12.3% (28.75 mW idle, 234.0 mW busy; the ungated part is 28.5 mW of the idle) | R17 |
-| Power at full load, typical corner; static IR drop | reported; 3% | sign-off's power check passed (5 of 5); its figure and IR drop are in runs/r17/signoff.txt where the run had written them | R17 |
-| DRC, LVS, antenna, electrical | clean | **missed**: DRC 3 of 4 items, one M2.b (Metal2 space or notch, 0.21 um) at (1921.44, 1501.33) that the router's checker did not report; LVS 12 of 12; antenna 1 of 1; routing 6 of 6 | R17 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | **not signed off**: slack (above) and DRC failed; lock, design, size, bench, structure, placement, coverage, equiv, antenna, gatesim, crossings, mutants, grid, rtl, lvs, routing, macros, power, parasitics and corners passed, and the later checks had not finished when this was written | R17 |
+| Detailed route | no violation | 0 after the route stage (26 minutes at 12 threads) and 0 after each ECO round's route (46 nets over the antenna ratio, 0 after round 1's diodes and one antenna round); but see the open clock nets below | R18 |
+| Routed setup and hold, every mode and corner | not negative | met: sign-off's slack check 30 of 30 items; final stage WNS +0.131 ns, TNS 0 at the slow corner (runs/r18/worst_setup.txt) | R18 |
+| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.662 to 0.663 ns; skew 0.332 ns over all clk_core sinks; clk_adc 1.046 to 1.115 ns (runs/r18/clock.rpt) | R18 |
+| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.144 ns (creq_wdata[31] to cacc_wdata[31]) | R18 |
+| Idle standard-cell power | at most 15% of full load | 12.3% (power_ratio 0.1231 on R18's final database) | R18 |
+| Power at full load, typical corner; static IR drop | reported; 3% | sign-off's power (5 of 5) and ir (2 of 2) checks passed; figures in build/signoff/brx_slice/report.json of the run (not committed) | R18 |
+| DRC, LVS, antenna, electrical | clean | DRC 3 of 3, antenna 1 of 1, electrical 19 of 19 (the clk_adc root's fanout of 16, which failed R17, now split); **missed**: LVS 10 of 12 and routing 4 of 7: three clock tree nets open (u_ctree_bank_2_clk, u_ctree_fe_4_clk, u_ctree_mem_1_clk, with Metal4/Metal5 minimum-area errors on them) and one short (_025432_ with _026086_ near (1790, 1264) um), left by the ECO stage's second round | R18 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 26 checks passed (slack, drc, electrical, clocks, sdc, constrained, exceptions, ir, power, gatesim, equiv, rtl, mutants among them); routing, lvs and parasitics failed on the three open clock nets and the short (runs/r18/signoff.txt) | R18 |
 
 ## Building and testing
 
@@ -83,8 +87,9 @@ fresh machine lacks and calls it. On a clean clone of 9d2f26e with an empty HOME
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees with the clk_axi balance
 at the crossing pairs, global route, detailed route, an ECO stage on the
-routed database (shift-mode balance and hold repair, then repair on
-extracted wires, a new detailed route and antenna repair), final database
+routed database (shift-mode balance and hold repair, then two rounds of
+repair on extracted wires, each routing only the nets it changed, with
+antenna repair), final database
 with the pin stubs, and GDS), then runs the whole sign-off (`signoff run
 -j 10`, with the release bars when `SIGNOFF_FLAGS=--release` is given) and,
 beside it, the project's own checks. A whole sign-off run needs about 14 GB
@@ -135,13 +140,24 @@ Closed on this commit:
   Later commits change documents, records and the final stage's pin stubs,
   which CI does not run.
 
-- Release 1.2's layout, run R17: placement, clock tree, routing with no violation, the ECO stage, final database and GDS with the 31 pin stubs; every clock target met on the routed design, clk_axi's worst crossing pair 0.134 ns; scan_shift (eight chains of 2,519 to 2,521 flops, 6 lockup latches), reset_x, utilization and power_ratio passed on the final database.
+- Release 1.2's layout, run R18: the clk_adc tree's root fanout is split
+  (electrical passes), and the ECO stage routes only changed nets in two
+  rounds, so sign-off's slack check passes at every corner in both modes
+  (R17's hold -0.118 ns and setup -0.004 ns are gone) and DRC passes.
+  scan_shift, reset_x, utilization, power_ratio and clock_report passed on
+  R18's final database.
 
 Open:
 
-- Sign-off's slack check fails on two endpoints: hold -0.118 ns (slow corner) on taps_wdata[188] to the u_taps2 SRAM's A_DIN[60] in both modes at every corner, which the ECO stage's hold repair had met before its second full route, and setup misses by 0.004 ns on u_eq.queue_count[1] to taps_wdata[79] at the slow corner. The ECO stage's repair on the extracted routes found no setup violation; the path lost its slack in the stage's second full route and antenna diodes. The fix is a closure stage on the routed database, as release 1.1's eco/closure.tcl does for the ECO flow, which was not written for this flow in the time left.
-- Sign-off's DRC finds one Metal2 spacing or notch error at (1921.44, 1501.33) on R17's GDS, which the router's own checker passed; it is to be read and fixed on the routed database with the setup path, then sign-off run again. The record row of runs/signoff.csv is still R15's: R17's sign-off ran with `--record` but failed, so its figures are not committed. The kit's extra DRC rules on R17's GDS were started and had not finished.
-- The hand-off views of R17 are not written, so doc/integration.rst gives release 1.0's figures and views; no release run from a clean checkout with the release bars has run for release 1.2.
+- R18 is not signed off: the ECO stage's second round routed from a database
+  whose clock tree nets the router could not join again after ripping them
+  up (DRT-0206 in two tries); the third try passed the router's own check,
+  but sign-off finds u_ctree_bank_2_clk, u_ctree_fe_4_clk and
+  u_ctree_mem_1_clk open and one short between _025432_ and _026086_. The
+  next step is to clear and route those nets on R18's ECO database (or to
+  keep clock nets out of the ECO rounds' rip-up), then sign off again. The
+  record row of runs/signoff.csv stays R15's.
+- The hand-off views of R18 are not written, so doc/integration.rst gives release 1.0's figures and views; no release run from a clean checkout with the release bars has run for release 1.2.
 - Size: the requirements' 31,000 cells are missed by a factor of 4.3, and
   no channel count from 2 to 5 meets them (targets table).
 - The fe unit check `tests/unit/run_fe.sh` fails: 129 of its 217 symbols
