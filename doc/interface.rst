@@ -404,9 +404,9 @@ for each channel whose burst window has passed its mark time
 window runs to ``start + SPS * length + 1024`` samples, with ``SPS`` 40 on a
 wide channel and 80 on a narrow one, so a wide burst that ends just before a
 flush can still be counted. Only the burst that a channel was last handed
-has a window, so a flush counts at most one burst a channel. Bursts queued
-behind it, and a burst whose mark time comes after the flush starts, end
-broken without being counted.
+has a window, so a flush counts at most one burst a channel. The bursts
+handed to the channel before it, and a burst whose mark time comes after the
+flush starts, end broken without being counted.
 
 A COEF half ``h`` holds taps ``2h`` and ``2h+1`` of the branch, tap ``2h`` in
 the low 16 bits. A TAPS word ``w`` is bits ``32w+31:32w`` of the 192-bit
@@ -517,9 +517,10 @@ Resets
        end however long the reset lasted, while mac_dec_ready is high. The
        other broken bursts end on the channel's following samples, one a
        sample (16 samples apart) and oldest first, before any later burst
-       starts. The FIFO stays empty until 12 clk_core cycles after the end
-       of the reset reaches clk_core, and BURSTS_BROKEN counts as stated
-       under "Registers".
+       starts. A burst marked broken on a sample picked while the flush
+       lasts can send its two words before the reset ends. The FIFO stays
+       empty until 12 clk_core cycles after the end of the reset reaches
+       clk_core, and BURSTS_BROKEN counts as stated under "Registers".
 
 The first access after any reset ends is accepted normally, in its first
 cycle.
