@@ -159,6 +159,10 @@ ECO_ROUTE_TRIES := 4
 ECO_SLEW_MARGIN := 20
 ECO_CAP_MARGIN := 20
 
+# Mend stage (flow/mend.tcl): routes of the nets that its check finds open
+# or with close via cuts, at most this many
+MEND_ROUNDS := 3
+
 # final database, extraction and stream
 EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
