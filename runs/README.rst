@@ -350,3 +350,13 @@ tool lines and the diagnosis are beside this file.
      - 0 after route (26 minutes) and after each ECO round; sign-off DRC 3 of 3
      - 58.0% final; clk_axi worst pair 0.144 ns, clk_core skew 0.332 ns routed
      - release_1_2.rst
+   * - R19
+     - e8c7198 on R18's build (mend, final, GDS and sign-off redone)
+     - release 1.2's layout: mend stage on R18's ECO database routed again three open clock tree nets and two nets with Via1 cuts 0.22 um apart, with the 118 nets of rule trunk; final, GDS; own checks all passed; SIGNOFF PASS, 29 checks passed; figures recorded in runs/signoff.csv
+     - +0.139 final
+     - 0 final
+     - met at sign-off (30 of 30 slack items; hold +0.026)
+     - none (R18's global route)
+     - 0 after the mend stage's route; sign-off routing 7 of 7, DRC 3 of 3, LVS 12 of 12
+     - 58.0% final; clk_axi worst pair 0.138 ns, clk_core skew 0.333 ns routed
+     - release_1_2.rst

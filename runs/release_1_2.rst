@@ -9,7 +9,12 @@ tb/, so the whole flow now lays out the current RTL, and the ECO stages of
 release 1.1 stay in eco/ outside the build and CI; they run at commit
 eb62aa6. The same pass changes how clk_axi is balanced against clk_core,
 because the clock report now measures that target pair by pair and the old
-balance missed it. R17 reached a final database and GDS with every clock target met, clk_axi's worst crossing pair at 0.134 ns, but routed setup misses by 0.004 ns on one path, so release 1.2 is not signed off. Sign-off's DRC also finds one Metal2 spacing error that the router did not report.
+balance missed it. R17 missed routed setup by 0.004 ns on one path and had one Metal2
+spacing error. R18 laid the block out again with the ECO stage in two
+rounds that route only changed nets, and met slack and DRC, but left three
+clock tree nets open and two via cuts that sign-off's extraction reads as a
+short. R19 is R18's database through a new mend stage that routed those
+nets again: SIGNOFF PASS (section "Layout run R19").
 
 The defects
 ===========
@@ -306,9 +311,71 @@ the same fault: u_ctree_bank_2_clk, u_ctree_fe_4_clk and u_ctree_mem_1_clk
 are open (with Metal4 and Metal5 minimum-area errors on two of them), and
 _025432_ is shorted to _026086_ near (1790, 1264) um. The router's own
 connectivity check passed the third try, so these came from the second
-round's rip-up of kept clock nets. Not done: a route of those four nets on
-R18's ECO database, or ECO rounds that keep clock nets out of the rip-up,
-then sign-off again. The record row stays R15's.
+round's rip-up of kept clock nets; the short turned out to be two legal
+via cuts that sign-off's extraction merges. Both were mended in R19.
+
+Layout run R19
+==============
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11`` at commit e8c7198
+on R18's build folder. The stages up to the ECO stage are R18's, unchanged
+(their inputs' content did not change); the new mend stage, the final
+stage, the GDS, sign-off and the own checks ran.
+
+Causes of R18's faults, found on R18's databases:
+
+- The open clock tree nets. The router's incremental runs read kept nets of
+  the trunk non-default rule, rip some of them up to make room, and can
+  leave them in pieces while the router's own connectivity check passes.
+  A trial route of R18's five faulty nets alone on R18's ECO database
+  routed them and 0 violations, but the extraction then found 33 other
+  nets of that rule in pieces that had been whole before. In R18's second
+  ECO round the 36 nets that the router had reported open (DRT-0206) and
+  that the third try cleared were laid out afresh and came out whole.
+- The short. _025432_ and _026086_ have Via1 cuts on pins B and C of the
+  sg13g2_nor3_1 at (1773.12, 1258.74) um, 0.22 um apart, which is Via1's
+  minimum spacing. The kit's Magic extraction rules grow each Via1 cut by
+  110 nm and close the gaps, to read a via array as one contact, so the two
+  cuts became one contact joining both nets. A Magic extraction of a
+  45 x 30 um clip around them showed the two nets joined, and apart once
+  one of the two cuts was deleted; a KLayout trace of the same clip found
+  no shape of one net touching the other. The pair was unchanged since the
+  route stage; R17, routed differently, had no such pair.
+
+The mend stage (flow/mend.tcl) checks the ECO database in processes of
+their own: the extraction's loaded nets without wires and nets in pieces
+(flow/mend_check.tcl), and via cuts of two different nets within 0.22 um on
+both axes (flow/close_cuts.py). It clears the faulty nets and every net of
+a non-default rule, routes them, and checks again, up to three routes
+(runs/r19/mend.txt):
+
+.. code-block:: text
+
+   check 0: u_ctree_bank_2_clk, u_ctree_fe_4_clk, u_ctree_mem_1_clk in pieces;
+            Via1 cuts of _025432_ and _026086_ 0.220 um apart at (1774.50, 1260.35) um
+   route 1: 120 nets (the 5, and the 118 of rule trunk), 4 minutes at 12 threads,
+            0 violations, 0 nets over the antenna ratio
+   check 1: no fault
+
+Both checks were seen to fail on a bad input: on R18's final database the
+annotation check listed the three open nets and the cut scan the one pair.
+The final stage now stops on a net in pieces, as it did on a net without
+wires.
+
+Final stage: WNS +0.139 ns, TNS 0 (runs/r19/worst_setup.txt). Own checks on
+the final database: scan_shift passed (eight chains, 20,166 flops, 0 bits
+wrong), reset_x passed, utilization 58.0% (reported only), power_ratio
+passed (idle 28.8 mW against 233.9 mW busy, 0.1231), and the clock report
+met every target (runs/r19/clock.rpt: trunk 0.662 to 0.663 ns, clk_core
+insertion at most 2.363 ns and skew 0.333 ns, clk_axi worst pair 0.138 ns,
+clk_adc 1.046 to 1.115 ns and skew 0.069 ns).
+
+Sign-off (runs/r19/signoff.txt): SIGNOFF PASS, 29 checks passed, among
+them slack (30 of 30; setup +0.139 ns, hold +0.026 ns), drc (3 of 3),
+lvs (12 of 12), routing (7 of 7, 0 opens), parasitics (3 of 3),
+electrical (19 of 19), antenna, clocks, power (255.6 mW on the bench's
+workload) and ir (0.18% on VDD); excerpts in runs/r19/figures.txt. The
+record wrote its 18 figures to runs/signoff.csv, which now holds R19's.
 
 Run R16
 =======
@@ -322,17 +389,17 @@ with R15's.
 CI
 ==
 
-``.ci/run`` on a clean clone with an empty HOME exited 0 on 7f91a34 in 2,510 s and on 9d2f26e in 2,952 s, both beside the layout run (the second at lower priority). Mutants passed with survivors 18, 90, 93, 107 and 110, as in release 1.1. Later commits change documents, records and the final stage's pin stubs.
+``.ci/run`` on a clean clone with an empty HOME exited 0 on e8c7198 in
+1,554 s, beside R19's sign-off run at lower priority (earlier: 7f91a34 in
+2,510 s, 9d2f26e in 2,952 s). Mutants passed with survivors 18, 90, 93,
+107 and 110, as in release 1.1.
 
 What is open
 ============
 
-- Routed setup at the slow corner: -0.004 ns on one path; a closure
-  stage on the routed database is to be written and run, then sign-off
-  again.
-- Sign-off's M2.b error at (1921.44, 1501.33), then sign-off again; the
-  record row; the kit's extra DRC rules on the GDS (started, not finished).
-- The hand-off views of R17 (``make views``) and the integration notes'
-  figures, which are release 1.0's; a release run from a clean checkout
-  with the release bars.
+- The release bars (``signoff run --release``) on R19's build, a release
+  run from a clean checkout, and the hand-off views of R19 with the
+  integration notes' figures, which are release 1.0's.
+- The ECO rounds still let the router rip up kept nets of the trunk rule;
+  the mend stage repairs what that breaks.
 - The items under Status in the README.

@@ -11,14 +11,15 @@ coefficients and the converged taps of 256 modems. clk_core runs on a planned
 trunk to four regional clock gates (bank, fe, eq, mem) so that an idle port
 stops most of its clock tree.
 
-![Routed slice, run R18](runs/routed_r18.png)
+![Routed slice, run R19](runs/routed_r19.png)
 
 Release 1.2 is release 1.1's design with five defects at the ports fixed,
-laid out anew from synthesis in one pass, run R18 (R17 before it). R18 meets
-every timing, clock, DRC and electrical check of sign-off, but its ECO
-stage's second round left three clock tree nets open and one short, so
-sign-off fails routing, LVS and parasitics and release 1.2 is not signed
-off. The fixes: a
+laid out anew from synthesis in one pass. Its layout is run R19: run R18's
+database through the ECO stage, with the mend stage of commit e8c7198
+(flow/mend.tcl) after it, which found three clock tree nets open and two
+via cuts that sign-off's extraction reads as a short, and routed their nets
+again. Sign-off on R19's final database: SIGNOFF PASS, 29 checks passed
+(runs/r19/signoff.txt). The fixes: a
 start word owed at a full decision buffer is no longer lost when the
 channel's next burst is not sent; an AXI read no longer overtakes a
 complete write that waits for the B channel; a clk_adc reset breaks the
@@ -41,31 +42,34 @@ the review findings with their tests in doc/design_review.rst.
 
 ## Targets and results
 
-The layout figures come from run R18 (runs/release_1_2.rst, "Layout run
-R18"): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11` from an empty
-build folder at commit 2fdccd0, with the ECO routing retry of the commit
-after it (flow/eco_procs.tcl) used from the second ECO round on. Rows that
-name R17 are from the run before it. The MER comes from the reference
-model (R0). runs/README.rst lists every run with its commit.
+The layout figures come from run R19 (runs/release_1_2.rst, "Layout run
+R19"): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11` at commit
+e8c7198 on run R18's build, which had laid the block out from an empty
+build folder at commit 2fdccd0 (the second ECO round's route with the
+routing retry of commit 4356e0b). R19 redid the mend stage, the final
+stage, the GDS and sign-off; the stages before them are R18's. Rows that
+name R17 are from the run before these, with the same synthesis and
+placement. The MER comes from the reference model (R0). runs/README.rst
+lists every run with its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided | CI on 9d2f26e |
+| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided | CI on e8c7198 |
 | 64QAM MER, 3.2 and 1.6 MHz channels, equal-density neighbours | at least 30 dB | 35.6 dB and 36.4 dB (model) | R0 |
-| Bench runs | all pass | 12 of 12 (18 of 18 items), with the five port defects' cases | CI on 9d2f26e |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors 18, 90, 93, 107, 110 as in release 1.1 | CI on 9d2f26e |
+| Bench runs | all pass | 12 of 12 (18 of 18 items), with the five port defects' cases | CI on e8c7198 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors 18, 90, 93, 107, 110 as in release 1.1 | CI on e8c7198 |
 | Size | about 31,000 cells and nine SRAMs | **missed**: 132,992 cells (4.3 times), 20,166 flops, nine SRAMs, CHANNELS = 4; 110,352 cells at CHANNELS = 2 (T2). The plan's "Sizes and margins", "Size", argues for keeping four channels; the customer may accept it or ask for fewer channels | R17 |
 | Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um, 53.4% at floorplan, 58.0% final | R17 |
 | Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.235 ns, TNS -1.0 ns | R17 |
 | Global route | no overflow | none, 23.86% of the routing resource | R17 |
-| Detailed route | no violation | 0 after the route stage (26 minutes at 12 threads) and 0 after each ECO round's route (46 nets over the antenna ratio, 0 after round 1's diodes and one antenna round); but see the open clock nets below | R18 |
-| Routed setup and hold, every mode and corner | not negative | met: sign-off's slack check 30 of 30 items; final stage WNS +0.131 ns, TNS 0 at the slow corner (runs/r18/worst_setup.txt) | R18 |
-| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.662 to 0.663 ns; skew 0.332 ns over all clk_core sinks; clk_adc 1.046 to 1.115 ns (runs/r18/clock.rpt) | R18 |
-| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.144 ns (creq_wdata[31] to cacc_wdata[31]) | R18 |
-| Idle standard-cell power | at most 15% of full load | 12.3% (power_ratio 0.1231 on R18's final database) | R18 |
-| Power at full load, typical corner; static IR drop | reported; 3% | sign-off's power (5 of 5) and ir (2 of 2) checks passed; figures in build/signoff/brx_slice/report.json of the run (not committed) | R18 |
-| DRC, LVS, antenna, electrical | clean | DRC 3 of 3, antenna 1 of 1, electrical 19 of 19 (the clk_adc root's fanout of 16, which failed R17, now split); **missed**: LVS 10 of 12 and routing 4 of 7: three clock tree nets open (u_ctree_bank_2_clk, u_ctree_fe_4_clk, u_ctree_mem_1_clk, with Metal4/Metal5 minimum-area errors on them) and one short (_025432_ with _026086_ near (1790, 1264) um), left by the ECO stage's second round | R18 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 26 checks passed (slack, drc, electrical, clocks, sdc, constrained, exceptions, ir, power, gatesim, equiv, rtl, mutants among them); routing, lvs and parasitics failed on the three open clock nets and the short (runs/r18/signoff.txt) | R18 |
+| Detailed route | no violation | 0 after the route stage (26 minutes at 12 threads), after each ECO round's route and after the mend stage's route of 120 nets; sign-off's routing check 7 of 7, 0 open of 176,662 signal nets | R19 |
+| Routed setup and hold, every mode and corner | not negative | met: sign-off's slack check 30 of 30 items, setup +0.139 ns and hold +0.026 ns worst (runs/signoff.csv); final stage WNS +0.139 ns, TNS 0 at the slow corner (runs/r19/worst_setup.txt) | R19 |
+| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.662 to 0.663 ns; insertion at most 2.363 ns, skew 0.333 ns over all clk_core sinks; clk_adc 1.046 to 1.115 ns, skew 0.069 ns (runs/r19/clock.rpt) | R19 |
+| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.138 ns (creq_wdata[31] to cacc_wdata[31]) | R19 |
+| Idle standard-cell power | at most 15% of full load | 12.3% (power_ratio 0.1231: idle 28.8 mW against 233.9 mW busy) | R19 |
+| Power at full load, typical corner; static IR drop | reported; 3% | 255.6 mW on the bench workload (clock 77.7 mW, macros 21.1 mW); IR drop 0.18% on VDD and 0.08% on VSS (runs/r19/figures.txt) | R19 |
+| DRC, LVS, antenna, electrical | clean | DRC 3 of 3 (590 KLayout rules, 0 markers), LVS 12 of 12, antenna 1 of 1, electrical 19 of 19 | R19 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (runs/r19/signoff.txt); the release bars (`--release`) not yet run | R19 |
 
 ## Building and testing
 
@@ -82,14 +86,17 @@ which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage
 then the unit checks `make unit_timing unit_timing_bad unit_eq`, the flow
 through global placement, the placed-design check (scripts/check_placed.tcl)
 and `signoff run --early` on the placed database. `.ci/run` installs what a
-fresh machine lacks and calls it. On a clean clone of 9d2f26e with an empty HOME it exited 0 in 2,952 s, beside the layout run at lower priority, with design, bench (18 of 18 items), coverage, mutants, the unit checks and the early sign-off passed.
+fresh machine lacks and calls it. On a clean clone of e8c7198 with an empty HOME it exited 0 in 1,554 s, beside R19's sign-off run at lower priority, with design, bench (18 of 18 items), coverage, mutants, the unit checks and the early sign-off passed.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees with the clk_axi balance
 at the crossing pairs, global route, detailed route, an ECO stage on the
 routed database (shift-mode balance and hold repair, then two rounds of
 repair on extracted wires, each routing only the nets it changed, with
-antenna repair), final database
+antenna repair), a mend stage (nets that the extraction finds open, and
+nets with via cuts that sign-off's extraction would merge, routed again
+with every net of a non-default rule, until a check finds none), final
+database
 with the pin stubs, and GDS), then runs the whole sign-off (`signoff run
 -j 10`, with the release bars when `SIGNOFF_FLAGS=--release` is given) and,
 beside it, the project's own checks. A whole sign-off run needs about 14 GB
@@ -135,29 +142,35 @@ Closed on this commit:
   smallest lead for a grant to a stopped slice (66 ticks).
 - clk_axi against clk_core, measured by the clock report at every crossing
   register pair and balanced pair by pair in the clock tree stage.
-- CI: `.ci/run` on a clean clone of 9d2f26e with an empty HOME exited 0 in
-  2,952 s, beside the layout run at lower priority (7f91a34: 2,510 s).
-  Later commits change documents, records and the final stage's pin stubs,
-  which CI does not run.
-
-- Release 1.2's layout, run R18: the clk_adc tree's root fanout is split
-  (electrical passes), and the ECO stage routes only changed nets in two
-  rounds, so sign-off's slack check passes at every corner in both modes
-  (R17's hold -0.118 ns and setup -0.004 ns are gone) and DRC passes.
-  scan_shift, reset_x, utilization, power_ratio and clock_report passed on
-  R18's final database.
+- CI: `.ci/run` on a clean clone of e8c7198 with an empty HOME exited 0 in
+  1,554 s, beside R19's sign-off run at lower priority.
+- Release 1.2's layout, run R19: SIGNOFF PASS, 29 checks passed, both modes
+  and every corner (runs/r19/signoff.txt), with the figures recorded in
+  runs/signoff.csv. The clk_adc tree's root fanout is split (electrical
+  passes); the ECO stage routes only changed nets in two rounds, so the
+  slack check passes (R17's hold -0.118 ns and setup -0.004 ns are gone);
+  the mend stage routed again the three clock tree nets that R18's second
+  ECO round had left open and the two nets whose Via1 cuts, 0.22 um apart,
+  sign-off's extraction read as one (runs/r19/mend.txt). scan_shift,
+  reset_x, utilization, power_ratio and clock_report passed on R19's final
+  database.
 
 Open:
 
-- R18 is not signed off: the ECO stage's second round routed from a database
-  whose clock tree nets the router could not join again after ripping them
-  up (DRT-0206 in two tries); the third try passed the router's own check,
-  but sign-off finds u_ctree_bank_2_clk, u_ctree_fe_4_clk and
-  u_ctree_mem_1_clk open and one short between _025432_ and _026086_. The
-  next step is to clear and route those nets on R18's ECO database (or to
-  keep clock nets out of the ECO rounds' rip-up), then sign off again. The
-  record row of runs/signoff.csv stays R15's.
-- The hand-off views of R18 are not written, so doc/integration.rst gives release 1.0's figures and views; no release run from a clean checkout with the release bars has run for release 1.2.
+- The release bars: `signoff run --release` on R19's build and a release
+  run from a clean checkout are not yet done, and the hand-off views of R19
+  are not yet written, so doc/integration.rst gives release 1.0's figures
+  and views.
+- The mend stage works round a fault of the router: its incremental runs
+  rip up kept nets of the trunk non-default rule and can leave them open
+  while its own check passes. The stage finds such nets by extraction and
+  routes every net of that rule afresh; the ECO rounds themselves still
+  rip them up.
+- Sign-off's LVS extraction (the kit's Magic rules) reads two via cuts of
+  different nets at the minimum cut spacing, 0.22 um, as one contact and
+  so as a short, although the design rules allow such a pair. The mend
+  stage keeps such pairs out of the layout (flow/close_cuts.py); nothing
+  fails on it now, so no item is pending.
 - Size: the requirements' 31,000 cells are missed by a factor of 4.3, and
   no channel count from 2 to 5 meets them (targets table).
 - The fe unit check `tests/unit/run_fe.sh` fails: 129 of its 217 symbols
