@@ -9,22 +9,19 @@ the north edge, and its clocks and resets in the middle of the south edge.
 These notes give what chip integration must provide and accept. The port
 behaviour is in the interface specification and the design in the plan.
 
-The figures below come from run R15, the release run of release 1.0: one
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-3be849a (runs/release_1_0.rst), and ``make views`` on its final database.
-What R15 leaves open stands in the release record.
-
-Release 1.2 is laid out anew from synthesis (run R17, runs/release_1_2.rst),
-and ``make views`` has not run on its final database yet, so every figure
-and view here is still release 1.0's. Against release 1.0, every view
-changes: the netlist, DEF, GDS and SPEF (about 2,200 more cells, placed and
-routed anew), the Liberty models' arcs and the port budgets, and the LEF
-abstract's obstructions. The ports, the outline, the core and the pin
+The figures below come from run R19, release 1.2's layout
+(runs/release_1_2.rst, "Layout run R19"): ``make signoff
+SIGNOFF_FLAGS=--record`` at commit e8c7198, which signed the layout off, and
+``make views`` on its final database. R19 took run R18's database through
+the ECO stage, which R18 had laid out from an empty build folder; a release
+run from a clean checkout has not been made for release 1.2. Against release
+1.0 (run R15), every view changes: the netlist, DEF, GDS and SPEF (placed
+and routed anew), the Liberty models' arcs and the port budgets, and the
+LEF abstract's obstructions. The ports, the outline, the core and the pin
 plan stay as they are (the floorplan stage and its pin placement did not
-change), and the 31 unread
-input pins carry metal stubs inside the die (design review, RV14). The
-clk_axi tree is now balanced against clk_core at the crossing registers
-("Clocks").
+change), and the 31 unread input pins carry metal stubs inside the die
+(design review, RV14). The clk_axi tree is balanced against clk_core at the
+crossing registers ("Clocks").
 
 The die is 2850.36 by
 2196.18 um, a core of 2827.20 by 2173.50 um with a margin of 11.34 to 11.64
@@ -132,7 +129,7 @@ driven by sg13g2_buf_4 and every output as loading 10 fF.
 scan_in, scan_en, scan_mode and scan_clk are held at 0 in func, and scan_out
 is then held at 0 inside the block, so the scan pins are timed in shift only.
 
-On R15 the mean arrivals behind these budgets are as follows (make views,
+On R19 the mean arrivals behind these budgets are as follows (make views,
 the budget reports in build/views). Each SDC names the register nearest the
 mean at every corner as its reference pin.
 
@@ -144,17 +141,17 @@ mean at every corner as its reference pin.
      - Typical (ns)
      - Fast (ns)
    * - clk_core
-     - 2.039
-     - 1.317
-     - 0.908
+     - 2.046
+     - 1.322
+     - 0.913
    * - clk_axi
-     - 1.871
-     - 1.199
-     - 0.832
+     - 2.148
+     - 1.373
+     - 0.949
    * - scan_clk (shift)
-     - 2.492
-     - 1.552
-     - 1.035
+     - 2.531
+     - 1.569
+     - 1.041
 
 Abutment
 --------
@@ -172,6 +169,9 @@ shapes must follow these rules.
   The neighbour keeps every shape on those layers other than its pins at
   least the layer's minimum spacing from the shared edge (0.18 um on Metal1,
   0.21 um on Metal2 to Metal5, more for wide wires as the kit's rules state).
+- The pins of the 31 unread inputs carry metal stubs of the pin's own
+  layer that reach inward from the edge on the pin's track, so those pins
+  meet the layer's minimum area (pin table, "pin stubs").
 - No pin of the neighbour meets our edge outside our stretch. On the east
   edge the tap SRAMs lie above y = 1618.26 um, and on the west edge the bank's
   SRAM stack lies below y = 1143.66 um.
@@ -216,14 +216,14 @@ Static IR drop is held to 3% per rail inside the block. Our sign-off feeds
 each net over its TopMetal1 pins, so that 3% runs from TopMetal1 down to the
 cells. The drop along TopMetal1 between the chip's crossings adds to it and
 counts in the chip's share, like the drop in the chip's own grid. We expect
-it to be small. R15 draws 252.9 mW at full load at the typical corner (the
-sign-off power check), about 211 mA per net, so each of the 47 stripes of a
+it to be small. R19 draws 255.6 mW at full load at the typical corner (the
+sign-off power check), about 213 mA per net, so each of the 47 stripes of a
 net carries about 4.5 mA, or 2.1 uA per um of its 2174 um. Over 7 mohm per um
 of stripe the drop between crossings 300 um apart is then about 0.16 mV, and
-about 8 mV if the stripes were fed only at their two ends. A stripe fed from
-one end only would drop about 34 mV, 2.8% of 1.2 V, which is why the
+about 9 mV if the stripes were fed only at their two ends. A stripe fed from
+one end only would drop about 34 mV, 2.9% of 1.2 V, which is why the
 crossings must cover the whole height. Inside the block sign-off's ir check
-gave 0.156% on VDD and 0.080% on VSS on R15.
+gave 0.182% on VDD and 0.077% on VSS on R19.
 
 Clocks
 ======
@@ -270,7 +270,7 @@ clk_adc, and 2.7 ns of insertion and 0.6 ns of skew for clk_core at every
 flop and SRAM clock pin.
 
 The clock report below is ``make clock_report`` on the final database of
-the release run, run by ``make signoff``, and ``make handoff_tables`` writes
+run R19, run by ``make signoff``, and ``make handoff_tables`` writes
 it into these notes. Latencies are rise arrivals from the clock pin at the
 slow corner with extracted wires and maximum RC. The timing models carry the
 insertion at each clock pin, and the port budgets count from the mean
@@ -290,7 +290,7 @@ Power
 
 ``make power_ratio`` takes the standard-cell power at the typical corner
 (1.2 V, 25 C) on the extracted wires, and the table below is from its run on
-the final database of the release run, written into these notes by ``make
+the final database of run R19, written into these notes by ``make
 handoff_tables``. The testbench's workload run gives two windows, full load
 with all four channels busy and the idle stretch with no grants, and the
 netlist's activity in each is annotated on every driver pin. When idle the
@@ -349,8 +349,8 @@ the flops directly and the tester must hold them high. Eight chains run from
 scan_in[i] to scan_out[i]. They are stitched after placement, balanced
 within 10%, and change clock domain only through a lockup latch, and no chain
 ends on a synchronizer's first stage, nor does a domain's part of a chain
-ahead of its lockup latch. On R15 the chains hold 2,493 to 2,500 flops
-each, so a full load takes about 100 us at 25 MHz. The nine SRAMs have no
+ahead of its lockup latch. On R19 the chains hold 2,519 to 2,521 flops
+each, so a full load takes about 101 us at 25 MHz. The nine SRAMs have no
 test access, because their BIST pins are tied inactive inside the block.
 
 Hand-off views
@@ -360,7 +360,7 @@ Hand-off views
 which is never committed, and reads each one back. The target fails when a
 view is missing or empty or a read-back fails. ``make views_check`` repeats
 the read-backs alone, and ``make check_views_bad`` shows that they fail on a
-broken SPEF, abstract, SDC and timing model. On R15's final database ``make
+broken SPEF, abstract, SDC and timing model. On R19's final database ``make
 views`` wrote every view, and the file checks and the abstract, func and
 shift read-backs passed.
 
@@ -439,7 +439,7 @@ The kit has all three SRAM libraries, but its fast one is characterized at
 RC corners scale the capacitance of one extraction as the sign-off timing
 does.
 
-The mode sessions of ``make views`` on R15 timed the final database with
+The mode sessions of ``make views`` on R19 timed the final database with
 the mode constraints and the three SPEFs as below (build/views/log). Read
 back on the netlist, the SPEF and the written SDC, every loaded net was
 annotated and each mode timed exactly as the database did, to the 0.1 ps
@@ -454,32 +454,32 @@ that the logs give.
      - Worst hold slack (ns)
    * - func
      - slow
-     - 0.210
-     - 0.126
+     - 0.139
+     - 0.116
    * - func
      - typical
-     - 2.006
-     - 0.079
+     - 2.073
+     - 0.074
    * - func
      - fast
-     - 2.727
-     - 0.018
+     - 2.709
+     - 0.026
    * - shift
      - slow
-     - 18.124
-     - 0.115
+     - 18.209
+     - 0.116
    * - shift
      - typical
-     - 18.752
+     - 18.807
      - 0.074
    * - shift
      - fast
-     - 19.146
-     - 0.018
+     - 19.196
+     - 0.026
 
 With each model written in a session of its own, clk_core's insertion in
-R15's models is 1.87 to 2.43 ns (slow), 1.20 to 1.61 ns (typical) and 0.82
-to 1.14 ns (fast). Written with the three corners loaded together, as R11's
+R19's models is 1.92 to 2.25 ns (slow), 1.23 to 1.48 ns (typical) and 0.84
+to 1.04 ns (fast). Written with the three corners loaded together, as R11's
 were, the fast model carried the slow corner's clock-to-output (4.80 ns
 where its own corner gives 1.82 ns), which would have hidden hold misses at
 the chip's top.
@@ -507,8 +507,8 @@ What the MAC owner accepts
 
 - The east-edge pins of the pin table, with the abutment rules above.
 - The budgets of 2.9 ns on inputs and 3.6 ns on outputs, counted from the
-  mean clock arrival at our registers (2.039 ns after the clk_core pin at
-  the slow corner on R15). The MAC's clock must be balanced with ours for
+  mean clock arrival at our registers (2.046 ns after the clk_core pin at
+  the slow corner on R19). The MAC's clock must be balanced with ours for
   those budgets to hold.
 - The grant and decision formats and handshakes of the interface
   specification, with grants in start-time order, no overlap on one channel,

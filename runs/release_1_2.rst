@@ -377,6 +377,16 @@ electrical (19 of 19), antenna, clocks, power (255.6 mW on the bench's
 workload) and ir (0.18% on VDD); excerpts in runs/r19/figures.txt. The
 record wrote its 18 figures to runs/signoff.csv, which now holds R19's.
 
+``make views`` on R19's final database wrote every hand-off view, and the
+file checks and the abstract, func and shift read-backs passed (func at
+the slow corner: setup +0.139 ns, hold +0.116 ns, as the database times).
+``make handoff_tables HANDOFF_RUN=R19`` and ``make pin_table
+PIN_TABLE_RUN=R19`` wrote the integration notes' tables, and the notes now
+give R19's figures. The pin table's clearance rows had counted the final
+stage's stubs on unread input pins as supply shapes on Metal3 and Metal4
+at 0 um from the east and north edges; scripts/pin_table.tcl now lists
+them as pin stubs.
+
 Run R16
 =======
 
@@ -397,9 +407,8 @@ CI
 What is open
 ============
 
-- The release bars (``signoff run --release``) on R19's build, a release
-  run from a clean checkout, and the hand-off views of R19 with the
-  integration notes' figures, which are release 1.0's.
+- A release run from a clean checkout: R19 reused R18's stages up to the
+  ECO stage.
 - The ECO rounds still let the router rip up kept nets of the trunk rule;
   the mend stage repairs what that breaks.
 - The items under Status in the README.

@@ -195,7 +195,7 @@ dict for {name boxes} $supplies {
 }
 puts $out ""
 
-# clearance of cells and supply shapes from each edge
+# clearance of cells, supply shapes and pin stubs from each edge
 set title "Clearance from the die edge"
 puts $out $title
 puts $out [string repeat "~" [string length $title]]
@@ -217,7 +217,10 @@ foreach net [$block getNets] {
       if {[$box getTechLayer] eq "NULL"} {
         continue
       }
-      set kind "supply, [[$box getTechLayer] getName]"
+      # the final stage's metal stubs on unread input pins are special
+      # wires of signal nets
+      set kind [expr {[$net getSigType] in {POWER GROUND} ? "supply" : "pin stubs"}]
+      set kind "$kind, [[$box getTechLayer] getName]"
       foreach edge {west east south north} distance [list [expr {[$box xMin] - [$die xMin]}] \
           [expr {[$die xMax] - [$box xMax]}] [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}]] {
         if {![dict exists $nearest $kind $edge] || $distance < [dict get $nearest $kind $edge]} {

@@ -154,13 +154,17 @@ Closed on this commit:
   sign-off's extraction read as one (runs/r19/mend.txt). scan_shift,
   reset_x, utilization, power_ratio and clock_report passed on R19's final
   database.
+- Hand-off: `make views` on R19's final database wrote every view and its
+  read-backs passed; doc/integration.rst, doc/pin_table.rst,
+  doc/clock_report.rst and doc/power_report.rst give R19's figures. The
+  pin table now lists the unread inputs' pin stubs apart from the supply
+  shapes.
 
 Open:
 
-- The release bars: `signoff run --release` on R19's build and a release
-  run from a clean checkout are not yet done, and the hand-off views of R19
-  are not yet written, so doc/integration.rst gives release 1.0's figures
-  and views.
+- A release run of release 1.2 from a clean checkout (the whole flow from
+  an empty build folder with `SIGNOFF_FLAGS=--release`) has not been made;
+  R19 reused R18's stages up to the ECO stage.
 - The mend stage works round a fault of the router: its incremental runs
   rip up kept nets of the trunk non-default rule and can leave them open
   while its own check passes. The stage finds such nets by extraction and
