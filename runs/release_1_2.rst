@@ -377,6 +377,12 @@ electrical (19 of 19), antenna, clocks, power (255.6 mW on the bench's
 workload) and ir (0.18% on VDD); excerpts in runs/r19/figures.txt. The
 record wrote its 18 figures to runs/signoff.csv, which now holds R19's.
 
+``signoff run signoff/brx_slice.toml --release -j 11 --out
+build/signoff_release`` on the same build, after the record: SIGNOFF PASS,
+30 checks passed, the record check comparing its 20 items with
+runs/signoff.csv (runs/r19/signoff_release.txt). The release bars leave
+the kit's extra DRC rules out above 10,000 cells (the run's note).
+
 ``make views`` on R19's final database wrote every hand-off view, and the
 file checks and the abstract, func and shift read-backs passed (func at
 the slow corner: setup +0.139 ns, hold +0.116 ns, as the database times).

@@ -69,7 +69,7 @@ lists every run with its commit.
 | Idle standard-cell power | at most 15% of full load | 12.3% (power_ratio 0.1231: idle 28.8 mW against 233.9 mW busy) | R19 |
 | Power at full load, typical corner; static IR drop | reported; 3% | 255.6 mW on the bench workload (clock 77.7 mW, macros 21.1 mW); IR drop 0.18% on VDD and 0.08% on VSS (runs/r19/figures.txt) | R19 |
 | DRC, LVS, antenna, electrical | clean | DRC 3 of 3 (590 KLayout rules, 0 markers), LVS 12 of 12, antenna 1 of 1, electrical 19 of 19 | R19 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (runs/r19/signoff.txt); the release bars (`--release`) not yet run | R19 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (runs/r19/signoff.txt); with the release bars (`signoff run --release` on the same build), SIGNOFF PASS, 30 checks, the record's 20 figures matching runs/signoff.csv (runs/r19/signoff_release.txt) | R19 |
 
 ## Building and testing
 
@@ -146,7 +146,8 @@ Closed on this commit:
   1,554 s, beside R19's sign-off run at lower priority.
 - Release 1.2's layout, run R19: SIGNOFF PASS, 29 checks passed, both modes
   and every corner (runs/r19/signoff.txt), with the figures recorded in
-  runs/signoff.csv. The clk_adc tree's root fanout is split (electrical
+  runs/signoff.csv; with the release bars on the same build, SIGNOFF PASS,
+  30 checks (runs/r19/signoff_release.txt). The clk_adc tree's root fanout is split (electrical
   passes); the ECO stage routes only changed nets in two rounds, so the
   slack check passes (R17's hold -0.118 ns and setup -0.004 ns are gone);
   the mend stage routed again the three clock tree nets that R18's second
