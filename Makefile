@@ -6,7 +6,7 @@ include tests/unit/unit.mk
 
 ci:
 	signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
-	$(MAKE) unit_timing unit_timing_bad unit_eq
+	$(MAKE) unit_timing unit_timing_bad unit_eq unit_fe
 	$(MAKE) global_place check_placed
 	signoff run signoff/brx_slice.toml --early $(GLOBAL_DB) --out $(BUILD)/ci/early
 

@@ -410,6 +410,20 @@ CI
 2,510 s, 9d2f26e in 2,952 s). Mutants passed with survivors 18, 90, 93,
 107 and 110, as in release 1.1.
 
+fe unit check
+=============
+
+The fe unit check (tests/unit/run_fe.sh) had failed since release 1.1:
+129 of its 217 symbols 1 LSB off its model. The model's Gardner step
+truncated the error and had no slip limit, where the plan's "Front end"
+section, and the RTL, round it and cut each step at the slip limit; 104 of
+the case's 205 steps differed by 1/256 sample. With the model following
+the plan the check passes, 217 symbols and 0 errors, and it now runs in CI
+as ``make unit_fe``. It fails on a copy of the RTL with the rounding taken
+out (113 errors) and on the old model (129 errors). Its case has no step
+on an exact half and reaches neither limit, so ties and the slip limit are
+left to the fe_timing unit check.
+
 What is open
 ============
 

@@ -32,6 +32,7 @@ FILTER_LIMIT = 8191
 POINT_LIMIT = 4095
 SYM_LIMIT = 2047
 STEP_LIMIT = 1023
+SLIP_LIMIT = 16 * 256
 Q_FLOOR = -(1 << 18)
 
 # slice time of ADC sample 0, so that the 24-bit time wraps mid-run
@@ -128,6 +129,7 @@ class Channel:
         self.middle = (0, 0)
         self.phase = 0
         self.frequency = 0
+        self.slip = 0
         self.timing_total = {}
 
     def filter(self, value):
@@ -173,12 +175,11 @@ class Channel:
 
     def gardner(self, point):
         error = sum((point[part] - self.last[part]) * self.middle[part] for part in range(2))
-        shifted = error >> (TIMING_GAIN + 10)
-        if shifted > STEP_LIMIT:
-            return -STEP_LIMIT
-        if shifted < -STEP_LIMIT:
-            return STEP_LIMIT
-        return -shifted
+        shift = TIMING_GAIN + 10
+        step = max(-STEP_LIMIT, min(STEP_LIMIT, -((error + (1 << (shift - 1))) >> shift)))
+        step = max(-SLIP_LIMIT - self.slip, min(SLIP_LIMIT - self.slip, step))
+        self.slip += step
+        return step
 
 
 def new_context(burst, frame_time):
@@ -282,6 +283,8 @@ def run_front_end(bins, bursts):
                     burst = context["burst"]
                     first_symbol = not context["started"]
                     symbol = state.derotate(point, first_symbol)
+                    if first_symbol:
+                        state.slip = 0
                     if context["started"] and not finish:
                         state.step = state.gardner(point)
                     state.last = point

@@ -1,5 +1,5 @@
 # Unit checks, included from the top Makefile
-.PHONY: unit_timing unit_eq
+.PHONY: unit_timing unit_eq unit_fe
 
 UNIT_EQ_OUT ?= $(BUILD)/unit_eq
 
@@ -8,6 +8,9 @@ unit_timing:
 
 unit_eq:
 	EQ_OUT=$(UNIT_EQ_OUT) tests/unit/run_eq.sh rtl
+
+unit_fe:
+	FE_OUT=$(BUILD)/unit_fe tests/unit/run_fe.sh rtl
 
 # The fe_timing unit check on each deliberate bug of tests/cases/timing_gain
 # (the gain taken in another cycle than the plan's): each must fail it

@@ -83,7 +83,7 @@ The test command is
     make ci
 
 which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants`,
-then the unit checks `make unit_timing unit_timing_bad unit_eq`, the flow
+then the unit checks `make unit_timing unit_timing_bad unit_eq unit_fe`, the flow
 through global placement, the placed-design check (scripts/check_placed.tcl)
 and `signoff run --early` on the placed database. `.ci/run` installs what a
 fresh machine lacks and calls it. On a clean clone of e8c7198 with an empty HOME it exited 0 in 1,554 s, beside R19's sign-off run at lower priority, with design, bench (18 of 18 items), coverage, mutants, the unit checks and the early sign-off passed.
@@ -113,6 +113,7 @@ second one may run beside it on a 48 GB machine. The own checks:
 | `make check_bad_inputs` | each of the above on a bad input, where it must fail (the clk_axi pairs with clk_axi made 1 ns late) |
 | `make unit_timing` | fe_timing alone: every Gardner step, its cycle, its gain (written in any cycle) and the slip's cut against the plan's formulas |
 | `make unit_timing_bad` | the fe_timing unit check on each deliberate bug in tests/cases/timing_gain (the gain taken in the wrong cycle); each must fail it |
+| `make unit_fe` | bin selection and the front end (tests/unit/run_fe.sh): 217 symbols of a case against a model of the plan's RRC, Farrow interpolator, derotator and rounded Gardner step with its slip limit |
 | `make unit_eq` | the equalizer, packer and tap store (tests/unit/run_eq.sh), words, carrier errors and tap entries against the bench's own model of the equations |
 | `make prove_mutants` | formal equivalence runs of the surviving control mutants against their units |
 
@@ -123,9 +124,8 @@ doc/pin_table.rst, `make handoff_tables` writes the clock and power tables of
 the integration notes from the own checks' reports, `make unit_sizes` gives
 the cells of each unit, and `make unit UNIT=NAME` synthesizes and places one
 module alone for timing work. Other targets: `python3 model/check_mer.py`,
-`python3 model/check_bank.py`, `python3 model/make_cases.py` (regenerates
-tests/cases/), and the unit check `tests/unit/run_fe.sh`, which fails (see
-Status). The ECO flow of release 1.1 (eco/, `make eco_*` at commit eb62aa6)
+`python3 model/check_bank.py` and `python3 model/make_cases.py` (regenerates
+tests/cases/). The ECO flow of release 1.1 (eco/, `make eco_*` at commit eb62aa6)
 and `make compare_views` are not part of this commit's build.
 
 ## Status
@@ -178,10 +178,10 @@ Open:
   fails on it now, so no item is pending.
 - Size: the requirements' 31,000 cells are missed by a factor of 4.3, and
   no channel count from 2 to 5 meets them (targets table).
-- The fe unit check `tests/unit/run_fe.sh` fails: 129 of its 217 symbols
-  are 1 LSB off its model, on release 1.1's RTL as on this one. Its model
-  predates release 1.1's rounded Gardner step and was not updated; it is
-  not in CI.
+- The fe unit check (`make unit_fe`) cannot tell which way an exact tie of
+  the Gardner step rounds, because no step of its case falls on a half; the
+  fe_timing unit check covers ties. Its case never reaches the slip or step
+  limits either.
 - Grants that go to a stopped slice with less than 66 ticks of lead are
   marked on old frames and fail. The bench's cases set `late_ticks` to 8
   and send every grant early; the interface gives 66 ticks as the setting
