@@ -405,9 +405,10 @@ with R15's.
 CI
 ==
 
-``.ci/run`` on a clean clone with an empty HOME exited 0 on e8c7198 in
-1,554 s, beside R19's sign-off run at lower priority (earlier: 7f91a34 in
-2,510 s, 9d2f26e in 2,952 s). Mutants passed with survivors 18, 90, 93,
+``.ci/run`` on a clean clone with an empty HOME exited 0 on 8b8c244 in
+1,273 s, with ``make unit_fe`` in it, and on e8c7198 in 1,554 s beside
+R19's sign-off run, both at lower priority (earlier: 7f91a34 in 2,510 s,
+9d2f26e in 2,952 s). Mutants passed with survivors 18, 90, 93,
 107 and 110, as in release 1.1.
 
 fe unit check

@@ -54,10 +54,10 @@ lists every run with its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided | CI on e8c7198 |
+| Throughput, four channels at 2.56 Msym/s | bench_msym_per_s at least 10.24 | 10.24, every payload symbol decided | CI on 8b8c244 |
 | 64QAM MER, 3.2 and 1.6 MHz channels, equal-density neighbours | at least 30 dB | 35.6 dB and 36.4 dB (model) | R0 |
-| Bench runs | all pass | 12 of 12 (18 of 18 items), with the five port defects' cases | CI on e8c7198 |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors 18, 90, 93, 107, 110 as in release 1.1 | CI on e8c7198 |
+| Bench runs | all pass | 12 of 12 (18 of 18 items), with the five port defects' cases | CI on 8b8c244 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass; survivors 18, 90, 93, 107, 110 as in release 1.1 | CI on 8b8c244 |
 | Size | about 31,000 cells and nine SRAMs | **missed**: 132,992 cells (4.3 times), 20,166 flops, nine SRAMs, CHANNELS = 4; 110,352 cells at CHANNELS = 2 (T2). The plan's "Sizes and margins", "Size", argues for keeping four channels; the customer may accept it or ask for fewer channels | R17 |
 | Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um, 53.4% at floorplan, 58.0% final | R17 |
 | Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.235 ns, TNS -1.0 ns | R17 |
@@ -86,7 +86,7 @@ which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage
 then the unit checks `make unit_timing unit_timing_bad unit_eq unit_fe`, the flow
 through global placement, the placed-design check (scripts/check_placed.tcl)
 and `signoff run --early` on the placed database. `.ci/run` installs what a
-fresh machine lacks and calls it. On a clean clone of e8c7198 with an empty HOME it exited 0 in 1,554 s, beside R19's sign-off run at lower priority, with design, bench (18 of 18 items), coverage, mutants, the unit checks and the early sign-off passed.
+fresh machine lacks and calls it. On a clean clone of 8b8c244 with an empty HOME it exited 0 in 1,273 s, beside another sign-off run at lower priority, with design, bench (18 of 18 items), coverage, mutants, the unit checks and the early sign-off passed.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees with the clk_axi balance
@@ -142,8 +142,9 @@ Closed on this commit:
   smallest lead for a grant to a stopped slice (66 ticks).
 - clk_axi against clk_core, measured by the clock report at every crossing
   register pair and balanced pair by pair in the clock tree stage.
-- CI: `.ci/run` on a clean clone of e8c7198 with an empty HOME exited 0 in
-  1,554 s, beside R19's sign-off run at lower priority.
+- CI: `.ci/run` on a clean clone of 8b8c244 with an empty HOME exited 0 in
+  1,273 s (e8c7198: 1,554 s, beside R19's sign-off run), both at lower
+  priority beside other runs.
 - Release 1.2's layout, run R19: SIGNOFF PASS, 29 checks passed, both modes
   and every corner (runs/r19/signoff.txt), with the figures recorded in
   runs/signoff.csv; with the release bars on the same build, SIGNOFF PASS,
