@@ -383,6 +383,15 @@ build/signoff_release`` on the same build, after the record: SIGNOFF PASS,
 runs/signoff.csv (runs/r19/signoff_release.txt). The release bars leave
 the kit's extra DRC rules out above 10,000 cells (the run's note).
 
+``signoff run signoff/brx_slice_drc_extra.toml --only drc -j 4 --out
+build/drc_extra`` ran the kit's extra rules on R19's GDS, one deck a core,
+and was stopped after 2 h 28 min with two decks unfinished
+(runs/r19/drc_extra.txt). The metal deck (minimum areas M1.d to M5.d,
+fill, slots and via rules) and three latch-up decks (LU.a, LU.d, LU.d1)
+found 0 errors, so the 31 M3.d and M4.d errors of release 1.0's unread
+input pins are gone with their stubs. The front-end deck (181 rules) and
+the LU.c deck did not finish, so those rules stay unchecked.
+
 ``make views`` on R19's final database wrote every hand-off view, and the
 file checks and the abstract, func and shift read-backs passed (func at
 the slow corner: setup +0.139 ns, hold +0.116 ns, as the database times).
@@ -430,6 +439,8 @@ What is open
 
 - A release run from a clean checkout: R19 reused R18's stages up to the
   ECO stage.
+- The kit's extra front-end rules and LU.c on R19's GDS, whose decks did
+  not finish in 2 h 28 min.
 - The ECO rounds still let the router rip up kept nets of the trunk rule;
   the mend stage repairs what that breaks.
 - The items under Status in the README.

@@ -167,6 +167,11 @@ Open:
 - A release run of release 1.2 from a clean checkout (the whole flow from
   an empty build folder with `SIGNOFF_FLAGS=--release`) has not been made;
   R19 reused R18's stages up to the ECO stage.
+- The kit's extra DRC rules, which the release bars leave out above 10,000
+  cells: on R19's GDS the metal deck (minimum area, fill, slots, vias) and
+  the LU.a, LU.d and LU.d1 decks found 0 errors; the front-end deck and
+  LU.c did not finish in 2 h 28 min and stay unchecked
+  (runs/r19/drc_extra.txt).
 - The mend stage works round a fault of the router: its incremental runs
   rip up kept nets of the trunk non-default rule and can leave them open
   while its own check passes. The stage finds such nets by extraction and
