@@ -6,7 +6,7 @@ include tests/unit/unit.mk
 
 ci:
 	signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
-	$(MAKE) unit_timing unit_timing_bad unit_eq unit_fe
+	$(MAKE) unit_timing unit_timing_bad unit_eq unit_fe antenna_cases
 	$(MAKE) global_place check_placed
 	signoff run signoff/brx_slice.toml --early $(GLOBAL_DB) --out $(BUILD)/ci/early
 
@@ -20,7 +20,7 @@ signoff: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run signoff/brx_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run.log 2>&1 & pid=$$!; \
-	for check in scan_shift reset_x utilization power_ratio clock_report; do \
+	for check in scan_shift reset_x utilization power_ratio clock_report antenna_gds; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	wait $$pid || status=1; \

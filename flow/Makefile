@@ -14,7 +14,7 @@ export PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCA
 export TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PITCH CTS_LEVELS CTS_FANOUT CTS_TREE_CELL CTS_LEAF_CELL CTS_BRANCH_SPACING CTS_LEAF_REACH CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
 export CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS DRT_END_ITER
-export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SETUP_MARGIN ECO_ROUTE_TRIES ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS MEND_ROUNDS
+export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SETUP_MARGIN ECO_ROUTE_TRIES ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS MEND_ROUNDS MACRO_DIODE_REACH
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES = $(SDC) $(wildcard $(dir $(SDC))*.tcl)
@@ -30,12 +30,12 @@ PLACE_VARS := $(VIEW_VARS) MACRO_HALO PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_RE
 CTS_VARS := $(VIEW_VARS) MACRO_HALO TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PITCH CTS_LEVELS CTS_FANOUT CTS_TREE_CELL CTS_LEAF_CELL CTS_BRANCH_SPACING CTS_LEAF_REACH CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUF_DISTANCE BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES SETUP_REPAIR_MOVES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
 GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
-  SETUP_REPAIR_MOVES HOLD_MARGIN
+  SETUP_REPAIR_MOVES HOLD_MARGIN MACRO_DIODE_REACH
 ROUTE_VARS := $(VIEW_VARS) FILL_CELLS DRT_END_ITER
 ECO_VARS := $(VIEW_VARS) SHIFT_SDC BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SETUP_MARGIN ECO_ROUTE_TRIES ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
-  ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
+  ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN MACRO_DIODE_REACH
 MEND_VARS := $(VIEW_VARS) EXTRACTION_RULES ECO_ROUTE_TRIES MEND_ROUNDS FILL_CELLS DRT_END_ITER ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
-FINAL_VARS := $(VIEW_VARS) EXTRACTION_RULES WORST_PATHS IMAGE_RESOLUTION
+FINAL_VARS := $(VIEW_VARS) EXTRACTION_RULES WORST_PATHS IMAGE_RESOLUTION MACRO_HALO MACRO_DIODE_REACH
 
 # A stage's stamp is rewritten only when the content of its inputs or the
 # values of its settings change, so that a fresh checkout, whose files all
@@ -120,7 +120,7 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha
 	@head -3 $(BUILD)/cts/timing.rpt
 
 $(BUILD)/grt/inputs.sha: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/channel_split.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/report.tcl,$(GRT_VARS))
+	$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/channel_split.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/report.tcl,$(GRT_VARS))
 
 $(GRT_DB): $(BUILD)/grt/inputs.sha
 	THREADS=$(PLACE_THREADS) $(OPENROAD) $(FLOW_DIR)/grt.tcl 2>&1 | tee $(BUILD)/grt/grt.log
@@ -133,7 +133,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 $(BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/antenna_repair.tcl $(FLOW_DIR)/report.tcl,$(ECO_VARS))
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SHIFT_SDC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/antenna_repair.tcl $(FLOW_DIR)/report.tcl,$(ECO_VARS))
 
 # the shift session, then two ECO rounds
 $(ECO_DB): $(BUILD)/eco/inputs.sha
@@ -153,7 +153,7 @@ $(MEND_DB): $(BUILD)/mend/inputs.sha
 	@cat $(BUILD)/mend/mend.rpt
 
 $(BUILD)/final/inputs.sha: $(MEND_DB) FORCE
-	$(call stamp,$(MEND_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/annotation.tcl $(FLOW_DIR)/pin_stubs.tcl $(FLOW_DIR)/report.tcl,$(FINAL_VARS))
+	$(call stamp,$(MEND_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/annotation.tcl $(FLOW_DIR)/pin_stubs.tcl $(FLOW_DIR)/report.tcl,$(FINAL_VARS))
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha
 	THREADS=$(PLACE_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/final/final.log

@@ -105,7 +105,17 @@ $(BAD_DIR)/clock_axi_late.sdc: $(SDC)
 CLOCK_LATE_RUN = CLOCK_DB=$(STAGE_DB) SDC=$(BAD_DIR)/clock_axi_late.sdc CLOCK_REPORT=$(BAD_DIR)/clock_axi_late.rpt \
   THREADS=$(CHECKS_THREADS) $(OPENROAD) scripts/clock_report.tcl
 
-check_bad_inputs: $(BAD_DIR)/scan_order.v $(BAD_DIR)/scan_open.v $(BAD_DIR)/utilization.odb \
+# the final stage's diode check (flow/macro_diodes.tcl) on the placed
+# database, which has no diodes at the SRAMs' edges
+$(BAD_DIR)/macro_diodes.tcl: $(FLOW_DIR)/macro_diodes.tcl
+	@mkdir -p $(@D)
+	printf '%s\n' 'source $$::env(FLOW_DIR)/views.tcl' 'read_db $(PLACE_DB)' 'source $(FLOW_DIR)/macro_diodes.tcl' \
+	  'set misses [macro_diode_misses]' 'if {[llength $$misses] > 0} {utl::error FLW 132 "[llength $$misses] pins without their diode"}' \
+	  'puts "no miss"' > $@
+
+MACRO_DIODES_BAD_RUN = MACRO_DIODE_REACH=$(MACRO_DIODE_REACH) $(OPENROAD) $(BAD_DIR)/macro_diodes.tcl
+
+check_bad_inputs: $(BAD_DIR)/macro_diodes.tcl $(BAD_DIR)/scan_order.v $(BAD_DIR)/scan_open.v $(BAD_DIR)/utilization.odb \
     $(BAD_DIR)/power_gates_open.v $(UTILIZATION_START_DB) $(POWER_DB) $(PLACE_DB) $(BAD_DIR)/clock_axi_late.sdc $(STAGE_DB)
 	$(call expect_failure,scan_order,$(SCAN_ORDER_RUN),^SCAN_SHIFT MISMATCH chain)
 	$(call expect_failure,scan_open,$(SCAN_OPEN_RUN),^SCAN_SHIFT MISMATCH scan_out)
@@ -114,3 +124,30 @@ check_bad_inputs: $(BAD_DIR)/scan_order.v $(BAD_DIR)/scan_open.v $(BAD_DIR)/util
 	$(call expect_failure,power_ratio,$(POWER_BAD_RUN),^POWER_RATIO FAIL ratio)
 	$(call expect_failure,clock_report,$(CLOCK_BAD_RUN),FLW-0083)
 	$(call expect_failure,clock_crossing,$(CLOCK_LATE_RUN),^CLOCK_REPORT FAIL clk_axi against clk_core)
+	$(call expect_failure,macro_diodes,$(MACRO_DIODES_BAD_RUN),FLW-0132)
+
+# Antenna ratios on the final GDS with the metal and gates inside the SRAMs
+# (scripts/antenna_gds/run.sh), and the check on its test layouts: it must
+# fail on a gate with a long strip and pass on a short strip and on the
+# long strip with a diode (tests/cases/antenna_gds/make_cases.py).
+.PHONY: antenna_gds antenna_cases
+ANTENNA_GDS ?= $(FINAL_GDS)
+ANTENNA_CASES := $(CHECKS_DIR)/antenna_cases
+
+antenna_gds: $(ANTENNA_GDS)
+	THREADS=$(CHECKS_THREADS) scripts/antenna_gds/run.sh $(ANTENNA_GDS) $(DESIGN) $(CHECKS_DIR)/antenna_gds
+
+antenna_cases:
+	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	klayout -b -r tests/cases/antenna_gds/make_cases.py -rd folder=$(ANTENNA_CASES)
+	@if THREADS=2 scripts/antenna_gds/run.sh $(ANTENNA_CASES)/long.gds TOP $(ANTENNA_CASES)/long > $(ANTENNA_CASES)/long.log 2>&1; then \
+	  cat $(ANTENNA_CASES)/long.log; echo "antenna_cases: the check passed the long strip"; exit 1; \
+	fi
+	@grep -q '^ANTENNA_GDS FAIL 1 gates over' $(ANTENNA_CASES)/long.log || \
+	  { cat $(ANTENNA_CASES)/long.log; echo "antenna_cases: the long strip failed for another reason"; exit 1; }
+	@grep 'first over' $(ANTENNA_CASES)/long/antenna.txt; echo "antenna_cases: long.gds fails as it must"
+	@for case in short diode; do \
+	  THREADS=2 scripts/antenna_gds/run.sh $(ANTENNA_CASES)/$$case.gds TOP $(ANTENNA_CASES)/$$case > $(ANTENNA_CASES)/$$case.log 2>&1 || \
+	    { cat $(ANTENNA_CASES)/$$case.log; echo "antenna_cases: $$case.gds failed"; exit 1; }; \
+	  echo "antenna_cases: $$case.gds passes"; \
+	done

@@ -12,6 +12,7 @@
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 read_db $::env(ECO_IN)
 design_settings
 set ::clock_tree_built 1
@@ -69,6 +70,9 @@ repair_timing -setup -sequence $::env(SETUP_REPAIR_MOVES) -skip_last_gasp -repai
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
+# diodes for the SRAM pins on nets that the repair split
+# (flow/macro_diodes.tcl)
+macro_diodes $::env(ANTENNA_CELL)
 
 # only new and resized cells move
 set locked [lock_unchanged $masters]

@@ -2,8 +2,21 @@
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/annotation.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 read_db $::env(BUILD)/mend/$::env(DESIGN).odb
 design_settings
+
+# every pin at an SRAM's edge has its diode (flow/macro_diodes.tcl)
+set misses [macro_diode_misses]
+set fd [open $::env(BUILD)/final/macro_diodes.rpt w]
+puts $fd "pins at the SRAMs' edges: [llength [macro_diode_pins]], without their diode within $::env(MACRO_DIODE_REACH) um: [llength $misses], farthest diode [format %.1f $::macro_diode_worst] um"
+foreach miss $misses {
+  puts $fd $miss
+}
+close $fd
+if {[llength $misses] > 0} {
+  utl::error FLW 132 "[llength $misses] pins at the SRAMs' edges without a diode (first: [lrange $misses 0 4])"
+}
 source $::env(FLOW_DIR)/pin_stubs.tcl
 
 check_antennas -report_file $::env(BUILD)/final/antenna.rpt

@@ -10,6 +10,10 @@ set_propagated_clock [all_clocks]
 # a buffer at a channel's mouth for each net that would cross an SRAM
 source $::env(FLOW_DIR)/channel_split.tcl
 channel_split $::env(BUILD)/grt/channels.rpt
+
+# a diode beside each pin at an SRAM's edge (flow/macro_diodes.tcl)
+source $::env(FLOW_DIR)/macro_diodes.tcl
+macro_diodes $::env(ANTENNA_CELL)
 detailed_placement
 
 # Metal2 carries the cells' pin access and Metal3 most short hops, so they
@@ -47,6 +51,8 @@ if {$::env(GRT_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
+  # diodes for the SRAM pins on nets that the repair split
+  macro_diodes $::env(ANTENNA_CELL)
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD)/grt/congestion_timing.rpt {*}$congestion
 }
@@ -59,6 +65,11 @@ if {$::env(ANTENNA_ITERATIONS) > 0} {
 }
 check_placement
 global_connect
+set misses [macro_diode_misses]
+utl::info FLW 133 "[llength [macro_diode_pins]] pins at the SRAMs' edges, farthest diode [format %.1f $::macro_diode_worst] um"
+if {[llength $misses] > 0} {
+  utl::error FLW 132 "[llength $misses] pins at the SRAMs' edges without their diode within reach (first: [lrange $misses 0 4])"
+}
 
 write_db $::env(BUILD)/grt/$::env(DESIGN).odb
 report_stage grt -global_routing
