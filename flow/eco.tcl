@@ -78,6 +78,7 @@ macro_diodes $::env(ANTENNA_CELL)
 set locked [lock_unchanged $masters]
 detailed_placement
 unlock $locked
+lock_macro_diodes
 set changed [clear_changed_wires $signatures]
 set neighbours [clear_neighbour_wires $masters]
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]

@@ -15,6 +15,7 @@ channel_split $::env(BUILD)/grt/channels.rpt
 source $::env(FLOW_DIR)/macro_diodes.tcl
 macro_diodes $::env(ANTENNA_CELL)
 detailed_placement
+lock_macro_diodes
 
 # Metal2 carries the cells' pin access and Metal3 most short hops, so they
 # keep more room for detailed routing than the layers above.
@@ -54,6 +55,7 @@ if {$::env(GRT_REPAIR)} {
   # diodes for the SRAM pins on nets that the repair split
   macro_diodes $::env(ANTENNA_CELL)
   detailed_placement
+  lock_macro_diodes
   global_route -end_incremental -congestion_report_file $::env(BUILD)/grt/congestion_timing.rpt {*}$congestion
 }
 

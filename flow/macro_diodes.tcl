@@ -11,9 +11,12 @@
 # own metal).
 #
 # Each diode serves one pin: it carries the pin's name in the property
-# macro_diode_pin. macro_diodes is idempotent: a pin whose net holds its
-# diode gets none, so a stage that splits such a net (repair buffers) calls
-# it again and only the pins that lost their diode get one.
+# macro_diode_pin. Once legalized, a diode is LOCKED (lock_macro_diodes),
+# so that later legalizing, which packs repair buffers around the SRAMs'
+# pins, does not push it away from its pin. macro_diodes is idempotent: a
+# pin whose net holds its diode gets none, so a stage that splits such a
+# net (repair buffers) calls it again and only the pins that lost their
+# diode get one.
 
 # The pins that need a diode, as a list of dbITerm
 proc macro_diode_pins {} {
@@ -97,9 +100,8 @@ proc diode_site {iterm master halo} {
   }
 }
 
-# Adds the missing diodes, unplaced-legal (detailed placement follows),
-# and returns how many it added. The caller runs detailed_placement and
-# global_connect.
+# Adds the missing diodes, not yet legal, and returns how many it added.
+# The caller runs detailed_placement, lock_macro_diodes and global_connect.
 proc macro_diodes {cell} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -128,6 +130,18 @@ proc macro_diodes {cell} {
   }
   utl::info FLW 131 "[llength $pins] pins at the SRAMs' edges, $added diodes added"
   return $added
+}
+
+# LOCKED for every legalized diode; the caller runs it after
+# detailed_placement
+proc lock_macro_diodes {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    if {[odb::dbStringProperty_find $inst macro_diode_pin] ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
 }
 
 # The pins at the SRAMs' edges without their diode, or with it farther

@@ -146,7 +146,7 @@ ANTENNA_MARGIN := 30
 # A diode of ANTENNA_CELL beside each SRAM input and each cell input that an
 # SRAM output drives (flow/macro_diodes.tcl); the global route and final
 # stages stop on a pin whose diode lies farther than this many um from it
-MACRO_DIODE_REACH := 60
+MACRO_DIODE_REACH := 70
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 DRT_END_ITER := 64
 
