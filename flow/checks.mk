@@ -134,8 +134,16 @@ check_bad_inputs: $(BAD_DIR)/macro_diodes.tcl $(BAD_DIR)/scan_order.v $(BAD_DIR)
 ANTENNA_GDS ?= $(FINAL_GDS)
 ANTENNA_CASES := $(CHECKS_DIR)/antenna_cases
 
+ANTENNA_DB ?= $(FINAL_DB)
+
+# on a failure, the cells that hold the gates, named from the database
 antenna_gds: $(ANTENNA_GDS)
-	THREADS=$(CHECKS_THREADS) scripts/antenna_gds/run.sh $(ANTENNA_GDS) $(DESIGN) $(CHECKS_DIR)/antenna_gds
+	THREADS=$(CHECKS_THREADS) scripts/antenna_gds/run.sh $(ANTENNA_GDS) $(DESIGN) $(CHECKS_DIR)/antenna_gds; status=$$?; \
+	if grep -q 'gate in' $(CHECKS_DIR)/antenna_gds/antenna.txt 2>/dev/null; then \
+	  LOCATE_DB=$(ANTENNA_DB) SUMMARY=$(CHECKS_DIR)/antenna_gds/antenna.txt LOCATED=$(CHECKS_DIR)/antenna_gds/cells.txt \
+	    $(OPENROAD) scripts/antenna_gds/locate.tcl > $(CHECKS_DIR)/antenna_gds/locate.log 2>&1 && \
+	  head -20 $(CHECKS_DIR)/antenna_gds/cells.txt; \
+	fi; exit $$status
 
 antenna_cases:
 	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)

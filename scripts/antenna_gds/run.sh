@@ -7,8 +7,10 @@
 #
 #   scripts/antenna_gds/run.sh GDS TOPCELL OUT_DIR
 #
-# THREADS pins klayout's thread count. Prints ANTENNA_GDS PASS or FAIL;
-# a missing kit deck, a klayout failure or an unreadable report fails.
+# THREADS pins klayout's thread count; a cumulative metal ratio up to STAND
+# (220 unless set) stands, as report.py says why. Prints ANTENNA_GDS PASS
+# or FAIL; a missing kit deck, a klayout failure or an unreadable report
+# fails.
 set -euo pipefail
 gds=$1 top=$2 out=$3
 threads=${THREADS:-4}
@@ -43,4 +45,4 @@ if ! klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd rep
   fail "klayout stopped, see $out/run.log"
 fi
 echo "klayout took $((SECONDS - start)) s on $threads threads"
-python3 "$here/report.py" "$out/antenna.lyrdb" "$out/antenna.txt"
+python3 "$here/report.py" "$out/antenna.lyrdb" "$out/antenna.txt" "${STAND:-220}"

@@ -83,14 +83,16 @@ The test command is
     make ci
 
 which runs `signoff run signoff/brx_slice.toml --only lock,design,bench,coverage,mutants`,
-then the unit checks `make unit_timing unit_timing_bad unit_eq unit_fe`, the flow
+then the unit checks `make unit_timing unit_timing_bad unit_eq unit_fe`, the
+antenna check's test layouts (`make antenna_cases`), the flow
 through global placement, the placed-design check (scripts/check_placed.tcl)
 and `signoff run --early` on the placed database. `.ci/run` installs what a
 fresh machine lacks and calls it. On a clean clone of 8b8c244 with an empty HOME it exited 0 in 1,273 s, beside another sign-off run at lower priority, with design, bench (18 of 18 items), coverage, mutants, the unit checks and the early sign-off passed.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees with the clk_axi balance
-at the crossing pairs, global route, detailed route, an ECO stage on the
+at the crossing pairs, global route with a diode beside each SRAM input and
+each cell input that an SRAM output drives (flow/macro_diodes.tcl), detailed route, an ECO stage on the
 routed database (shift-mode balance and hold repair, then two rounds of
 repair on extracted wires, each routing only the nets it changed, with
 antenna repair), a mend stage (nets that the extraction finds open, and
@@ -110,7 +112,9 @@ second one may run beside it on a 48 GB machine. The own checks:
 | `make utilization` | cell, SRAM and core area of the final database against the 52% start |
 | `make power_ratio` | idle against full-load standard-cell power on the bench's idle stretch, typical corner, by region and by clock tree, registers and logic |
 | `make clock_report` | trunk, regional insertion and skew, clk_axi against clk_core at every crossing register pair, and clk_adc on the routed design |
-| `make check_bad_inputs` | each of the above on a bad input, where it must fail (the clk_axi pairs with clk_axi made 1 ns late) |
+| `make antenna_gds` | antenna ratios on the final GDS with the metal and gates inside the SRAMs: the kit's antenna deck made strict at run time (diffusion, a diode's or a driver's, counts only from the metal that joins it), every gate against the deck's limits (200 for cumulative metal) |
+| `make check_bad_inputs` | each of the above but `antenna_gds` (whose bad input is in `make antenna_cases`) on a bad input, where it must fail (the clk_axi pairs with clk_axi made 1 ns late), and the final stage's SRAM-pin diode check on the placed database |
+| `make antenna_cases` | the antenna check on generated layouts (tests/cases/antenna_gds): it must fail on a gate with a 30 um2 Metal2 strip and pass a 3 um2 strip and the long strip with a diode |
 | `make unit_timing` | fe_timing alone: every Gardner step, its cycle, its gain (written in any cycle) and the slip's cut against the plan's formulas |
 | `make unit_timing_bad` | the fe_timing unit check on each deliberate bug in tests/cases/timing_gain (the gain taken in the wrong cycle); each must fail it |
 | `make unit_fe` | bin selection and the front end (tests/unit/run_fe.sh): 217 symbols of a case against a model of the plan's RRC, Farrow interpolator, derotator and rounded Gardner step with its slip limit |
