@@ -14,7 +14,10 @@ spacing error. R18 laid the block out again with the ECO stage in two
 rounds that route only changed nets, and met slack and DRC, but left three
 clock tree nets open and two via cuts that sign-off's extraction reads as a
 short. R19 is R18's database through a new mend stage that routed those
-nets again: SIGNOFF PASS (section "Layout run R19").
+nets again: SIGNOFF PASS (section "Layout run R19"). R20 laid the block
+out again with a diode beside each pin at an SRAM's edge, since those nets
+broke the antenna limit on the GDS; sign-off failed on one pin's load
+capacitance (section "Layout run R20").
 
 The defects
 ===========
@@ -401,6 +404,93 @@ give R19's figures. The pin table's clearance rows had counted the final
 stage's stubs on unread input pins as supply shapes on Metal3 and Metal4
 at 0 um from the east and north edges; scripts/pin_table.tcl now lists
 them as pin stubs.
+
+Layout run R20
+==============
+
+The antenna ratios of the nets that cross an SRAM's edge, measured on the
+GDS with the metal and gates inside the SRAMs, can break the technology
+LEF's limit of 200 while the router's check_antennas and sign-off's
+antenna check pass, since both judge those nets from the SRAM's abstract.
+In a rebuild of commit 99907dd from a clean checkout, two address nets read 269
+(u_ring2.u_macro/A_ADDR[4], Metal4) and 225 (u_coef0.u_macro/A_ADDR[4],
+Metal2) with a strict copy of the kit's antenna deck, in which diffusion
+(a diode's or a driver's) counts only from the metal that joins it.
+
+Two changes (commits 2cefaed and 0f0ceca):
+
+- The global route stage puts a diode (sg13g2_antennanp) of its own beside
+  each SRAM input and beside each cell input that an SRAM output drives,
+  3,050 pins, legalizes and locks them, and does the same for pins on nets
+  that its repair split (flow/macro_diodes.tcl). Each ECO round does so
+  after its repair. The global route and final stages stop on a pin whose
+  diode is missing or more than 70 um away (MACRO_DIODE_REACH); the check
+  failed, as it must, on the placed database (3,050 pins without their
+  diode).
+- ``make antenna_gds`` writes the strict deck from the kit's at run time,
+  runs it on the final GDS and lists each gate over a limit with its
+  cell; ``make signoff`` runs it beside sign-off. A cumulative metal ratio
+  over 200 but not over 220 stands and is listed apart: the deck reads
+  gate area from the drawn poly, check_antennas from the LEF, and nets
+  that check_antennas passed read up to 200.9 here. On
+  its test layouts (``make antenna_cases``, in CI) it fails a gate with a
+  30 um2 Metal2 strip (ratio 464) and passes a 3 um2 strip and the long
+  strip with a diode.
+
+R20 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11`` at commit
+0f0ceca from an empty build folder on a replaced machine; the stages up to
+the clock tree ran first from the same inputs, and the own checks read
+commit 5f2d1e5's scripts.
+
+- Synthesis, placement (WNS -0.235 ns) and clock tree (WNS -0.029 ns) as
+  in R18.
+- Global route: 3,050 diodes placed (the legalizing moved no cell more
+  than 44.9 um); 40 more after repair; no overflow (23.92% of the resource); WNS
+  -0.283 ns, TNS -11.3 ns, as in R18; farthest diode 59.2 um from its
+  pin. An earlier try without the lock stopped there: legalizing after
+  repair had pushed 16 of u_taps2's diodes 60 to 80 um from their pins.
+- Detailed route: 0 violations in 38 minutes at 12 threads (26 in R18);
+  the first pass left 61,803 violations, the diodes crowding the SRAMs'
+  pin rows.
+- ECO stage: round 1 added 20 SRAM-pin diodes, 84 router diodes on 58 nets
+  over the ratio, 75 buffers and 6 hold buffers; round 2 added 16 diodes,
+  14 buffers and 7 hold buffers, and its first two route tries stopped on
+  clock tree nets (29, then 6), the third routed clean; each round's
+  antenna repair left 0 nets over the ratio.
+- Mend stage (runs/r20/mend.txt): clk_eq, u_axi_stem_164194 and
+  u_ctree_fe_4_clk in pieces, routed again with the 118 nets of rule
+  trunk, 0 violations; check 1 found no fault.
+- Final stage: WNS +0.107 ns, TNS 0 (runs/r20/worst_setup.txt); 3,429
+  antenna diodes, 3,126 of them at SRAM pins; every one of the 3,050 pins
+  has its diode, farthest 61.8 um; check_antennas 0 nets.
+
+Own checks on R20's final database, run by ``make signoff`` beside
+sign-off: scan_shift passed (eight chains, 20,166 flops, 0 bits wrong),
+reset_x passed, utilization 58.0% (reported only), power_ratio passed
+(idle 28.8 mW against 234.1 mW busy, 0.1231), and the clock report met
+every target (runs/r20/clock.rpt: trunk 0.663 to 0.665 ns, clk_core skew
+0.342 ns, clk_axi worst pair 0.121 ns, clk_adc 1.046 to 1.110 ns). The
+antenna check on the GDS (runs/r20/antenna_gds.txt; the script of ``make antenna_gds`` run
+by hand on the same GDS at 4 threads, 67 minutes): ANTENNA_GDS PASS, no
+gate over a limit, and no SRAM pin among the gates over 200; one cell,
+_402139_ (sg13g2_mux2_1, a net that no SRAM touches), reads 200.8 on
+Metal2 and stands. On the route stage's GDS, before the ECO stage's
+antenna repair, the same check had found 126 gates in 61 cells, none at an
+SRAM pin; check_antennas flagged the inputs of 59 of those cells, and the
+ECO stage repaired them.
+
+Sign-off (runs/r20/signoff.txt): SIGNOFF FAIL, 28 checks passed, among
+them slack (30 of 30; setup +0.107 ns, hold +0.019 ns), drc (3 of 3), lvs
+(12 of 12), routing (6 of 6, 0 opens), parasitics, antenna, clocks, power
+(255.6 mW) and ir (0.18% on VDD); excerpts in runs/r20/figures.txt. The
+record wrote R20's figures to runs/signoff.csv; that file keeps R19's,
+the signed-off run's, in this commit. electrical failed 17 of 19 items:
+hold64577/X drives 310.7 fF in func and shift at the slow corner, against
+300 fF. hold64577 is a sg13g2_dlygate4sd3_1 that the
+global route stage's hold repair put on taps_wmask[120], driving the
+channel buffer chan_buf_1064821 at a channel's mouth; the ECO rounds'
+repair_design did not resize or split it. No layout run after R20 was
+made, so the miss stands (the README's "Status").
 
 Run R16
 =======

@@ -11,15 +11,10 @@ coefficients and the converged taps of 256 modems. clk_core runs on a planned
 trunk to four regional clock gates (bank, fe, eq, mem) so that an idle port
 stops most of its clock tree.
 
-![Routed slice, run R19](runs/routed_r19.png)
+![Routed slice, run R20](runs/routed_r20.png)
 
 Release 1.2 is release 1.1's design with five defects at the ports fixed,
-laid out anew from synthesis in one pass. Its layout is run R19: run R18's
-database through the ECO stage, with the mend stage of commit e8c7198
-(flow/mend.tcl) after it, which found three clock tree nets open and two
-via cuts that sign-off's extraction reads as a short, and routed their nets
-again. Sign-off on R19's final database: SIGNOFF PASS, 29 checks passed
-(runs/r19/signoff.txt). The fixes: a
+laid out anew from synthesis in one pass. The fixes: a
 start word owed at a full decision buffer is no longer lost when the
 channel's next burst is not sent; an AXI read no longer overtakes a
 complete write that waits for the B channel; a clk_adc reset breaks the
@@ -28,6 +23,18 @@ a sample converted between two clk_adc resets carries the first reset's
 broken flag; and a burst whose mark time passes during a clk_adc reset is
 broken instead of running late into the next burst, while a burst waiting
 for its mark keeps the bank running. runs/release_1_2.rst is the record.
+
+The layout that this commit's flow builds is run R20, which puts an
+antenna diode beside every SRAM input and every cell input that an SRAM
+output drives (flow/macro_diodes.tcl). The nets across an SRAM's edge had
+broken the antenna limit of 200 on the GDS, where the SRAMs' own metal and
+gates count, while sign-off's antenna check, which reads the SRAM
+abstracts, passed. R20 is **not signed off**: sign-off passed 28 checks
+and failed electrical on one pin in both modes, the output of the hold
+delay cell hold64577 at 310.7 fF against 300 fF (runs/r20/signoff.txt). The earlier layout, run R19, got
+SIGNOFF PASS (runs/r19/signoff.txt), but it was built without those diodes
+(commit e8c7198), and a rebuild of it read two SRAM address nets over the
+antenna limit on the GDS.
 
 Release 1.1's RTL and bench changes are folded into rtl/ and tb/. Its ECO
 stages, patches and sign-off configuration (eco/,
@@ -42,15 +49,13 @@ the review findings with their tests in doc/design_review.rst.
 
 ## Targets and results
 
-The layout figures come from run R19 (runs/release_1_2.rst, "Layout run
-R19"): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11` at commit
-e8c7198 on run R18's build, which had laid the block out from an empty
-build folder at commit 2fdccd0 (the second ECO round's route with the
-routing retry of commit 4356e0b). R19 redid the mend stage, the final
-stage, the GDS and sign-off; the stages before them are R18's. Rows that
-name R17 are from the run before these, with the same synthesis and
-placement. The MER comes from the reference model (R0). runs/README.rst
-lists every run with its commit.
+The layout figures come from run R20 (runs/release_1_2.rst, "Layout run
+R20"): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11` at commit
+0f0ceca from an empty build folder, with the own checks of commit 5f2d1e5.
+Rows that name R19 give the signed-off layout before the SRAM-pin diodes
+(commit e8c7198 on run R18's build); rows that name R17 come from the same
+synthesis and placement. The MER comes from the reference model (R0).
+runs/README.rst lists every run with its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,14 +67,15 @@ lists every run with its commit.
 | Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um, 53.4% at floorplan, 58.0% final | R17 |
 | Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.235 ns, TNS -1.0 ns | R17 |
 | Global route | no overflow | none, 23.86% of the routing resource | R17 |
-| Detailed route | no violation | 0 after the route stage (26 minutes at 12 threads), after each ECO round's route and after the mend stage's route of 120 nets; sign-off's routing check 7 of 7, 0 open of 176,662 signal nets | R19 |
-| Routed setup and hold, every mode and corner | not negative | met: sign-off's slack check 30 of 30 items, setup +0.139 ns and hold +0.026 ns worst (runs/signoff.csv); final stage WNS +0.139 ns, TNS 0 at the slow corner (runs/r19/worst_setup.txt) | R19 |
-| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.662 to 0.663 ns; insertion at most 2.363 ns, skew 0.333 ns over all clk_core sinks; clk_adc 1.046 to 1.115 ns, skew 0.069 ns (runs/r19/clock.rpt) | R19 |
-| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.138 ns (creq_wdata[31] to cacc_wdata[31]) | R19 |
-| Idle standard-cell power | at most 15% of full load | 12.3% (power_ratio 0.1231: idle 28.8 mW against 233.9 mW busy) | R19 |
-| Power at full load, typical corner; static IR drop | reported; 3% | 255.6 mW on the bench workload (clock 77.7 mW, macros 21.1 mW); IR drop 0.18% on VDD and 0.08% on VSS (runs/r19/figures.txt) | R19 |
-| DRC, LVS, antenna, electrical | clean | DRC 3 of 3 (590 KLayout rules, 0 markers), LVS 12 of 12, antenna 1 of 1, electrical 19 of 19 | R19 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (runs/r19/signoff.txt); with the release bars (`signoff run --release` on the same build), SIGNOFF PASS, 30 checks, the record's 20 figures matching runs/signoff.csv (runs/r19/signoff_release.txt) | R19 |
+| Detailed route | no violation | 0 after the route stage (38 minutes at 12 threads), after each ECO round's route and after the mend stage's route of 118 nets; sign-off's routing check 6 of 6, 0 open of 176,757 signal nets | R20 |
+| Routed setup and hold, every mode and corner | not negative | met: sign-off's slack check 30 of 30 items, setup +0.107 ns and hold +0.019 ns worst (runs/r20/figures.txt); final stage WNS +0.107 ns, TNS 0 at the slow corner (runs/r20/worst_setup.txt) | R20 |
+| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.663 to 0.665 ns; insertion at most 2.368 ns, skew 0.342 ns over all clk_core sinks; clk_adc 1.046 to 1.110 ns, skew 0.065 ns (runs/r20/clock.rpt) | R20 |
+| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.121 ns (creq_wdata[31] to cacc_wdata[31]) | R20 |
+| Idle standard-cell power | at most 15% of full load | 12.3% (power_ratio 0.1231: idle 28.8 mW against 234.1 mW busy) | R20 |
+| Power at full load, typical corner; static IR drop | reported; 3% | 255.6 mW on the bench workload (clock 77.7 mW, macros 21.1 mW); IR drop 0.18% on VDD and 0.08% on VSS (runs/r20/figures.txt) | R20 |
+| DRC, LVS, antenna, electrical | clean | DRC 3 of 3, LVS 12 of 12, antenna 1 of 1; **electrical missed**, 17 of 19: hold64577/X drives 310.7 fF against 300 fF at the slow corner, in func and shift (runs/r20/signoff.txt) | R20 |
+| Antenna ratio on the GDS, with the SRAMs' metal and gates | the technology LEF's 200 | met: no gate over a limit (strict copy of the kit's deck, `make antenna_gds`); one cell's gates read 200.8 on Metal2, within the 220 that stands; R19's design, rebuilt, read 269 and 225 on two SRAM address nets (runs/r20/antenna_gds.txt) | R20 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, electrical failed and 28 checks passed (runs/r20/signoff.txt). R19, without the SRAM-pin diodes: SIGNOFF PASS, 29 checks, and with the release bars 30 (runs/r19/signoff.txt, runs/r19/signoff_release.txt) | R20, R19 |
 
 ## Building and testing
 
@@ -146,33 +152,48 @@ Closed on this commit:
   smallest lead for a grant to a stopped slice (66 ticks).
 - clk_axi against clk_core, measured by the clock report at every crossing
   register pair and balanced pair by pair in the clock tree stage.
-- CI: `.ci/run` on a clean clone of 8b8c244 with an empty HOME exited 0 in
-  1,273 s (e8c7198: 1,554 s, beside R19's sign-off run), both at lower
-  priority beside other runs.
-- Release 1.2's layout, run R19: SIGNOFF PASS, 29 checks passed, both modes
-  and every corner (runs/r19/signoff.txt), with the figures recorded in
-  runs/signoff.csv; with the release bars on the same build, SIGNOFF PASS,
-  30 checks (runs/r19/signoff_release.txt). The clk_adc tree's root fanout is split (electrical
-  passes); the ECO stage routes only changed nets in two rounds, so the
-  slack check passes (R17's hold -0.118 ns and setup -0.004 ns are gone);
-  the mend stage routed again the three clock tree nets that R18's second
-  ECO round had left open and the two nets whose Via1 cuts, 0.22 um apart,
-  sign-off's extraction read as one (runs/r19/mend.txt). scan_shift,
-  reset_x, utilization, power_ratio and clock_report passed on R19's final
-  database.
-- Hand-off: `make views` on R19's final database wrote every view and its
-  read-backs passed; doc/integration.rst, doc/pin_table.rst,
-  doc/clock_report.rst and doc/power_report.rst give R19's figures. The
-  pin table now lists the unread inputs' pin stubs apart from the supply
-  shapes.
+- CI: `.ci/run` on a clean clone of 2cefaed with an empty HOME exited 0 in
+  1,570 s, with `make antenna_cases` in it, beside run R20 at lower
+  priority (8b8c244: 1,273 s).
+- Antenna ratios on the GDS, with the SRAMs' own metal and gates: run R20
+  puts a diode beside each of the 3,050 pins at an SRAM's edge (every SRAM
+  input, and every cell input that an SRAM output drives), and `make
+  antenna_gds` found no gate over a limit on R20's GDS
+  (runs/r20/antenna_gds.txt). One cell's gates, on a net that no SRAM
+  touches, read 200.8 on Metal2. A ratio over 200 but not over 220 stands
+  and is listed apart: the router's check_antennas, which reads gate areas
+  from the LEF where this deck reads the drawn poly, passed that net.
+- R20's own checks: scan_shift, reset_x, utilization (58.0%), power_ratio
+  (0.1231) and clock_report (0 targets missed) passed.
+- Release 1.2's layout without the SRAM-pin diodes, run R19: SIGNOFF PASS,
+  29 checks passed (runs/r19/signoff.txt), and 30 with the release bars
+  (runs/r19/signoff_release.txt); the mend stage routed again the clock
+  tree nets that the ECO rounds had left open (runs/r19/mend.txt). `make
+  views` on R19's final database wrote every view and its read-backs
+  passed.
 
 Open:
 
-- A release run of release 1.2 from a clean checkout (the whole flow from
-  an empty build folder with `SIGNOFF_FLAGS=--release`) has not been made;
-  R19 reused R18's stages up to the ECO stage.
+- Sign-off of the layout that this commit builds (R20): electrical fails
+  on one pin, hold64577/X at 310.7 fF against 300 fF (func and shift,
+  slow corner); every other check passed (runs/r20/signoff.txt).
+  hold64577, a sg13g2_dlygate4sd3_1 from the global route stage's hold
+  repair on taps_wmask[120], drives the channel buffer chan_buf_1064821
+  at a channel's mouth, and the ECO rounds' repair_design left it. The
+  fix wants a scripted ECO step on the routed database (a buffer or a
+  move) and another sign-off run; neither was made.
+- The hand-off views and the integration notes' tables
+  (doc/integration.rst, doc/pin_table.rst, doc/clock_report.rst,
+  doc/power_report.rst) give R19's layout; `make views` was not run on
+  R20, which adds 3,126 SRAM-pin diodes and moved cells and wires.
+- R20's detailed route took 38 minutes against 26 for R18, the diodes
+  crowding the SRAMs' pin rows (61,803 violations after the first pass);
+  the farthest diode lies 61.8 um from its pin.
+- A release run of release 1.2 from a clean checkout with
+  `SIGNOFF_FLAGS=--release` has not been made; R20 ran the whole flow from
+  an empty build folder on the working checkout, with `--record`.
 - The kit's extra DRC rules, which the release bars leave out above 10,000
-  cells: on R19's GDS the metal deck (minimum area, fill, slots, vias) and
+  cells, were not run on R20's GDS: on R19's GDS the metal deck (minimum area, fill, slots, vias) and
   the LU.a, LU.d and LU.d1 decks found 0 errors; the front-end deck and
   LU.c did not finish in 2 h 28 min and stay unchecked
   (runs/r19/drc_extra.txt).
