@@ -488,8 +488,10 @@ the signed-off run's, in this commit. electrical failed 17 of 19 items:
 hold64577/X drives 310.7 fF in func and shift at the slow corner, against
 300 fF. hold64577 is a sg13g2_dlygate4sd3_1 that the
 global route stage's hold repair put on taps_wmask[120], driving the
-channel buffer chan_buf_1064821 at a channel's mouth; the ECO rounds'
-repair_design did not resize or split it. No layout run after R20 was
+channel buffer chan_buf_1064821 at a channel's mouth. Both ECO rounds'
+repair_design runs saw it over the limit (their electrical reports: 0.31
+pF against 0.30 before repair) and left it; neither the cell nor its nets
+are dont_touch, and why the repair passed it over was not found. No layout run after R20 was
 made, so the miss stands (the README's "Status").
 
 Run R16

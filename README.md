@@ -179,9 +179,10 @@ Open:
   slow corner); every other check passed (runs/r20/signoff.txt).
   hold64577, a sg13g2_dlygate4sd3_1 from the global route stage's hold
   repair on taps_wmask[120], drives the channel buffer chan_buf_1064821
-  at a channel's mouth, and the ECO rounds' repair_design left it. The
-  fix wants a scripted ECO step on the routed database (a buffer or a
-  move) and another sign-off run; neither was made.
+  at a channel's mouth; both ECO rounds' repair_design saw it over the
+  limit and left it, for a reason not found. The fix wants a scripted ECO
+  step on the routed database (a buffer or a move) and another sign-off
+  run; neither was made.
 - The hand-off views and the integration notes' tables
   (doc/integration.rst, doc/pin_table.rst, doc/clock_report.rst,
   doc/power_report.rst) give R19's layout; `make views` was not run on
