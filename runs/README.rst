@@ -362,7 +362,7 @@ tool lines and the diagnosis are beside this file.
      - release_1_2.rst
    * - R20
      - 0f0ceca (empty build folder), own checks at 5f2d1e5
-     - release 1.2's layout with a diode beside each of the 3,050 pins at an SRAM's edge: every stage to GDS; own checks passed (the antenna check on the GDS by hand, with make antenna_gds's script, beside make signoff's own run of it): no gate over a limit, one cell at 200.8 standing; sign-off FAIL: electrical 17 of 19 (hold64577/X 310.7 fF against 300), every other check passed
+     - release 1.2's layout with a diode beside each of the 3,050 pins at an SRAM's edge: every stage to GDS; own checks all passed; antenna on the GDS with the SRAMs' metal (make antenna_gds): no gate over a limit, one cell at 200.8 standing; sign-off FAIL: electrical 17 of 19 (hold64577/X 310.7 fF against 300), every other check passed
      - -0.235 placed; -0.029 clock tree; -0.283 global route (TNS -11.3); +0.107 final
      - 0 final
      - met at sign-off (30 of 30 slack items)

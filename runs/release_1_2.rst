@@ -470,8 +470,9 @@ reset_x passed, utilization 58.0% (reported only), power_ratio passed
 (idle 28.8 mW against 234.1 mW busy, 0.1231), and the clock report met
 every target (runs/r20/clock.rpt: trunk 0.663 to 0.665 ns, clk_core skew
 0.342 ns, clk_axi worst pair 0.121 ns, clk_adc 1.046 to 1.110 ns). The
-antenna check on the GDS (runs/r20/antenna_gds.txt; the script of ``make antenna_gds`` run
-by hand on the same GDS at 4 threads, 67 minutes): ANTENNA_GDS PASS, no
+antenna check on the GDS (runs/r20/antenna_gds.txt; the script of ``make
+antenna_gds`` run by hand on the same GDS at 4 threads, 67 minutes, and
+``make signoff``'s own run of it, 51 minutes, alike): ANTENNA_GDS PASS, no
 gate over a limit, and no SRAM pin among the gates over 200; one cell,
 _402139_ (sg13g2_mux2_1, a net that no SRAM touches), reads 200.8 on
 Metal2 and stands. On the route stage's GDS, before the ECO stage's
@@ -506,8 +507,9 @@ with R15's.
 CI
 ==
 
-``.ci/run`` on a clean clone with an empty HOME exited 0 on 8b8c244 in
-1,273 s, with ``make unit_fe`` in it, and on e8c7198 in 1,554 s beside
+``.ci/run`` on a clean clone with an empty HOME exited 0 on 54ab406 in
+1,338 s and on 2cefaed in 1,570 s, both with ``make antenna_cases``, and
+on 8b8c244 in 1,273 s, with ``make unit_fe`` in it, and on e8c7198 in 1,554 s beside
 R19's sign-off run, both at lower priority (earlier: 7f91a34 in 2,510 s,
 9d2f26e in 2,952 s). Mutants passed with survivors 18, 90, 93,
 107 and 110, as in release 1.1.

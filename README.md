@@ -93,7 +93,7 @@ then the unit checks `make unit_timing unit_timing_bad unit_eq unit_fe`, the
 antenna check's test layouts (`make antenna_cases`), the flow
 through global placement, the placed-design check (scripts/check_placed.tcl)
 and `signoff run --early` on the placed database. `.ci/run` installs what a
-fresh machine lacks and calls it. On a clean clone of 8b8c244 with an empty HOME it exited 0 in 1,273 s, beside another sign-off run at lower priority, with design, bench (18 of 18 items), coverage, mutants, the unit checks and the early sign-off passed.
+fresh machine lacks and calls it. On a clean clone of 54ab406 with an empty HOME it exited 0 in 1,338 s at lower priority beside another run, with design, bench (18 of 18 items), coverage, mutants, the unit checks, the antenna check's test layouts and the early sign-off passed.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees with the clk_axi balance
@@ -152,14 +152,15 @@ Closed on this commit:
   smallest lead for a grant to a stopped slice (66 ticks).
 - clk_axi against clk_core, measured by the clock report at every crossing
   register pair and balanced pair by pair in the clock tree stage.
-- CI: `.ci/run` on a clean clone of 2cefaed with an empty HOME exited 0 in
-  1,570 s, with `make antenna_cases` in it, beside run R20 at lower
-  priority (8b8c244: 1,273 s).
+- CI: `.ci/run` on a clean clone of 54ab406 with an empty HOME exited 0 in
+  1,338 s, with `make antenna_cases` in it, at lower priority beside
+  another run (2cefaed: 1,570 s beside run R20).
 - Antenna ratios on the GDS, with the SRAMs' own metal and gates: run R20
   puts a diode beside each of the 3,050 pins at an SRAM's edge (every SRAM
   input, and every cell input that an SRAM output drives), and `make
   antenna_gds` found no gate over a limit on R20's GDS
-  (runs/r20/antenna_gds.txt). One cell's gates, on a net that no SRAM
+  (runs/r20/antenna_gds.txt, with `make signoff`'s own run alike). One
+  cell's gates, on a net that no SRAM
   touches, read 200.8 on Metal2. A ratio over 200 but not over 220 stands
   and is listed apart: the router's check_antennas, which reads gate areas
   from the LEF where this deck reads the drawn poly, passed that net.
