@@ -127,12 +127,14 @@ check_bad_inputs: $(BAD_DIR)/macro_diodes.tcl $(BAD_DIR)/scan_order.v $(BAD_DIR)
 	$(call expect_failure,macro_diodes,$(MACRO_DIODES_BAD_RUN),FLW-0132)
 
 # Antenna ratios on the final GDS with the metal and gates inside the SRAMs
-# (scripts/antenna_gds/run.sh), and the check on its test layouts: it must
-# fail on a gate with a long strip and pass on a short strip and on the
-# long strip with a diode (tests/cases/antenna_gds/make_cases.py).
+# (scripts/antenna_gds/run.sh), and the check on its test layouts
+# (tests/cases/antenna_gds/make_cases.py). Each layout that must fail is
+# paired with the rule that its gate's summary line must name, so that a
+# failure for another reason is caught.
 .PHONY: antenna_gds antenna_cases
 ANTENNA_GDS ?= $(FINAL_GDS)
 ANTENNA_CASES := $(CHECKS_DIR)/antenna_cases
+ANTENNA_FAILING := long:Ant.b_Metal2 upper:Ant.b_Metal4 vias:Ant.d_Via2
 
 ANTENNA_DB ?= $(FINAL_DB)
 
@@ -148,14 +150,18 @@ antenna_gds: $(ANTENNA_GDS)
 antenna_cases:
 	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
 	klayout -b -r tests/cases/antenna_gds/make_cases.py -rd folder=$(ANTENNA_CASES)
-	@if THREADS=2 scripts/antenna_gds/run.sh $(ANTENNA_CASES)/long.gds TOP $(ANTENNA_CASES)/long > $(ANTENNA_CASES)/long.log 2>&1; then \
-	  cat $(ANTENNA_CASES)/long.log; echo "antenna_cases: the check passed the long strip"; exit 1; \
-	fi
-	@grep -q '^ANTENNA_GDS FAIL 1 gates over' $(ANTENNA_CASES)/long.log || \
-	  { cat $(ANTENNA_CASES)/long.log; echo "antenna_cases: the long strip failed for another reason"; exit 1; }
-	@grep 'first over' $(ANTENNA_CASES)/long/antenna.txt; echo "antenna_cases: long.gds fails as it must"
-	@for case in short diode; do \
-	  THREADS=2 scripts/antenna_gds/run.sh $(ANTENNA_CASES)/$$case.gds TOP $(ANTENNA_CASES)/$$case > $(ANTENNA_CASES)/$$case.log 2>&1 || \
-	    { cat $(ANTENNA_CASES)/$$case.log; echo "antenna_cases: $$case.gds failed"; exit 1; }; \
-	  echo "antenna_cases: $$case.gds passes"; \
+	@for pair in $(ANTENNA_FAILING); do \
+	  name=$${pair%%:*} rule=$${pair#*:}; \
+	  if THREADS=2 scripts/antenna_gds/run.sh $(ANTENNA_CASES)/$$name.gds TOP $(ANTENNA_CASES)/$$name > $(ANTENNA_CASES)/$$name.log 2>&1; then \
+	    cat $(ANTENNA_CASES)/$$name.log; echo "antenna_cases: the check passed $$name.gds"; exit 1; \
+	  fi; \
+	  grep -q '^ANTENNA_GDS FAIL 1 gates over' $(ANTENNA_CASES)/$$name.log && \
+	    grep "^gate in TOP at .* on $$rule, ratio" $(ANTENNA_CASES)/$$name/antenna.txt || \
+	    { cat $(ANTENNA_CASES)/$$name.log; echo "antenna_cases: $$name.gds failed for another reason"; exit 1; }; \
+	  echo "antenna_cases: $$name.gds fails as it must"; \
+	done
+	@for name in short diode; do \
+	  THREADS=2 scripts/antenna_gds/run.sh $(ANTENNA_CASES)/$$name.gds TOP $(ANTENNA_CASES)/$$name > $(ANTENNA_CASES)/$$name.log 2>&1 || \
+	    { cat $(ANTENNA_CASES)/$$name.log; echo "antenna_cases: $$name.gds failed"; exit 1; }; \
+	  echo "antenna_cases: $$name.gds passes"; \
 	done

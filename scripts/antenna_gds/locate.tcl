@@ -1,8 +1,8 @@
 # Names the cell that holds each gate of the antenna summary
 # (scripts/antenna_gds/report.py), from the database that the GDS was
 # streamed from: LOCATE_DB the database, SUMMARY the summary, LOCATED the
-# output, one line a cell: ratio (after "standing" for a ratio that stands),
-# first layer over, instance, master and the nets on its input pins.
+# output, one line a cell: the gate's worst ratio and rule (after "standing"
+# for a gate that stands), instance, master and the nets on its input pins.
 read_db $::env(LOCATE_DB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -23,7 +23,7 @@ set out [open $::env(LOCATED) w]
 set seen {}
 set unplaced 0
 foreach line [split [read $in] \n] {
-  if {![regexp {^(standing )?gate in (\S+) at polygon: \(([^)]*)\): first over on (\S+), ratio (\S+)} $line -> standing cell points rule ratio]} continue
+  if {![regexp {^(standing )?gate in (\S+) at polygon: \(([^)]*)\): worst on (\S+), ratio (\S+) } $line -> standing cell points rule ratio]} continue
   set xs {}; set ys {}
   foreach point [split $points ";"] {
     lassign [split $point ,] x y

@@ -1,18 +1,18 @@
-"""Reads the strict antenna deck's report (a KLayout report database) and
-writes one line a gate over a limit, with the first layer that breaks it
-and its cumulative ratio there.
+"""Judges the strict antenna deck's report (a KLayout report database)
+gate by gate.
 
     python3 report.py REPORT.lyrdb SUMMARY.txt STAND
 
-A cumulative metal ratio over the deck's 200 but not over STAND (220 in
-make antenna_gds) stands: the deck reads a gate's area from the drawn
-poly, the router's check_antennas from the technology LEF, and a net that
-check_antennas passes can read a few percent over 200 here. Such gates
-are listed apart. Prints ANTENNA_GDS PASS when no gate is over a limit
-(over STAND for cumulative metal), else ANTENNA_GDS FAIL; a report that is
-missing, holds no categories or has an item that this script cannot read
-fails too.
+The deck writes an item for every rule and layer on which a gate reaches
+its limit. A gate stands when each of its items is a cumulative metal
+ratio (Ant.b) of at most STAND, 220 in make antenna_gds, and any other item
+fails the gate. The allowance is there because the deck reads a gate's
+area from the drawn poly and the router's check_antennas from the
+technology LEF, so a net that check_antennas passes can read a few percent
+over 200 here. A report that is missing, holds no categories or has an
+item that this script cannot read fails.
 """
+import math
 import re
 import sys
 import xml.etree.ElementTree as ET
@@ -24,7 +24,7 @@ METAL_RATIO = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 VIA_RATIO = {"Via1": "sum_v1", "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4",
              "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2"}
-VALUE = re.compile(r"^\[#(\w+)\] float: (\S+)$")
+VALUE = re.compile(r"^\[#(\w+)\] float: (-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?)$")
 
 
 def fail(message):
@@ -33,7 +33,7 @@ def fail(message):
 
 
 def order(category):
-    """the rule and a layer index, so that a gate's first layer comes first"""
+    """the rule, then the layer from the bottom up"""
     rule, _, layer = category.partition("_")
     if layer in LAYERS:
         return (rule, LAYERS.index(layer))
@@ -65,6 +65,8 @@ def main():
     items = root.find("items")
     if items is None:
         fail(f"the report {report} has no item list")
+
+    # every item, grouped by gate
     gates = {}
     counts = {}
     for item in items.findall("item"):
@@ -83,27 +85,44 @@ def main():
                 fail(f"an item of {category} has a value this script cannot read: {text}")
         if not category or shape is None:
             fail(f"an item without a category or a shape in {report}")
-        counts[category] = counts.get(category, 0) + 1
+        if category not in limits:
+            fail(f"an item of {category}, a category that {report} does not list")
         name = ratio_name(category)
-        ratio = values.get(name) if name else None
-        key = (cell, shape)
-        entry = (order(category), category, ratio)
-        if key not in gates or entry[0] < gates[key][0]:
-            gates[key] = entry
-    def stands(entry):
-        _, category, ratio = entry
+        if name and name not in values:
+            fail(f"an item of {category} has no {name}")
+        counts[category] = counts.get(category, 0) + 1
+        gates.setdefault((cell, shape), []).append((category, values.get(name)))
+
+    def stands(category, ratio):
         return category.startswith("Ant.b_") and ratio is not None and ratio <= stand
 
-    over = {key: entry for key, entry in gates.items() if not stands(entry)}
-    standing = {key: entry for key, entry in gates.items() if stands(entry)}
+    # An item without a ratio or a limit ranks above every ratio.
+    def severity(category, ratio):
+        limit = limits.get(category)
+        return ratio / limit if ratio is not None and limit else math.inf
+
+    # the failing item furthest over its limit, else the highest ratio
+    def worst(entries):
+        failing = [entry for entry in entries if not stands(*entry)] or entries
+        return min(failing, key=lambda entry: (-severity(*entry), order(entry[0])))
+
+    over = {key: entries for key, entries in gates.items() if not all(stands(*entry) for entry in entries)}
+    standing = {key: entries for key, entries in gates.items() if key not in over}
+
+    # summary
     lines = [f"categories {len(limits)}, items {sum(counts.values())}, gates {len(gates)}: "
              f"{len(over)} over a limit, {len(standing)} over 200 on metal but not over {stand:g}"]
     for category in sorted(counts, key=order):
         lines.append(f"  {category}: {counts[category]} items, limit {limits.get(category)}")
     for label, group in (("gate", over), ("standing gate", standing)):
-        for (cell, shape), (_, category, ratio) in sorted(group.items(), key=lambda g: -(g[1][2] or 0)):
+        ranked = sorted(group.items(), key=lambda gate: (-severity(*worst(gate[1])), gate[0]))
+        for (cell, shape), entries in ranked:
+            category, ratio = worst(entries)
             figure = f"{ratio:.1f}" if ratio is not None else "-"
-            lines.append(f"{label} in {cell} at {shape}: first over on {category}, ratio {figure}")
+            limit = limits.get(category)
+            bound = f"{limit:g}" if limit is not None else "-"
+            lines.append(f"{label} in {cell} at {shape}: worst on {category}, ratio {figure} "
+                         f"(limit {bound}), {len(entries)} items over a limit")
     with open(summary, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines[:40]))

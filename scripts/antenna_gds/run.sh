@@ -7,10 +7,10 @@
 #
 #   scripts/antenna_gds/run.sh GDS TOPCELL OUT_DIR
 #
-# THREADS pins klayout's thread count; a cumulative metal ratio up to STAND
-# (220 unless set) stands, as report.py says why. Prints ANTENNA_GDS PASS
-# or FAIL; a missing kit deck, a klayout failure or an unreadable report
-# fails.
+# THREADS pins klayout's thread count. A gate whose only items are
+# cumulative metal ratios up to STAND (220 unless set) stands, and report.py
+# says why. Prints ANTENNA_GDS PASS or FAIL. A missing kit deck, a klayout
+# failure or an unreadable report fails.
 set -euo pipefail
 gds=$1 top=$2 out=$3
 threads=${THREADS:-4}

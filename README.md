@@ -118,9 +118,9 @@ second one may run beside it on a 48 GB machine. The own checks:
 | `make utilization` | cell, SRAM and core area of the final database against the 52% start |
 | `make power_ratio` | idle against full-load standard-cell power on the bench's idle stretch, typical corner, by region and by clock tree, registers and logic |
 | `make clock_report` | trunk, regional insertion and skew, clk_axi against clk_core at every crossing register pair, and clk_adc on the routed design |
-| `make antenna_gds` | antenna ratios on the final GDS with the metal and gates inside the SRAMs: the kit's antenna deck made strict at run time (diffusion, a diode's or a driver's, counts only from the metal that joins it), every gate against the deck's limits (200 for cumulative metal) |
+| `make antenna_gds` | antenna ratios on the final GDS with the metal and gates inside the SRAMs: the kit's antenna deck made strict at run time (diffusion, a diode's or a driver's, counts only from the metal that joins it), every rule and layer of every gate against the deck's limits. A gate whose only items are cumulative metal ratios of at most 220 stands and is listed apart |
 | `make check_bad_inputs` | each of the above but `antenna_gds` (whose bad input is in `make antenna_cases`) on a bad input, where it must fail (the clk_axi pairs with clk_axi made 1 ns late), and the final stage's SRAM-pin diode check on the placed database |
-| `make antenna_cases` | the antenna check on generated layouts (tests/cases/antenna_gds): it must fail on a gate with a 30 um2 Metal2 strip and pass a 3 um2 strip and the long strip with a diode |
+| `make antenna_cases` | the antenna check on generated layouts (tests/cases/antenna_gds), which must fail three gates and pass two. It fails a 30 um2 Metal2 strip (464 on Metal2), a Metal2 strip that stands at 205 under a Metal4 strip (668.5 on Metal4), and a Metal3 strip that stands at 205.5 joined by 40 Via2 cuts (22.8 against the 20 of Ant.d). It passes a 3 um2 strip and the long strip with a diode |
 | `make unit_timing` | fe_timing alone: every Gardner step, its cycle, its gain (written in any cycle) and the slip's cut against the plan's formulas |
 | `make unit_timing_bad` | the fe_timing unit check on each deliberate bug in tests/cases/timing_gain (the gain taken in the wrong cycle); each must fail it |
 | `make unit_fe` | bin selection and the front end (tests/unit/run_fe.sh): 217 symbols of a case against a model of the plan's RRC, Farrow interpolator, derotator and rounded Gardner step with its slip limit |
@@ -161,9 +161,9 @@ Closed on this commit:
   antenna_gds` found no gate over a limit on R20's GDS
   (runs/r20/antenna_gds.txt, with `make signoff`'s own run alike). One
   cell's gates, on a net that no SRAM
-  touches, read 200.8 on Metal2. A ratio over 200 but not over 220 stands
-  and is listed apart: the router's check_antennas, which reads gate areas
-  from the LEF where this deck reads the drawn poly, passed that net.
+  touches, read 200.8 from Metal2 up and break no other rule, so they
+  stand. The router's check_antennas, which reads gate areas from the LEF
+  where this deck reads the drawn poly, passed that net.
 - R20's own checks: scan_shift, reset_x, utilization (58.0%), power_ratio
   (0.1231) and clock_report (0 targets missed) passed.
 - Release 1.2's layout without the SRAM-pin diodes, run R19: SIGNOFF PASS,
