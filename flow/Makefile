@@ -14,7 +14,7 @@ export PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_REPAIR_MOVES SETUP_REPAIR_TNS SCA
 export TRUNK_CELL TRUNK_SPACING TRUNK_LAYERS HUB_PITCH CTS_LEVELS CTS_FANOUT CTS_TREE_CELL CTS_LEAF_CELL CTS_BRANCH_SPACING CTS_LEAF_REACH CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES CTS_REPAIR_TNS CTS_REPAIR_ITERATIONS HOLD_MARGIN
 export CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR GRT_REPAIR_ITERATIONS REPAIR_TNS GRT_SETUP_MOVES ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS DRT_END_ITER
-export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SETUP_MARGIN ECO_ROUTE_TRIES ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS MEND_ROUNDS MACRO_DIODE_REACH
+export EXTRACTION_RULES GDS_FILES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SETUP_MARGIN ECO_ROUTE_TRIES ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS MEND_ROUNDS MACRO_DIODE_REACH DRV_BUFFER
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES = $(SDC) $(wildcard $(dir $(SDC))*.tcl)
@@ -34,6 +34,7 @@ GRT_VARS := $(VIEW_VARS) MACRO_HALO CHANNEL_BUFFER GRT_ADJUST_METAL2 GRT_ADJUST_
 ROUTE_VARS := $(VIEW_VARS) FILL_CELLS DRT_END_ITER
 ECO_VARS := $(VIEW_VARS) SHIFT_SDC BALANCE_CELL BALANCE_STAGE_NS BALANCE_ROUNDS BALANCE_MAX_STAGES EXTRACTION_RULES ECO_REPAIR ECO_REPAIR_ITERATIONS ECO_SETUP_MARGIN ECO_ROUTE_TRIES ECO_SLEW_MARGIN ECO_CAP_MARGIN REPAIR_TNS SETUP_REPAIR_MOVES HOLD_MARGIN FILL_CELLS DRT_END_ITER \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN MACRO_DIODE_REACH
+DRV_VARS := $(VIEW_VARS) EXTRACTION_RULES ECO_ROUTE_TRIES FILL_CELLS DRT_END_ITER ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN MACRO_DIODE_REACH DRV_BUFFER
 MEND_VARS := $(VIEW_VARS) EXTRACTION_RULES ECO_ROUTE_TRIES MEND_ROUNDS FILL_CELLS DRT_END_ITER ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINAL_VARS := $(VIEW_VARS) EXTRACTION_RULES WORST_PATHS IMAGE_RESOLUTION MACRO_HALO MACRO_DIODE_REACH
 
@@ -55,11 +56,12 @@ CTS_DB := $(BUILD)/cts/$(DESIGN).odb
 GRT_DB := $(BUILD)/grt/$(DESIGN).odb
 ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
 ECO_DB := $(BUILD)/eco/$(DESIGN).odb
+DRV_DB := $(BUILD)/drv/$(DESIGN).odb
 MEND_DB := $(BUILD)/mend/$(DESIGN).odb
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: synth floorplan pdn global_place place cts grt route eco mend final gds check_placed FORCE
+.PHONY: synth floorplan pdn global_place place cts grt route eco drv mend final gds check_placed FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -70,6 +72,7 @@ cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+drv: $(DRV_DB)
 mend: $(MEND_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
@@ -144,9 +147,17 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/round2.log
 	@cat $(BUILD)/eco/shift.rpt $(BUILD)/eco/round1/round.rpt $(BUILD)/eco/round2/round.rpt
 
+# a buffer after each driver over a slew or capacitance limit
+$(BUILD)/drv/inputs.sha: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) $(SDC_FILES) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/drv.tcl $(FLOW_DIR)/drv_check.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna_repair.tcl,$(DRV_VARS))
+
+$(DRV_DB): $(BUILD)/drv/inputs.sha
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/drv.tcl 2>&1 | tee $(BUILD)/drv/drv.log
+	@cat $(BUILD)/drv/drv.rpt
+
 # open nets and close via cuts routed again
-$(BUILD)/mend/inputs.sha: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/mend.tcl $(FLOW_DIR)/mend_check.tcl $(FLOW_DIR)/annotation.tcl $(FLOW_DIR)/close_cuts.py $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/antenna_repair.tcl,$(MEND_VARS))
+$(BUILD)/mend/inputs.sha: $(DRV_DB) FORCE
+	$(call stamp,$(DRV_DB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/mend.tcl $(FLOW_DIR)/mend_check.tcl $(FLOW_DIR)/annotation.tcl $(FLOW_DIR)/close_cuts.py $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/antenna_repair.tcl,$(MEND_VARS))
 
 $(MEND_DB): $(BUILD)/mend/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/mend.tcl 2>&1 | tee $(BUILD)/mend/mend.log

@@ -1,4 +1,4 @@
-# Mend stage: the ECO stage's routed database is checked for open nets and
+# Mend stage: the DRV stage's routed database is checked for open nets and
 # for via cuts of two nets close enough to read as one, and the nets found
 # are routed again, until a check finds none (up to MEND_ROUNDS routes).
 #
@@ -17,14 +17,14 @@
 #
 # Each check and each route runs in a process of its own (flow/mend_check.tcl,
 # flow/close_cuts.py, flow/eco_route.tcl), on a saved database; this session
-# reads the ECO database only to name the nets of a route's log.
+# reads the DRV stage's database only to name the nets of a route's log.
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 set dir $::env(BUILD)/mend
 set out $dir/$::env(DESIGN).odb
 file mkdir $dir
 file delete $out
-read_db $::env(BUILD)/eco/$::env(DESIGN).odb
+read_db $::env(BUILD)/drv/$::env(DESIGN).odb
 set rule_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -99,7 +99,7 @@ proc mend_route {in out folder cleared} {
 }
 
 set report [open $dir/mend.rpt w]
-set db $::env(BUILD)/eco/$::env(DESIGN).odb
+set db $::env(BUILD)/drv/$::env(DESIGN).odb
 for {set round 0} {1} {incr round} {
   set folder $dir/check$round
   lassign [mend_faults $db $folder] names lines

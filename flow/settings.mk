@@ -163,6 +163,9 @@ ECO_ROUTE_TRIES := 4
 ECO_SLEW_MARGIN := 20
 ECO_CAP_MARGIN := 20
 
+# DRV stage (flow/drv.tcl): the buffer put after a driver over a limit
+DRV_BUFFER := sg13g2_buf_4
+
 # Mend stage (flow/mend.tcl): routes of the nets that its check finds open
 # or with close via cuts, at most this many
 MEND_ROUNDS := 3
