@@ -9,14 +9,15 @@ the north edge, and its clocks and resets in the middle of the south edge.
 These notes give what chip integration must provide and accept. The port
 behaviour is in the interface specification and the design in the plan.
 
-The figures below come from run R19, release 1.2's layout
-(runs/release_1_2.rst, "Layout run R19"): ``make signoff
-SIGNOFF_FLAGS=--record`` at commit e8c7198, which signed the layout off, and
-``make views`` on its final database. R19 took run R18's database through
-the ECO stage, which R18 had laid out from an empty build folder; a release
-run from a clean checkout has not been made for release 1.2. Against release
-1.0 (run R15), every view changes: the netlist, DEF, GDS and SPEF (placed
-and routed anew), the Liberty models' arcs and the port budgets, and the
+The figures below come from run R21, release 1.2's layout
+(runs/release_1_2.rst, "Layout run R21"): ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 63d4ae9, which signed the layout off, and
+``make views`` on its final database. R21 took run R20's database, which R20
+had laid out from an empty build folder, through the DRV, mend and final
+stages; a release run from a clean checkout has not been made for release
+1.2. Against release 1.0 (run R15), every view changes: the netlist, DEF,
+GDS and SPEF (placed and routed anew, with an antenna diode beside each pin
+at an SRAM's edge), the Liberty models' arcs and the port budgets, and the
 LEF abstract's obstructions. The ports, the outline, the core and the pin
 plan stay as they are (the floorplan stage and its pin placement did not
 change), and the 31 unread input pins carry metal stubs inside the die
@@ -129,7 +130,7 @@ driven by sg13g2_buf_4 and every output as loading 10 fF.
 scan_in, scan_en, scan_mode and scan_clk are held at 0 in func, and scan_out
 is then held at 0 inside the block, so the scan pins are timed in shift only.
 
-On R19 the mean arrivals behind these budgets are as follows (make views,
+On R21 the mean arrivals behind these budgets are as follows (make views,
 the budget reports in build/views). Each SDC names the register nearest the
 mean at every corner as its reference pin.
 
@@ -141,17 +142,17 @@ mean at every corner as its reference pin.
      - Typical (ns)
      - Fast (ns)
    * - clk_core
-     - 2.046
-     - 1.322
-     - 0.913
+     - 2.044
+     - 1.320
+     - 0.911
    * - clk_axi
-     - 2.148
-     - 1.373
-     - 0.949
+     - 2.140
+     - 1.366
+     - 0.944
    * - scan_clk (shift)
-     - 2.531
-     - 1.569
-     - 1.041
+     - 2.472
+     - 1.533
+     - 1.019
 
 Abutment
 --------
@@ -216,14 +217,14 @@ Static IR drop is held to 3% per rail inside the block. Our sign-off feeds
 each net over its TopMetal1 pins, so that 3% runs from TopMetal1 down to the
 cells. The drop along TopMetal1 between the chip's crossings adds to it and
 counts in the chip's share, like the drop in the chip's own grid. We expect
-it to be small. R19 draws 255.6 mW at full load at the typical corner (the
+it to be small. R21 draws 255.6 mW at full load at the typical corner (the
 sign-off power check), about 213 mA per net, so each of the 47 stripes of a
 net carries about 4.5 mA, or 2.1 uA per um of its 2174 um. Over 7 mohm per um
 of stripe the drop between crossings 300 um apart is then about 0.16 mV, and
 about 9 mV if the stripes were fed only at their two ends. A stripe fed from
 one end only would drop about 34 mV, 2.9% of 1.2 V, which is why the
 crossings must cover the whole height. Inside the block sign-off's ir check
-gave 0.182% on VDD and 0.077% on VSS on R19.
+gave 0.183% on VDD and 0.080% on VSS on R21.
 
 Clocks
 ======
@@ -270,7 +271,7 @@ clk_adc, and 2.7 ns of insertion and 0.6 ns of skew for clk_core at every
 flop and SRAM clock pin.
 
 The clock report below is ``make clock_report`` on the final database of
-run R19, run by ``make signoff``, and ``make handoff_tables`` writes
+run R21, run by ``make signoff``, and ``make handoff_tables`` writes
 it into these notes. Latencies are rise arrivals from the clock pin at the
 slow corner with extracted wires and maximum RC. The timing models carry the
 insertion at each clock pin, and the port budgets count from the mean
@@ -290,7 +291,7 @@ Power
 
 ``make power_ratio`` takes the standard-cell power at the typical corner
 (1.2 V, 25 C) on the extracted wires, and the table below is from its run on
-the final database of run R19, written into these notes by ``make
+the final database of run R21, written into these notes by ``make
 handoff_tables``. The testbench's workload run gives two windows, full load
 with all four channels busy and the idle stretch with no grants, and the
 netlist's activity in each is annotated on every driver pin. When idle the
@@ -349,7 +350,7 @@ the flops directly and the tester must hold them high. Eight chains run from
 scan_in[i] to scan_out[i]. They are stitched after placement, balanced
 within 10%, and change clock domain only through a lockup latch, and no chain
 ends on a synchronizer's first stage, nor does a domain's part of a chain
-ahead of its lockup latch. On R19 the chains hold 2,519 to 2,521 flops
+ahead of its lockup latch. On R21 the chains hold 2,519 to 2,521 flops
 each, so a full load takes about 101 us at 25 MHz. The nine SRAMs have no
 test access, because their BIST pins are tied inactive inside the block.
 
@@ -360,7 +361,7 @@ Hand-off views
 which is never committed, and reads each one back. The target fails when a
 view is missing or empty or a read-back fails. ``make views_check`` repeats
 the read-backs alone, and ``make check_views_bad`` shows that they fail on a
-broken SPEF, abstract, SDC and timing model. On R19's final database ``make
+broken SPEF, abstract, SDC and timing model. On R21's final database ``make
 views`` wrote every view, and the file checks and the abstract, func and
 shift read-backs passed.
 
@@ -439,7 +440,7 @@ The kit has all three SRAM libraries, but its fast one is characterized at
 RC corners scale the capacitance of one extraction as the sign-off timing
 does.
 
-The mode sessions of ``make views`` on R19 timed the final database with
+The mode sessions of ``make views`` on R21 timed the final database with
 the mode constraints and the three SPEFs as below (build/views/log). Read
 back on the netlist, the SPEF and the written SDC, every loaded net was
 annotated and each mode timed exactly as the database did, to the 0.1 ps
@@ -454,32 +455,32 @@ that the logs give.
      - Worst hold slack (ns)
    * - func
      - slow
-     - 0.139
-     - 0.116
+     - 0.107
+     - 0.103
    * - func
      - typical
-     - 2.073
-     - 0.074
+     - 2.067
+     - 0.061
    * - func
      - fast
-     - 2.709
-     - 0.026
+     - 2.717
+     - 0.019
    * - shift
      - slow
-     - 18.209
-     - 0.116
+     - 18.306
+     - 0.103
    * - shift
      - typical
-     - 18.807
-     - 0.074
+     - 18.862
+     - 0.061
    * - shift
      - fast
-     - 19.196
-     - 0.026
+     - 19.232
+     - 0.019
 
 With each model written in a session of its own, clk_core's insertion in
-R19's models is 1.92 to 2.25 ns (slow), 1.23 to 1.48 ns (typical) and 0.84
-to 1.04 ns (fast). Written with the three corners loaded together, as R11's
+R21's models is 1.92 to 2.25 ns (slow), 1.23 to 1.46 ns (typical) and 0.84
+to 1.02 ns (fast). Written with the three corners loaded together, as R11's
 were, the fast model carried the slow corner's clock-to-output (4.80 ns
 where its own corner gives 1.82 ns), which would have hidden hold misses at
 the chip's top.
@@ -507,8 +508,8 @@ What the MAC owner accepts
 
 - The east-edge pins of the pin table, with the abutment rules above.
 - The budgets of 2.9 ns on inputs and 3.6 ns on outputs, counted from the
-  mean clock arrival at our registers (2.046 ns after the clk_core pin at
-  the slow corner on R19). The MAC's clock must be balanced with ours for
+  mean clock arrival at our registers (2.044 ns after the clk_core pin at
+  the slow corner on R21). The MAC's clock must be balanced with ours for
   those budgets to hold.
 - The grant and decision formats and handshakes of the interface
   specification, with grants in start-time order, no overlap on one channel,

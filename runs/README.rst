@@ -370,3 +370,13 @@ tool lines and the diagnosis are beside this file.
      - 0 after route (38 minutes) and after each ECO round and the mend stage; sign-off DRC 3 of 3, LVS 12 of 12
      - 58.3% after global route and final (diodes included); clk_axi worst pair 0.121 ns, clk_core skew 0.342 ns routed
      - release_1_2.rst
+   * - R21
+     - 63d4ae9 on R20's build (DRV, mend, final, GDS and sign-off redone)
+     - release 1.2's layout: DRV stage on R20's ECO database buffered hold64577/X (310.7 fF against 300) with drv_buf_1 and routed 2 nets; mend stage routed again 33 nets of rule trunk that the DRV stage's route left in pieces, with all 118; final, GDS; own checks all passed; SIGNOFF PASS, 29 checks passed; figures recorded in runs/signoff.csv
+     - +0.107 final
+     - 0 final
+     - met at sign-off (30 of 30 slack items; hold +0.019)
+     - none (R20's global route)
+     - 0 after the DRV and mend stages' routes; sign-off routing 6 of 6, DRC 3 of 3, LVS 12 of 12; electrical 19 of 19
+     - 58.3% final (diodes included); clk_axi worst pair 0.121 ns, clk_core skew 0.342 ns routed
+     - release_1_2.rst

@@ -17,7 +17,9 @@ short. R19 is R18's database through a new mend stage that routed those
 nets again: SIGNOFF PASS (section "Layout run R19"). R20 laid the block
 out again with a diode beside each pin at an SRAM's edge, since those nets
 broke the antenna limit on the GDS; sign-off failed on one pin's load
-capacitance (section "Layout run R20").
+capacitance (section "Layout run R20"). R21 is R20's database through a
+new DRV stage that buffered that pin's net: SIGNOFF PASS (section "Layout
+run R21").
 
 The defects
 ===========
@@ -491,9 +493,126 @@ hold64577/X drives 310.7 fF in func and shift at the slow corner, against
 global route stage's hold repair put on taps_wmask[120], driving the
 channel buffer chan_buf_1064821 at a channel's mouth. Both ECO rounds'
 repair_design runs saw it over the limit (their electrical reports: 0.31
-pF against 0.30 before repair) and left it; neither the cell nor its nets
-are dont_touch, and why the repair passed it over was not found. No layout run after R20 was
-made, so the miss stands (the README's "Status").
+pF against 0.30 before repair) and left it. Section "Layout run R21"
+gives the cause and the fix.
+
+Layout run R21
+==============
+
+R20 failed sign-off's electrical check on one pin. hold64577, a
+sg13g2_dlygate4sd3_1 that the global route stage's hold repair put on
+taps_wmask[120], drove net64575 to the channel buffer chan_buf_1064821 at
+a channel's mouth, and that net read 310.7 fF at the slow corner against
+the Liberty limit of 300 fF. Both ECO rounds' repair_design counted it
+among their capacitance violations and left it.
+
+The cause is in how repair_design works. It finds violations on the
+loaded parasitics, which in the ECO rounds are the extracted SPEF, but it
+decides where to put buffers from its own estimate of each wire, the
+Steiner tree times the kit's capacitance per micron. net64575 runs 881 um
+from the hold cell to the channel buffer. The placement estimate reads it
+as 170 fF, under the 240 fF that the ECO rounds' 20% margin aims at, while
+the extraction of the routed wire gives 307 fF. Any stage that adds cells
+or wires after its last repair_design (the global route stage's hold
+repair, the ECO rounds' setup and hold repair, their diodes and their
+routes) can leave such a net, and nothing judged the routed wires.
+
+The fix is a DRV stage between the ECO and mend stages (flow/drv.tcl,
+commit 63d4ae9). It extracts the ECO database in a process of its own,
+lists every pin over a slew or capacitance limit, and every fanout over
+the limit counted without the antenna diodes, which sign-off counts as load
+only. Each such net gets a sg13g2_buf_4 beside its driver that takes all
+its loads. Only the new cells are legalized, only the changed nets are
+routed, as in the ECO rounds, and the routed result is checked the same
+way. The stage stops on a pin still over a limit, a fanout over the limit
+or a line of the timer's report that it cannot read. Its first check, on
+R20's ECO database, found hold64577/X, which shows the check failing on
+a bad input.
+
+R21 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11`` at commit
+63d4ae9 on R20's build. make's content stamps kept every stage up to the
+ECO stage, so R21 is R20's ECO database through the DRV, mend and final
+stages, with the own checks of the same commit (the antenna check's
+report at commit 9620510).
+
+- DRV stage (runs/r21/drv.txt): one pin over a limit, hold64577/X at
+  0.3107 pF against 0.3000. drv_buf_1 was placed 15.1 um from its first
+  spot, and 2 nets were routed again. The first route try stopped on the
+  clock tree net u_ctree_fe_4_clk and the second routed clean, with one
+  antenna round for one net. After the route no pin was over a limit.
+  The stage took 35 minutes at 12 threads.
+- Mend stage (runs/r21/mend.txt): the DRV stage's route had left 33 nets
+  of rule trunk in pieces (R20's ECO rounds: 3). They were routed again
+  with all 118 nets of that rule, and the second check found no fault.
+- Final stage: WNS +0.107 ns, TNS 0 (runs/r21/worst_setup.txt). Every one
+  of the 3,050 pins at an SRAM's edge has its diode, the farthest 61.8 um
+  away, and check_antennas found 0 nets. The flow's electrical report
+  lists no pin over a slew or capacitance limit.
+
+The antenna check on the GDS was mended before R21 (commit 9620510). Its
+report kept, for each gate, only the item of the first rule and layer that
+the gate broke, and let the gate stand when that item was a cumulative
+metal ratio of at most 220, so later layers and other rules went unjudged.
+A gate at 205.1 on Metal2 and 668.5 on Metal4 passed, and so did one at
+205.5 on metal and 22.8 against the via limit of 20. Now a gate stands only
+when every one of its items is a cumulative metal ratio of at most 220.
+``make antenna_cases`` builds both gates, and the check must fail them.
+With the old report the check passed the first, so make antenna_cases
+stopped (exit 2). With the new one it exits 0.
+R20's report, judged again, still passes, and its two standing gates read
+200.8 on every cumulative metal rule from Metal2 to TopMetal2.
+
+Own checks on R21's final database, run by ``make signoff`` beside
+sign-off: scan_shift passed (eight chains, 20,166 flops, 0 bits wrong),
+reset_x passed, utilization 58.0% (reported only), power_ratio passed
+(idle 28.8 mW against 234.1 mW busy, 0.1231), and the clock report met
+every target (runs/r21/clock.rpt, R20's figures but for the eq region's
+insertion, 2.244 ns against 2.242). The antenna check on the GDS, with
+every item of every gate judged (runs/r21/antenna_gds.txt, 58 minutes at
+4 threads): ANTENNA_GDS PASS, no gate over a limit. The two gates of
+_402139_ (sg13g2_mux2_1) read 200.8 on the cumulative metal rule from
+Metal2 to TopMetal2 and on no other rule, and stand.
+
+Sign-off (runs/r21/signoff.txt): SIGNOFF PASS, 29 checks passed, and the
+record wrote R21's figures to runs/signoff.csv. Excerpts are in
+runs/r21/figures.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R20
+     - R21
+   * - electrical
+     - 17 of 19; hold64577/X 310.7 fF against 300 (func and shift, slow)
+     - 19 of 19; largest load taps_wdata[182]_reg/Q, 273.1 fF
+   * - slack
+     - 30 of 30; setup +0.107 ns, hold +0.019 ns
+     - 30 of 30; setup +0.107 ns, hold +0.019 ns
+   * - routing
+     - 6 of 6; 0 of 176,757 nets open
+     - 6 of 6; 0 of 176,758 nets open
+   * - drc, lvs, antenna
+     - 3 of 3, 12 of 12, 1 of 1
+     - 3 of 3, 12 of 12, 1 of 1
+   * - power, ir
+     - 255.6 mW; 0.18% on VDD
+     - 255.6 mW; 0.18% on VDD
+   * - verdict
+     - SIGNOFF FAIL, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
+
+``make views`` on R21's final database wrote every view in 1,441 s, and
+the file checks and the abstract, func and shift read-backs passed; the
+read-backs timed each mode and corner as the database did (func slow:
+setup +0.1066 ns, hold +0.1032 ns). ``make pin_table PIN_TABLE_RUN=R21``
+left every pin where it was, and ``make handoff_tables HANDOFF_RUN=R21``
+wrote the clock and power tables. The integration notes give R21's
+figures.
+
+The kit's extra DRC rules were not run on R21's GDS (the release bars
+leave them out above 10,000 cells), and no release run from a clean
+checkout was made.
 
 Run R16
 =======
@@ -507,7 +626,9 @@ with R15's.
 CI
 ==
 
-``.ci/run`` on a clean clone with an empty HOME exited 0 on 54ab406 in
+``.ci/run`` on a clean clone with an empty HOME exited 0 on 63d4ae9 in
+1,558 s beside R21's sign-off, and on 9620510 in 1,558 s, both with the
+five layouts of ``make antenna_cases``. It exited 0 on 54ab406 in
 1,338 s and on 2cefaed in 1,570 s, both with ``make antenna_cases``, and
 on 8b8c244 in 1,273 s, with ``make unit_fe`` in it, and on e8c7198 in 1,554 s beside
 R19's sign-off run, both at lower priority (earlier: 7f91a34 in 2,510 s,
@@ -531,10 +652,10 @@ left to the fe_timing unit check.
 What is open
 ============
 
-- A release run from a clean checkout: R19 reused R18's stages up to the
+- A release run from a clean checkout: R21 reused R20's stages up to the
   ECO stage.
-- The kit's extra front-end rules and LU.c on R19's GDS, whose decks did
-  not finish in 2 h 28 min.
-- The ECO rounds still let the router rip up kept nets of the trunk rule;
-  the mend stage repairs what that breaks.
+- The kit's extra DRC rules on R21's GDS. On R19's GDS the front-end
+  rules and LU.c did not finish in 2 h 28 min.
+- The ECO rounds and the DRV stage still let the router rip up kept nets
+  of the trunk rule; the mend stage repairs what that breaks.
 - The items under Status in the README.

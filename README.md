@@ -11,7 +11,7 @@ coefficients and the converged taps of 256 modems. clk_core runs on a planned
 trunk to four regional clock gates (bank, fe, eq, mem) so that an idle port
 stops most of its clock tree.
 
-![Routed slice, run R20](runs/routed_r20.png)
+![Routed slice, run R21](runs/routed_r21.png)
 
 Release 1.2 is release 1.1's design with five defects at the ports fixed,
 laid out anew from synthesis in one pass. The fixes: a
@@ -24,17 +24,16 @@ broken flag; and a burst whose mark time passes during a clk_adc reset is
 broken instead of running late into the next burst, while a burst waiting
 for its mark keeps the bank running. runs/release_1_2.rst is the record.
 
-The layout that this commit's flow builds is run R20, which puts an
-antenna diode beside every SRAM input and every cell input that an SRAM
-output drives (flow/macro_diodes.tcl). The nets across an SRAM's edge had
-broken the antenna limit of 200 on the GDS, where the SRAMs' own metal and
-gates count, while sign-off's antenna check, which reads the SRAM
-abstracts, passed. R20 is **not signed off**: sign-off passed 28 checks
-and failed electrical on one pin in both modes, the output of the hold
-delay cell hold64577 at 310.7 fF against 300 fF (runs/r20/signoff.txt). The earlier layout, run R19, got
-SIGNOFF PASS (runs/r19/signoff.txt), but it was built without those diodes
-(commit e8c7198), and a rebuild of it read two SRAM address nets over the
-antenna limit on the GDS.
+The layout that this commit's flow builds is run R21, and it got **SIGNOFF
+PASS**, 29 checks in both modes at every corner (runs/r21/signoff.txt). It
+puts an antenna diode beside every SRAM input and every cell input that an
+SRAM output drives (flow/macro_diodes.tcl), because the nets across an
+SRAM's edge broke the antenna limit of 200 on the GDS, where the SRAMs' own
+metal and gates count, while sign-off's antenna check, which reads the SRAM
+abstracts, passed. After the ECO stage, a DRV stage (flow/drv.tcl) buffers
+each net that its extracted wires put over a slew or capacitance limit,
+since repair_design places its buffers by its own wire estimate and left
+one such net in run R20 (runs/release_1_2.rst, "Layout run R21").
 
 Release 1.1's RTL and bench changes are folded into rtl/ and tb/. Its ECO
 stages, patches and sign-off configuration (eco/,
@@ -49,11 +48,11 @@ the review findings with their tests in doc/design_review.rst.
 
 ## Targets and results
 
-The layout figures come from run R20 (runs/release_1_2.rst, "Layout run
-R20"): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11` at commit
-0f0ceca from an empty build folder, with the own checks of commit 5f2d1e5.
-Rows that name R19 give the signed-off layout before the SRAM-pin diodes
-(commit e8c7198 on run R18's build); rows that name R17 come from the same
+The layout figures come from run R21 (runs/release_1_2.rst, "Layout run
+R21"): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11` at commit
+63d4ae9 on run R20's build, whose stages up to the ECO stage make's content
+stamps kept. Rows that name R20 come from those stages (commit 0f0ceca,
+from an empty build folder), and rows that name R17 from the same
 synthesis and placement. The MER comes from the reference model (R0).
 runs/README.rst lists every run with its commit.
 
@@ -67,15 +66,15 @@ runs/README.rst lists every run with its commit.
 | Outline | die at most 6,260,000 um2, 52% starting utilization, 1.3 : 1 | 2850.36 x 2196.18 um, 53.4% at floorplan, 58.0% final | R17 |
 | Placed setup slack, slow corner, 5% OCV, 0.22 ns | WNS no worse than -0.365 ns | -0.235 ns, TNS -1.0 ns | R17 |
 | Global route | no overflow | none, 23.86% of the routing resource | R17 |
-| Detailed route | no violation | 0 after the route stage (38 minutes at 12 threads), after each ECO round's route and after the mend stage's route of 118 nets; sign-off's routing check 6 of 6, 0 open of 176,757 signal nets | R20 |
-| Routed setup and hold, every mode and corner | not negative | met: sign-off's slack check 30 of 30 items, setup +0.107 ns and hold +0.019 ns worst (runs/r20/figures.txt); final stage WNS +0.107 ns, TNS 0 at the slow corner (runs/r20/worst_setup.txt) | R20 |
-| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.663 to 0.665 ns; insertion at most 2.368 ns, skew 0.342 ns over all clk_core sinks; clk_adc 1.046 to 1.110 ns, skew 0.065 ns (runs/r20/clock.rpt) | R20 |
-| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.121 ns (creq_wdata[31] to cacc_wdata[31]) | R20 |
-| Idle standard-cell power | at most 15% of full load | 12.3% (power_ratio 0.1231: idle 28.8 mW against 234.1 mW busy) | R20 |
-| Power at full load, typical corner; static IR drop | reported; 3% | 255.6 mW on the bench workload (clock 77.7 mW, macros 21.1 mW); IR drop 0.18% on VDD and 0.08% on VSS (runs/r20/figures.txt) | R20 |
-| DRC, LVS, antenna, electrical | clean | DRC 3 of 3, LVS 12 of 12, antenna 1 of 1; **electrical missed**, 17 of 19: hold64577/X drives 310.7 fF against 300 fF at the slow corner, in func and shift (runs/r20/signoff.txt) | R20 |
-| Antenna ratio on the GDS, with the SRAMs' metal and gates | the technology LEF's 200 | met: no gate over a limit (strict copy of the kit's deck, `make antenna_gds`); one cell's gates read 200.8 on Metal2, within the 220 that stands; R19's design, rebuilt, read 269 and 225 on two SRAM address nets (runs/r20/antenna_gds.txt) | R20 |
-| Sign-off, both modes, every corner | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, electrical failed and 28 checks passed (runs/r20/signoff.txt). R19, without the SRAM-pin diodes: SIGNOFF PASS, 29 checks, and with the release bars 30 (runs/r19/signoff.txt, runs/r19/signoff_release.txt) | R20, R19 |
+| Detailed route | no violation | 0 after the route stage (38 minutes at 12 threads) and after each ECO round's route (R20); 0 after the DRV stage's route and the mend stage's route of 118 nets; sign-off's routing check 6 of 6, 0 open of 176,758 signal nets (R21) | R20, R21 |
+| Routed setup and hold, every mode and corner | not negative | met: sign-off's slack check 30 of 30 items, setup +0.107 ns and hold +0.019 ns worst (runs/r21/figures.txt); final stage WNS +0.107 ns, TNS 0 at the slow corner (runs/r21/worst_setup.txt) | R21 |
+| clk_core trunk, insertion and skew; clk_adc | 1.1 ns, gates within 0.2 ns; 2.7 ns, 0.6 ns; 1.5 ns, 0.5 ns | trunk 0.663 to 0.665 ns; insertion at most 2.368 ns, skew 0.342 ns over all clk_core sinks; clk_adc 1.046 to 1.110 ns, skew 0.065 ns (runs/r21/clock.rpt) | R21 |
+| clk_axi insertion within 0.3 ns of clk_core at the crossing flops | worst difference over every crossing register pair | 0.121 ns (creq_wdata[31] to cacc_wdata[31]) | R21 |
+| Idle standard-cell power | at most 15% of full load | 12.3% (power_ratio 0.1231: idle 28.8 mW against 234.1 mW busy) | R21 |
+| Power at full load, typical corner; static IR drop | reported; 3% | 255.6 mW on the bench workload (clock 77.7 mW, macros 21.1 mW); IR drop 0.18% on VDD and 0.08% on VSS (runs/r21/figures.txt) | R21 |
+| DRC, LVS, antenna, electrical | clean | DRC 3 of 3, LVS 12 of 12, antenna 1 of 1, electrical 19 of 19 in both modes at every corner; the largest load is 273.1 fF at taps_wdata[182]_reg/Q against 300 fF at the slow corner (runs/r21/figures.txt) | R21 |
+| Antenna ratio on the GDS, with the SRAMs' metal and gates | the technology LEF's 200 | met: no gate over a limit, every rule and layer of every gate judged (strict copy of the kit's deck, `make antenna_gds`); one cell's two gates read at most 200.8 on cumulative metal, within the 220 that stands (runs/r21/antenna_gds.txt) | R21 |
+| Sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (runs/r21/signoff.txt); its figures are in runs/signoff.csv | R21 |
 
 ## Building and testing
 
@@ -93,7 +92,7 @@ then the unit checks `make unit_timing unit_timing_bad unit_eq unit_fe`, the
 antenna check's test layouts (`make antenna_cases`), the flow
 through global placement, the placed-design check (scripts/check_placed.tcl)
 and `signoff run --early` on the placed database. `.ci/run` installs what a
-fresh machine lacks and calls it. On a clean clone of 54ab406 with an empty HOME it exited 0 in 1,338 s at lower priority beside another run, with design, bench (18 of 18 items), coverage, mutants, the unit checks, the antenna check's test layouts and the early sign-off passed.
+fresh machine lacks and calls it. On a clean clone of 63d4ae9 with an empty HOME it exited 0 in 1,558 s at lower priority beside another run, with design, bench (18 of 18 items), coverage, mutants, the unit checks, the antenna check's test layouts and the early sign-off passed.
 
 `make signoff` builds every stage to GDS (synthesis, floorplan, power grid,
 placement with scan chains, clock trunk and trees with the clk_axi balance
@@ -101,7 +100,10 @@ at the crossing pairs, global route with a diode beside each SRAM input and
 each cell input that an SRAM output drives (flow/macro_diodes.tcl), detailed route, an ECO stage on the
 routed database (shift-mode balance and hold repair, then two rounds of
 repair on extracted wires, each routing only the nets it changed, with
-antenna repair), a mend stage (nets that the extraction finds open, and
+antenna repair), a DRV stage (a buffer beside the driver of each net that
+the extracted wires put over a slew or capacitance limit, then a route of
+the changed nets and the same check on the result), a mend stage (nets
+that the extraction finds open, and
 nets with via cuts that sign-off's extraction would merge, routed again
 with every net of a non-default rule, until a check finds none), final
 database
@@ -142,6 +144,29 @@ and `make compare_views` are not part of this commit's build.
 
 Closed on this commit:
 
+- Slew, capacitance and fanout in both modes at every corner. R20's miss
+  (hold64577/X at 310.7 fF against 300 fF) is repaired by the DRV stage,
+  which put drv_buf_1 after hold64577 on R20's ECO database and found no
+  pin over a limit after its route (runs/r21/drv.txt). Sign-off's
+  electrical check passes 19 of 19 items on R21, with 273.1 fF the largest
+  load.
+- Antenna ratios on the GDS, with the SRAMs' own metal and gates: the
+  layout puts a diode beside each of the 3,050 pins at an SRAM's edge
+  (every SRAM input, and every cell input that an SRAM output drives).
+  `make antenna_gds`, which judges every rule and layer of every gate, found
+  no gate over a limit on R21's GDS (runs/r21/antenna_gds.txt). The two
+  gates of one cell, _402139_ (sg13g2_mux2_1, on nets that no SRAM
+  touches), read at most 200.8 on the cumulative metal rule from Metal2 up
+  and break no other rule, so they stand. The router's check_antennas,
+  which reads gate areas from the LEF where this deck reads the drawn
+  poly, passed those nets.
+- R21's own checks: scan_shift, reset_x, utilization (58.0%), power_ratio
+  (0.1231) and clock_report (0 targets missed) passed.
+- Hand-off of R21: `make views` on its final database wrote every view,
+  and the file checks and the abstract, func and shift read-backs passed.
+  `make pin_table` and `make handoff_tables` wrote the pin, clock and power
+  tables from R21 (the pins did not move), and the integration notes give
+  R21's figures (doc/integration.rst).
 - The five port defects, each fixed in the RTL, described in the
   interface and the plan, and tested by a bench case that fails on release
   1.1's RTL and passes now (runs/release_1_2.rst, "The defects"). The
@@ -152,58 +177,32 @@ Closed on this commit:
   smallest lead for a grant to a stopped slice (66 ticks).
 - clk_axi against clk_core, measured by the clock report at every crossing
   register pair and balanced pair by pair in the clock tree stage.
-- CI: `.ci/run` on a clean clone of 54ab406 with an empty HOME exited 0 in
-  1,338 s, with `make antenna_cases` in it, at lower priority beside
-  another run (2cefaed: 1,570 s beside run R20).
-- Antenna ratios on the GDS, with the SRAMs' own metal and gates: run R20
-  puts a diode beside each of the 3,050 pins at an SRAM's edge (every SRAM
-  input, and every cell input that an SRAM output drives), and `make
-  antenna_gds` found no gate over a limit on R20's GDS
-  (runs/r20/antenna_gds.txt, with `make signoff`'s own run alike). One
-  cell's gates, on a net that no SRAM
-  touches, read 200.8 from Metal2 up and break no other rule, so they
-  stand. The router's check_antennas, which reads gate areas from the LEF
-  where this deck reads the drawn poly, passed that net.
-- R20's own checks: scan_shift, reset_x, utilization (58.0%), power_ratio
-  (0.1231) and clock_report (0 targets missed) passed.
-- Release 1.2's layout without the SRAM-pin diodes, run R19: SIGNOFF PASS,
-  29 checks passed (runs/r19/signoff.txt), and 30 with the release bars
-  (runs/r19/signoff_release.txt); the mend stage routed again the clock
-  tree nets that the ECO rounds had left open (runs/r19/mend.txt). `make
-  views` on R19's final database wrote every view and its read-backs
-  passed.
+- CI: `.ci/run` on a clean clone of 63d4ae9 with an empty HOME exited 0 in
+  1,558 s at lower priority beside run R21, with `make antenna_cases` and
+  its five layouts in it.
 
 Open:
 
-- Sign-off of the layout that this commit builds (R20): electrical fails
-  on one pin, hold64577/X at 310.7 fF against 300 fF (func and shift,
-  slow corner); every other check passed (runs/r20/signoff.txt).
-  hold64577, a sg13g2_dlygate4sd3_1 from the global route stage's hold
-  repair on taps_wmask[120], drives the channel buffer chan_buf_1064821
-  at a channel's mouth; both ECO rounds' repair_design saw it over the
-  limit and left it, for a reason not found. The fix wants a scripted ECO
-  step on the routed database (a buffer or a move) and another sign-off
-  run; neither was made.
-- The hand-off views and the integration notes' tables
-  (doc/integration.rst, doc/pin_table.rst, doc/clock_report.rst,
-  doc/power_report.rst) give R19's layout; `make views` was not run on
-  R20, which adds 3,126 SRAM-pin diodes and moved cells and wires.
 - R20's detailed route took 38 minutes against 26 for R18, the diodes
   crowding the SRAMs' pin rows (61,803 violations after the first pass);
   the farthest diode lies 61.8 um from its pin.
 - A release run of release 1.2 from a clean checkout with
-  `SIGNOFF_FLAGS=--release` has not been made; R20 ran the whole flow from
-  an empty build folder on the working checkout, with `--record`.
+  `SIGNOFF_FLAGS=--release` has not been made. R21 reused R20's stages up
+  to the ECO stage, and R20 ran them from an empty build folder on the
+  working checkout.
 - The kit's extra DRC rules, which the release bars leave out above 10,000
-  cells, were not run on R20's GDS: on R19's GDS the metal deck (minimum area, fill, slots, vias) and
-  the LU.a, LU.d and LU.d1 decks found 0 errors; the front-end deck and
-  LU.c did not finish in 2 h 28 min and stay unchecked
+  cells, were not run on R21's GDS. On R19's GDS the metal deck (minimum
+  area, fill, slots, vias) and the LU.a, LU.d and LU.d1 decks found 0
+  errors, and the front-end deck and LU.c did not finish in 2 h 28 min
   (runs/r19/drc_extra.txt).
 - The mend stage works round a fault of the router: its incremental runs
   rip up kept nets of the trunk non-default rule and can leave them open
   while its own check passes. The stage finds such nets by extraction and
-  routes every net of that rule afresh; the ECO rounds themselves still
-  rip them up.
+  routes every net of that rule afresh. The ECO rounds and the DRV stage
+  still rip them up (33 nets in pieces after R21's DRV stage).
+- The DRV stage repairs a net only with one buffer beside its driver, and
+  stops when that leaves a pin over a limit or a fanout over the limit
+  without diodes. Neither happened in R21, and no other repair is written.
 - Sign-off's LVS extraction (the kit's Magic rules) reads two via cuts of
   different nets at the minimum cut spacing, 0.22 um, as one contact and
   so as a short, although the design rules allow such a pair. The mend
